@@ -6,23 +6,23 @@
 module cru_chip #(
     parameter int ACC_WIDTH = 32
 ) (
-    input  logic        core_clk,
-    input  logic        rst_n,
-    input  logic        modem_clk,
-    input  logic        modem_sof,
-    input  logic        modem_valid,
-    input  logic [7:0]  modem_data,
-    input  logic        spi_sclk,
-    input  logic        spi_cs_n,
-    input  logic        spi_mosi,
-    output logic        spi_miso,
-    output logic        irq_n,
-    input  logic        test_mode,
-    input  logic        scan_en,
-    output logic        bist_done,
-    output logic        bist_fail,
-    output logic [15:0] trib_clk,
-    output logic [15:0] trib_data
+    input  wire         core_clk,
+    input  wire         rst_n,
+    input  wire         modem_clk,
+    input  wire         modem_sof,
+    input  wire         modem_valid,
+    input  wire  [7:0]  modem_data,
+    input  wire         spi_sclk,
+    input  wire         spi_cs_n,
+    input  wire         spi_mosi,
+    output wire         spi_miso,
+    output wire         irq_n,
+    input  wire         test_mode,
+    input  wire         scan_en,
+    output wire         bist_done,
+    output wire         bist_fail,
+    output wire  [15:0] trib_clk,
+    output wire  [15:0] trib_data
 );
 
     // ------------------------------------------------------------------------
@@ -183,7 +183,7 @@ module cru_chip #(
         .p2c (test_mode_in)
     );
 
-    sg13g2_IOPadIn u_pad_scan_en (
+    (* keep *) sg13g2_IOPadIn u_pad_scan_en (
         .pad (scan_en),
         .p2c (scan_en_in)
     );
