@@ -1,0 +1,182 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the design and their fixes
+.. ============================================================================
+
+============================
+frauenfeld-cru Design Review
+============================
+
+1 Findings
+==========
+
+Before the RTL was written, concrete cases were worked through the design step
+by step, and its area, pin counts, timing budgets, clock and power plans and
+hazards were recomputed. Each fault that a failing case showed is listed
+below with its severity, the fix now in the frauenfeld-cru Specification and
+the test or run that covers it. Tests are named as the testbench runs them.
+The RTL assertions and the port assertion run in every test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With whole-word writes only, a channel's round 0 byte waits for its
+       round 3 byte, 48 valid bytes (at least 192 core cycles) later. T1's
+       193rd bit or a frame with positive justification leaves a part word
+       waiting into the next frame, about 10,000 cycles. The 7-cycle write
+       latency fails.
+     - high
+     - Each byte's bits are written on arrival through the bit mask A_BM, a
+       straddling byte takes a second write, and at most two cycles are lost
+       to reads.
+     - RTL assertion in ``es_ctrl`` and ``es_bank`` (FIFO output to last
+       write within 7 cycles), with +test=workload and +test=justification
+       for E1, T1 and both kinds of justification
+   * - R2
+     - A word read one word ahead waits about 1,560 cycles (E1) or 2,070
+       (T1) before its first bit leaves. The bits in flight swing by 32, so
+       the DPLL's constant is wrong and the 6-cycle read latency fails.
+     - high
+     - Each slice predicts the wrap that begins its next word and the bank
+       reads 6 or 5 cycles before it. Words change only at wraps, and reads
+       win over writes.
+     - RTL assertion in ``nco_slice`` (read at the pins to first bit within 6
+       cycles), with +test=workload for both channels of a bank wrapping in
+       one cycle during a write burst, and +test=ppm_plus and +test=ppm_minus
+   * - R3
+     - The request toggle flips at the last SPI edge and the core writes.
+       Raising ``spi_cs_n`` then resets the toggle, so the core sees a second
+       edge and writes 0 to address 0 or repeats a clear-on-read.
+     - high
+     - ``spi_cs_n`` clears only the bit counter and the shift register. The
+       toggle, the held address and data and the acknowledge synchronizer
+       are cleared by the SPI domain's reset alone.
+     - +test=spi, writing and reading back a register next to address 0 and
+       a clear-on-read counter with ``spi_cs_n`` raised at its earliest and
+       latest times
+   * - R4
+     - A reset synchronizer clocked by ``spi_sclk`` releases only on the
+       first two edges of the first transfer, so the R/W bit and the first
+       address bit are lost.
+     - high
+     - The SPI domain is released directly by ``rst_n`` while ``spi_sclk``
+       is idle, and the first transfer may start 100 ns later.
+     - +test=resets and +test=spi, with an access in the first transfer
+       after ``rst_n`` at the minimum gap
+   * - R5
+     - Loss of frame needed four bad alignment words at ``modem_sof``. With
+       ``modem_clk`` stopped for 2 ms no ``modem_sof`` comes, the channel
+       stays in frame, the fill falls by 4,096 bits and the filter drives the
+       NCO far beyond 50 ppm before the store empties.
+     - high
+     - Loss of frame also after 18,750 core cycles without ``modem_sof``.
+       Out of frame each DPLL holds its integrator and ignores its fill.
+     - +test=lof, with ``modem_clk`` stopped beyond the timeout, words
+       checked against the model and traffic recovered afterwards
+   * - R6
+     - With every flop scanned, a 0 shifted through the last stage of the
+       core reset synchronizer resets the core in mid-load, and ``spi_cs_n``
+       high clears the SPI flops during shift.
+     - medium
+     - In test mode each domain's reset comes from the test reset through a
+       mux after its synchronizer, with the ``spi_cs_n`` term masked.
+     - scan shift simulation through every chain on the routed netlist and
+       shift-mode timing of the bypass, both run once scan is inserted
+   * - R7
+     - The clamp limits only NCO edges. A channel reset, AIS or disable in
+       the cycle after an NCO edge changes the output register again one
+       cycle later, which breaks the two-cycle path (12.9 ns needed after the
+       edge).
+     - medium
+     - Resets, AIS and enable changes take effect only at a phase wrap.
+     - port assertion of the east outputs (no change in two consecutive
+       cycles) in every run, +test=resets and +test=slips included
+   * - R8
+     - ``sg13g2_IOPadOut16mA`` allows 2.1 pF at slow, so every output fails
+       the electrical check at 10 pF.
+     - medium
+     - Each output pad's outside pin is listed as an exception with its
+       reason and held to the pad's delay tables (1 to 15 pF).
+     - sign-off electrical check in every mode
+   * - R9
+     - Rows placed level with their pads are 640 um apart, which makes bank
+       channel 1 304 um high and leaves a north band of about 130 um, too
+       small for ``reg_file``, ``bist_ctrl`` and ``spi_slave``.
+     - medium
+     - Each pair of rows is centred on its eight tributaries' pads across a
+       110 um channel, which gives north and south bands of about 214 um and
+       a central band of about 857 um.
+     - ``scripts/check_floorplan.py`` (macro positions, orientations, bands,
+       capture distance) and the layout picture
+   * - R10
+     - Chain 0 entered at the southmost modem pin and left at the northmost
+       tributary pin, and chain 3 the reverse, so the chains cross.
+     - medium
+     - Chain i leaves on ``trib_data[12-4i]``.
+     - chain check (ports, lengths within 5%) on the stitched netlist and the
+       scan shift simulation, both run once scan is inserted
+   * - R11
+     - E1 at N = 32 with the fill 6,144 bits below start fill and KP = 14
+       gives a proportional term of -100,663,296 against a nominal word of
+       87,960,930, so the word saturates to 0. The phase never wraps again,
+       and a channel reset, AIS, an enable change or a new word, which all
+       act at a wrap, cannot restart the NCO.
+     - high
+     - The filter result is saturated to WMIN = 2^(N-7) before the
+       broadcast, and a channel reset sets the slice's word to nominal.
+     - +test=slips, driving the word to WMIN, and +test=resets, resetting a
+       channel from a clamped word
+   * - R12
+     - A 3 ms gap that the store survives lowers the fill by 6,144 bits.
+       When the frame returns the DPLL sees -6,144 bits at once, and even at
+       KP = 8 the word drops by 1,572,864 (-17,900 ppm).
+     - high
+     - Out of frame the leak takes up every change of fill, so the phase
+       error continues from its value before the gap. The leak then returns
+       to zero at the LEAK rate (119 bit/s at reset, 58 ppm of E1).
+     - +test=lof, with the words after the gap checked against the model
+   * - R13
+     - Re-centring and AIS had no defined data source or end. A 10 ms outage
+       empties the store after 4 ms, the pointer jump replays old bits and a
+       second slip follows, and after BIST the undefined SRAM contents would
+       be sent.
+     - high
+     - After an empty slip, a reset or BIST the channel issues no reads, its
+       DPLL is frozen and it sends AIS until start-fill new bits are stored.
+       After a full slip the oldest whole words are dropped down to the start
+       fill. Each event counts one slip.
+     - +test=slips (empty and full slips, one count each, AIS until start
+       fill), +test=bist (refill after a run) and +test=resets
+   * - R14
+     - The position of S1 in the tributary's bit stream was not defined.
+       Sending it last instead of first puts 256 bits of each justified frame
+       one position off.
+     - high
+     - S1 is the first bit of the channel's frame. C1 is in bits 7 to 5, C2
+       in bits 4 to 2 and S1 in bit 1 of the control byte.
+     - +test=justification, E1 and T1 with both kinds of justification,
+       recovered bits against the model
+   * - R15
+     - A clamp of 2^(N-2) allowed bits of 4 cycles, shorter than the read
+       prediction, so stale words would be sent.
+     - high
+     - The clamp is 2^(N-4), which gives at least 16 cycles per bit, three
+       times the E1 rate.
+     - RTL assertion in ``nco_slice`` with the word at the upper clamp in
+       +test=slips, and +test=ppm_plus
+   * - R16
+     - Memory BIST never tested the write mask. With A_BIST_BM tied high a
+       mask bit stuck at enable passes March C-, and in traffic it corrupts
+       the neighbouring byte of a channel.
+     - medium
+     - A_BIST_BM is driven from the collar's registers, and a
+       complementary-mask test of 48 operations follows March C-.
+     - +test=bist (per-bank results, injection, cycle count within 12,000)
+       and the netlist BIST simulation on all eight banks

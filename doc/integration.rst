@@ -1,0 +1,274 @@
+.. ============================================================================
+.. integration.rst
+.. Package, board and test hand-off notes
+.. ============================================================================
+
+=================================
+frauenfeld-cru Integration Notes
+=================================
+
+1 Package and supplies
+======================
+
+frauenfeld-cru is a die of about 2.0 x 3.56 mm with seal ring and fill, bonded
+into a 100-ball wire-bond BGA. It has 76 pads, 54 for signals and 22 for
+supplies. The core runs from 1.2 V (VDD, VSS) and the I/O ring from 3.3 V
+(IOVDD, IOVSS). The design is timed from 1.08 V to 1.32 V core and from 3.0 V
+to 3.6 V I/O, between -40 C and 125 C. The pads are spread over the edges as
+below.
+
+=====  ======  ===  ===  =====  =====  =====
+Edge   Signal  VDD  VSS  IOVDD  IOVSS  Total
+=====  ======  ===  ===  =====  =====  =====
+West   11      2    2    2      2      19
+East   32      1    1    1      1      36
+North  7       2    2    1      1      13
+South  4       1    1    1      1      8
+Total  54      6    6    5      5      76
+=====  ======  ===  ===  =====  =====  =====
+
+Core power is planned at 40 mW in traffic and 90 mW during BIST. The 32 east
+outputs switching 10 pF each at E1 rates draw about 5 mW from IOVDD. The east
+edge has only one pair of each supply (balls E7, E8, F7 and F8), so the east
+outputs also draw on the I/O supply through the pad ring from the other edges,
+and the board should decouple IOVDD close to balls F7 and F8.
+
+2 Bond list
+===========
+
+Each pad is bonded to one ball. The balls form a 10 x 10 grid with rows A to K
+(without I) from the die's north edge to its south edge and columns 1 to 10
+from west to east, seen from the top with ball A1 at the north-west corner.
+Each edge's pads go to the balls on the same side of the package, in pad
+order. The order counts from north to south on the west and east edges and
+from west to east on the north and south edges. Supply pads are named by
+their instances in ``cru_chip``. The bond list is given below.
+
+===============================  =====  =====  ====  =======================
+Pad                              Edge   Order  Ball  Pad cell
+===============================  =====  =====  ====  =======================
+IOVDD (``u_pad_west_iovdd_0``)   west   1      A1    ``sg13g2_IOPadIOVdd``
+IOVSS (``u_pad_west_iovss_0``)   west   2      A2    ``sg13g2_IOPadIOVss``
+VDD (``u_pad_west_vdd_0``)       west   3      B1    ``sg13g2_IOPadVdd``
+VSS (``u_pad_west_vss_0``)       west   4      B2    ``sg13g2_IOPadVss``
+``modem_data[7]``                west   5      C1    ``sg13g2_IOPadIn``
+``modem_data[6]``                west   6      C2    ``sg13g2_IOPadIn``
+``modem_data[5]``                west   7      D1    ``sg13g2_IOPadIn``
+``modem_data[4]``                west   8      D2    ``sg13g2_IOPadIn``
+``modem_clk``                    west   9      E1    ``sg13g2_IOPadIn``
+``modem_sof``                    west   10     E2    ``sg13g2_IOPadIn``
+``modem_valid``                  west   11     F1    ``sg13g2_IOPadIn``
+``modem_data[3]``                west   12     F2    ``sg13g2_IOPadIn``
+``modem_data[2]``                west   13     G1    ``sg13g2_IOPadIn``
+``modem_data[1]``                west   14     G2    ``sg13g2_IOPadIn``
+``modem_data[0]``                west   15     H1    ``sg13g2_IOPadIn``
+VSS (``u_pad_west_vss_1``)       west   16     H2    ``sg13g2_IOPadVss``
+VDD (``u_pad_west_vdd_1``)       west   17     J1    ``sg13g2_IOPadVdd``
+IOVSS (``u_pad_west_iovss_1``)   west   18     J2    ``sg13g2_IOPadIOVss``
+IOVDD (``u_pad_west_iovdd_1``)   west   19     K1    ``sg13g2_IOPadIOVdd``
+VDD (``u_pad_north_vdd_0``)      north  1      A3    ``sg13g2_IOPadVdd``
+VSS (``u_pad_north_vss_0``)      north  2      B3    ``sg13g2_IOPadVss``
+IOVDD (``u_pad_north_iovdd_0``)  north  3      C3    ``sg13g2_IOPadIOVdd``
+``spi_cs_n``                     north  4      A4    ``sg13g2_IOPadIn``
+``spi_sclk``                     north  5      B4    ``sg13g2_IOPadIn``
+``spi_mosi``                     north  6      C4    ``sg13g2_IOPadIn``
+``spi_miso``                     north  7      A5    ``sg13g2_IOPadOut16mA``
+``irq_n``                        north  8      B5    ``sg13g2_IOPadOut16mA``
+``core_clk``                     north  9      C5    ``sg13g2_IOPadIn``
+``rst_n``                        north  10     A6    ``sg13g2_IOPadIn``
+IOVSS (``u_pad_north_iovss_0``)  north  11     B6    ``sg13g2_IOPadIOVss``
+VSS (``u_pad_north_vss_1``)      north  12     C6    ``sg13g2_IOPadVss``
+VDD (``u_pad_north_vdd_1``)      north  13     A7    ``sg13g2_IOPadVdd``
+``trib_clk[0]``                  east   1      A10   ``sg13g2_IOPadOut16mA``
+``trib_data[0]``                 east   2      A9    ``sg13g2_IOPadOut16mA``
+``trib_clk[1]``                  east   3      B10   ``sg13g2_IOPadOut16mA``
+``trib_data[1]``                 east   4      B9    ``sg13g2_IOPadOut16mA``
+``trib_clk[2]``                  east   5      B8    ``sg13g2_IOPadOut16mA``
+``trib_data[2]``                 east   6      B7    ``sg13g2_IOPadOut16mA``
+``trib_clk[3]``                  east   7      C10   ``sg13g2_IOPadOut16mA``
+``trib_data[3]``                 east   8      C9    ``sg13g2_IOPadOut16mA``
+``trib_clk[4]``                  east   9      C8    ``sg13g2_IOPadOut16mA``
+``trib_data[4]``                 east   10     C7    ``sg13g2_IOPadOut16mA``
+``trib_clk[5]``                  east   11     D10   ``sg13g2_IOPadOut16mA``
+``trib_data[5]``                 east   12     D9    ``sg13g2_IOPadOut16mA``
+``trib_clk[6]``                  east   13     D8    ``sg13g2_IOPadOut16mA``
+``trib_data[6]``                 east   14     D7    ``sg13g2_IOPadOut16mA``
+``trib_clk[7]``                  east   15     E10   ``sg13g2_IOPadOut16mA``
+``trib_data[7]``                 east   16     E9    ``sg13g2_IOPadOut16mA``
+VDD (``u_pad_east_vdd_0``)       east   17     E8    ``sg13g2_IOPadVdd``
+VSS (``u_pad_east_vss_0``)       east   18     E7    ``sg13g2_IOPadVss``
+IOVDD (``u_pad_east_iovdd_0``)   east   19     F8    ``sg13g2_IOPadIOVdd``
+IOVSS (``u_pad_east_iovss_0``)   east   20     F7    ``sg13g2_IOPadIOVss``
+``trib_clk[8]``                  east   21     F10   ``sg13g2_IOPadOut16mA``
+``trib_data[8]``                 east   22     F9    ``sg13g2_IOPadOut16mA``
+``trib_clk[9]``                  east   23     G10   ``sg13g2_IOPadOut16mA``
+``trib_data[9]``                 east   24     G9    ``sg13g2_IOPadOut16mA``
+``trib_clk[10]``                 east   25     G8    ``sg13g2_IOPadOut16mA``
+``trib_data[10]``                east   26     G7    ``sg13g2_IOPadOut16mA``
+``trib_clk[11]``                 east   27     H10   ``sg13g2_IOPadOut16mA``
+``trib_data[11]``                east   28     H9    ``sg13g2_IOPadOut16mA``
+``trib_clk[12]``                 east   29     H8    ``sg13g2_IOPadOut16mA``
+``trib_data[12]``                east   30     H7    ``sg13g2_IOPadOut16mA``
+``trib_clk[13]``                 east   31     J10   ``sg13g2_IOPadOut16mA``
+``trib_data[13]``                east   32     J9    ``sg13g2_IOPadOut16mA``
+``trib_clk[14]``                 east   33     J8    ``sg13g2_IOPadOut16mA``
+``trib_data[14]``                east   34     J7    ``sg13g2_IOPadOut16mA``
+``trib_clk[15]``                 east   35     K10   ``sg13g2_IOPadOut16mA``
+``trib_data[15]``                east   36     K9    ``sg13g2_IOPadOut16mA``
+VDD (``u_pad_south_vdd_0``)      south  1      K3    ``sg13g2_IOPadVdd``
+VSS (``u_pad_south_vss_0``)      south  2      J3    ``sg13g2_IOPadVss``
+``test_mode``                    south  3      K4    ``sg13g2_IOPadIn``
+``scan_en``                      south  4      J4    ``sg13g2_IOPadIn``
+``bist_done``                    south  5      K5    ``sg13g2_IOPadOut16mA``
+``bist_fail``                    south  6      J5    ``sg13g2_IOPadOut16mA``
+IOVSS (``u_pad_south_iovss_0``)  south  7      K6    ``sg13g2_IOPadIOVss``
+IOVDD (``u_pad_south_iovdd_0``)  south  8      J6    ``sg13g2_IOPadIOVdd``
+===============================  =====  =====  ====  =======================
+
+The ball map below shows the same assignment by position. The 24 balls marked
+NC are not bonded.
+
+===  =============  =============  =====  =========  =========  =====  =============  ============  =============  ============
+Row  1              2              3      4          5          6      7              8             9              10
+===  =============  =============  =====  =========  =========  =====  =============  ============  =============  ============
+A    IOVDD          IOVSS          VDD    spi_cs_n   spi_miso   rst_n  VDD            NC            trib_data[0]   trib_clk[0]
+B    VDD            VSS            VSS    spi_sclk   irq_n      IOVSS  trib_data[2]   trib_clk[2]   trib_data[1]   trib_clk[1]
+C    modem_data[7]  modem_data[6]  IOVDD  spi_mosi   core_clk   VSS    trib_data[4]   trib_clk[4]   trib_data[3]   trib_clk[3]
+D    modem_data[5]  modem_data[4]  NC     NC         NC         NC     trib_data[6]   trib_clk[6]   trib_data[5]   trib_clk[5]
+E    modem_clk      modem_sof      NC     NC         NC         NC     VSS            VDD           trib_data[7]   trib_clk[7]
+F    modem_valid    modem_data[3]  NC     NC         NC         NC     IOVSS          IOVDD         trib_data[8]   trib_clk[8]
+G    modem_data[2]  modem_data[1]  NC     NC         NC         NC     trib_data[10]  trib_clk[10]  trib_data[9]   trib_clk[9]
+H    modem_data[0]  VSS            NC     NC         NC         NC     trib_data[12]  trib_clk[12]  trib_data[11]  trib_clk[11]
+J    VDD            IOVSS          VSS    scan_en    bist_fail  IOVDD  trib_data[14]  trib_clk[14]  trib_data[13]  trib_clk[13]
+K    IOVDD          NC             VDD    test_mode  bist_done  IOVSS  NC             NC            trib_data[15]  trib_clk[15]
+===  =============  =============  =====  =========  =========  =====  =============  ============  =============  ============
+
+3 Clocks and reset
+==================
+
+``core_clk`` (ball C5) must run at 100 MHz in functional use and during BIST.
+Its jitter must fit within the 0.3 ns setup uncertainty for which the chip is
+timed. ``modem_clk`` (ball E1) runs at up to 25 MHz, and the modem launches
+``modem_data``, ``modem_sof`` and ``modem_valid`` on its rising edge, so that
+they reach the pads between 2 ns and 18 ns after that edge (frauenfeld-cru
+Interface Specification, section 2). ``spi_sclk`` (ball B4) runs at up to 10 MHz and is
+held low between transfers. The three clocks are unrelated, and none needs a
+fixed phase to another.
+
+``rst_n`` (ball A6) is asynchronous and must stay low for at least 100 ns
+after the supplies and ``core_clk`` are stable, with ``spi_cs_n`` high and
+``spi_sclk`` low. ``core_clk`` must keep running after release, since the core
+leaves reset on its second edge. The first SPI transfer may start 100 ns after
+``rst_n`` rises.
+
+4 SPI host set-up
+=================
+
+The host runs SPI mode 0 (clock idle low, data sampled on rising edges) at up
+to 10 MHz, with a read of 48 clocks and a write of 40 clocks
+(frauenfeld-cru Interface Specification, section 4). ``spi_mosi`` and
+``spi_cs_n`` must be stable 60 ns before the rising edge that samples them,
+which is the 10 MHz period less the 40 ns input delay. A host that changes
+``spi_mosi`` on the falling edge at a 50% duty cycle gives only half a period
+of setup, so it must run at 8.3 MHz or less (a period of at least 120 ns).
+``spi_cs_n`` falls at least 60 ns before the first rising edge and stays high
+for at least 100 ns between transfers. The chip changes ``spi_miso`` only
+after a rising edge and makes it valid within 55 ns, so the host samples it at
+the next rising edge with 45 ns of setup at 10 MHz.
+
+A host brings the chip up as follows. Each step is one SPI transfer, and
+successive writes are at least 4 us apart, which meets every soft reset's
+minimum length.
+
+1. Read ``ID`` (0x00) and check 0x4352_0001.
+2. Write ``CH_RESET`` = 0xFFFF.
+3. Write ``CH_TYPE``, ``START_FILL``, ``LOOP`` and ``IRQ_ENABLE`` as the
+   application needs.
+4. Write ``CH_RESET`` = 0 and ``CH_ENABLE`` with the channels in use.
+5. Wait for ``STATUS.IN_FRAME``, then for the RUN bit of each channel, which
+   is set once its store has reached the start fill (4 ms for E1 at the reset
+   value).
+
+``irq_n`` (ball B5) is an active-low level driven both high and low, so it
+cannot be wired with other interrupt outputs. It stays low while any enabled
+``IRQ_STATUS`` bit is set, and the host clears the bits it has served by
+writing 1 to them.
+
+5 Tributary outputs
+===================
+
+Each ``trib_clk`` and ``trib_data`` pin drives an ``sg13g2_IOPadOut16mA`` pad
+and is timed into 10 pF, board trace and receiver together, with 8 ns of
+output delay over two core cycles. The two pins of a tributary leave the chip
+within 2 ns of each other into equal 10 pF loads, so the board gives both
+traces of a pair the same length and load to keep that skew at the receiver.
+The pairs sit on neighbouring balls in the same row.
+
+The receiver samples ``trib_data`` on the rising edge of ``trib_clk``, which
+comes halfway through the bit while the data changes at the falling edge. At
+the E1 nominal rate this leaves about 230 ns of setup and hold after the 10 ns
+of clock jitter and 2 ns of pair skew are taken off, and at the highest
+clamped rate (6.25 MHz) about 68 ns. The recovered clock's edges sit on the
+100 MHz grid, so it carries up to 10 ns of peak-to-peak jitter. A disabled or
+refilling channel sends all ones.
+
+6 Test pins
+===========
+
+The input pads have no pull resistors. On the application board ``test_mode``
+(ball K4) and ``scan_en`` (ball J4) are tied low. ``bist_done`` (ball K5) and
+``bist_fail`` (ball J5) are levels that a tester reads without a clock, and
+they may be left open in the application.
+
+7 BIST hand-off
+===============
+
+A tester checks the eight memories as follows. The protocol is given in the
+frauenfeld-cru Interface Specification, section 6.
+
+1. Apply the supplies, run ``core_clk`` at 100 MHz, hold ``test_mode`` and
+   ``scan_en`` low, and pulse ``rst_n`` low for at least 100 ns.
+2. Write ``BIST_CONTROL`` = 0x0000_0001 over SPI.
+3. Wait for ``bist_done`` high, which comes within 12,000 core cycles
+   (120 us). ``bist_fail`` low means that every bank passed.
+4. Read ``BIST_STATUS`` for the result of each bank and ``BIST_CYCLES`` for
+   the length of the run.
+5. For each bank b, write ``BIST_CONTROL`` with START and INJECT bit b set
+   (0x0000_0001 + 2^(8+b), for example 0x0000_0101 for bank 0) and check that
+   ``bist_fail`` rises and ``BIST_STATUS`` bits 15:8 show bank b alone. This
+   shows each bank's compare path.
+6. Write ``BIST_CONTROL`` = 0 to clear INJECT.
+
+The same run on the gate-level netlist, with all eight banks passing, is part
+of sign-off.
+
+8 Scan hand-off
+===============
+
+A tester applies scan patterns as follows. The protocol is given in the
+frauenfeld-cru Interface Specification, section 7. The scan balls are listed
+below.
+
+=====  =================  ====  ==================  ====
+Chain  Scan in            Ball  Scan out            Ball
+=====  =================  ====  ==================  ====
+0      ``modem_data[0]``  H1    ``trib_data[12]``   H7
+1      ``modem_data[1]``  G2    ``trib_data[8]``    F9
+2      ``modem_data[2]``  G1    ``trib_data[4]``    C7
+3      ``modem_data[3]``  F2    ``trib_data[0]``    A9
+=====  =================  ====  ==================  ====
+
+1. With ``rst_n`` low, set ``test_mode`` high and keep it high until the test
+   ends.
+2. Run ``core_clk`` with a period of at least 40 ns and release ``rst_n``.
+3. Shift with ``scan_en`` high for as many cycles as the longest chain, drive
+   the inputs 2 ns to 18 ns after each rising edge of ``core_clk``, and strobe
+   the scan outputs in the last 8 ns before the next rising edge.
+4. Capture with ``scan_en`` low, then unload by shifting again.
+5. Pull ``rst_n`` low, set ``test_mode`` low and release ``rst_n`` after at
+   least 100 ns to return to functional use.
+
+The chain lengths, equal within 5%, come from the stitched netlist, and the
+measured figures are recorded with the runs. The Makefile builds the hand-off
+views (GDS, LEF, Liberty, netlist, SPEF and SDC) from which test patterns and
+board timing are taken.

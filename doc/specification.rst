@@ -1,0 +1,1563 @@
+.. ============================================================================
+.. specification.rst
+.. Design, clocking and floorplan of frauenfeld-cru
+.. ============================================================================
+
+============================
+frauenfeld-cru Specification
+============================
+
+1 Design
+========
+
+frauenfeld-cru is a 16-channel E1/T1 desynchronizer and clock recovery chip
+for the indoor unit of a microwave backhaul radio. It is built in IHP SG13G2,
+runs its core at 100 MHz and keeps the pinout of its predecessor. A modem
+delivers the radio frame as bytes on the west edge. The chip aligns and
+descrambles the frame's TDM container, splits it into 16 tributaries and
+writes their bits into an elastic store of eight 1024 x 32 SRAM banks. For
+each tributary a DPLL steers a numerically controlled oscillator (NCO) from
+the store's fill level and from the frame's justification events, and the NCO
+clocks the tributary out of the store on the east edge as a data pin and a
+recovered clock pin. Configuration, counters and the memory BIST are reached
+over SPI on the north edge.
+
+1.1 Data flow
+-------------
+
+Bytes enter ``modem_if`` on ``modem_clk`` and cross to ``core_clk`` through a
+16-entry FIFO. The ``deframer`` takes one byte at a time from the FIFO,
+descrambles it, decodes the justification control and passes each data byte's
+bits on with their channel number. The store controller ``es_ctrl`` places
+those bits at the channel's write pointer and writes them into the channel's
+bank through the pin registers of ``es_bank``, one per SRAM. Two channels
+share a bank. The ``dpll`` visits the channels in turn, computes a new
+frequency word from each channel's fill and justification history in one
+shared PI filter and broadcasts it to the channel's ``nco_slice``. Each slice
+advances its phase by the frequency word every cycle, asks for the next word
+of the store shortly before it needs it and shifts the word out on its
+``trib_data`` pin with the recovered clock on its ``trib_clk`` pin.
+``spi_slave`` receives SPI transfers on ``spi_sclk`` and hands them to the
+register file ``reg_file``, which also holds the counters and the interrupt.
+``bist_ctrl`` runs the March test of all eight banks at once through a collar
+in each ``es_bank``.
+
+The chip is implemented flat as one level, ``cru_chip``, which holds the pad
+ring, the core ``cru_core`` (instance ``u_core``) and the eight macros. At
+about 31,000 cells one placement run is affordable, and a hardened partition
+would add a boundary to every west-to-east path without shortening any run.
+
+1.2 Units
+---------
+
+The core is made of the units below. Cell counts are planned figures for
+synthesis with scan flops at an accumulator width of 32. The measured counts
+are recorded with the runs and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 40 10 8 14
+
+   * - Unit
+     - Instance in ``cru_core``
+     - Job
+     - Clock
+     - Cells
+     - Region
+   * - ``modem_if``
+     - ``u_modem_if``
+     - pad capture, clock-crossing FIFO (16 x 9 bits, Gray pointers)
+     - modem_clk, core_clk
+     - 600
+     - west strip
+   * - ``deframer``
+     - ``u_deframer``
+     - alignment, loss-of-frame timer, descrambling, demultiplexing,
+       majority decode of justification control, bit selection
+     - core_clk
+     - 3,500
+     - west strip
+   * - ``es_ctrl``
+     - ``u_es_ctrl``
+     - write and read pointers, fill levels, bank arbitration, slips
+     - core_clk
+     - 3,000
+     - central band
+   * - ``es_bank`` x 8
+     - ``gen_bank[b].u_bank``
+     - macro pin registers, read-data capture, BIST collar, macro wrapper
+       ``u_sram``
+     - core_clk
+     - 450 each
+     - bank channel
+   * - ``dpll``
+     - ``u_dpll``
+     - per-channel state, leak, shared PI filter, frequency-word broadcast
+     - core_clk
+     - 4,000
+     - central band
+   * - ``nco_slice`` x 16
+     - ``gen_nco[c].u_nco``
+     - phase accumulator, frequency word, read prediction, serializer,
+       output registers
+     - core_clk
+     - 600 each
+     - east strip
+   * - ``spi_slave``
+     - ``u_spi``
+     - SPI shift register and request handshake
+     - spi_sclk, core_clk
+     - 400
+     - north band
+   * - ``reg_file``
+     - ``u_regs``
+     - configuration, counters, status, interrupt
+     - core_clk
+     - 5,500
+     - north and central band
+   * - ``bist_ctrl``
+     - ``u_bist``
+     - March C- and mask test sequencer, result collection
+     - core_clk
+     - 700
+     - north band
+   * - wrappers
+     - ``u_modem_clk_mux``, ``u_spi_clk_mux``, ``u_core_rst_sync``,
+       ``u_modem_rst_sync`` and others
+     - clock gates, clock muxes, synchronizers, reset synchronizers, SRAM
+     - all
+     - 300
+     - beside their users
+
+The planned total is 31,200 cells. Kit cells are instantiated only inside the
+wrapper modules ``clock_gate``, ``clock_mux``, ``synchronizer``,
+``reset_synchronizer`` and ``sram_1024x32``.
+
+1.3 Accumulator width
+---------------------
+
+The parameter ``ACC_WIDTH`` (written N below) sets the width of the NCO phase,
+the frequency words and the filter's integrator. It is planned at 32 and
+accepted from 28 to 36. It costs about 120 cells per bit over the 16 channels,
+so the accepted range moves the count by about 500 cells either way. The final
+value is chosen after the first synthesis. One count of a frequency word is
+100 MHz / 2^N, which is 0.0233 Hz or 0.011 ppm of E1 at N = 32.
+
+2 Modem interface
+=================
+
+``modem_if`` registers ``modem_data``, ``modem_sof`` and ``modem_valid`` at
+the pads on the rising edge of ``modem_clk``. A byte is written into the FIFO
+when its registered valid is high, the FIFO is not full and the modem domain
+is out of reset. The FIFO holds 16 entries of 9 bits (sof and data) and
+crosses to ``core_clk`` with Gray-coded pointers, each synchronized by two
+flops.
+
+The core side pops at most one byte every three core cycles into the FIFO
+output register, which drives ``byte_valid`` (a one-cycle pulse),
+``byte_sof`` and ``byte_data``. The load of this register is edge 0 of the
+write pipeline (section 4.2). Popping every third cycle gives 33.3 Mbyte/s
+against at most 25 Mbyte/s offered, so the FIFO cannot fill within the stated
+clock range. A byte offered while it is full is dropped. There is no
+back-pressure towards the modem.
+
+3 Deframer
+==========
+
+3.1 Frame format
+----------------
+
+A radio frame lasts 125 us nominally. Its first byte carries ``modem_sof``
+and takes position 0, and each following valid byte increments the position,
+which saturates at 530. A new ``modem_sof`` restarts the count at 0 even when
+the frame was short, and the rest of the short frame is lost. The positions
+carry the fields below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Position
+     - Content
+   * - 0, 1
+     - alignment word 0xF6, 0x28 (not scrambled)
+   * - 2 to 17
+     - control byte of channel (position - 2)
+   * - 18 to 529
+     - data byte k = position - 18, in round k / 16 (0 to 31), for channel
+       k mod 16
+   * - 530 and above
+     - other traffic, ignored
+
+3.2 Descrambler
+---------------
+
+Positions 2 to 529 are descrambled by the frame-synchronous polynomial
+x^7 + x^6 + 1. A 7-bit register s is set to 0x7F before position 2. It
+advances once for each bit of each of these bytes, from bit 7 of the byte down
+to bit 0, whatever the byte carries. Each bit is treated as follows::
+
+    k   = s[6] ^ s[5]
+    s   = ((s << 1) | k) & 0x7F
+    bit = bit ^ k
+
+3.3 Control byte and justification
+----------------------------------
+
+After descrambling, the control byte of each channel carries the fields below.
+C1 and C2 are each the majority of their three copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit
+     - Field
+   * - 7, 6, 5
+     - three copies of C1 (negative justification)
+   * - 4, 3, 2
+     - three copies of C2 (positive justification)
+   * - 1
+     - S1, the justification opportunity bit
+   * - 0
+     - reserved, ignored
+
+C1 = 1 means that S1 carries data, so the channel gets one bit more in this
+frame. C2 = 1 means that the channel's last data bit of the frame is a stuff
+bit, which is dropped. C1 and C2 both decoding to 1 count one ``JUST_ERRORS``
+event and are taken as no justification. The decoded flags of each channel
+are cleared at position 0 of every frame.
+
+Bit 7 of a data byte is the first bit in time. When S1 carries data it is sent
+first, ahead of bit 7 of the channel's round 0 byte, so S1 is the first bit of
+the channel's frame in the output stream. ``CH_TYPE[c]`` selects T1 for
+channel c, which uses the first 193 bit positions of its 256. The number of
+bits that each data byte gives is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 24 26 24
+
+   * - Type
+     - Round
+     - No justification
+     - C1 = 1
+     - C2 = 1
+   * - E1
+     - 0
+     - 8 (bits 7 to 0)
+     - 9 (S1, then bits 7 to 0)
+     - 8
+   * - E1
+     - 1 to 30
+     - 8
+     - 8
+     - 8
+   * - E1
+     - 31
+     - 8
+     - 8
+     - 7 (bits 7 to 1)
+   * - T1
+     - 0
+     - 8
+     - 9 (S1, then bits 7 to 0)
+     - 8
+   * - T1
+     - 1 to 23
+     - 8
+     - 8
+     - 8
+   * - T1
+     - 24
+     - 1 (bit 7)
+     - 1 (bit 7)
+     - 0
+   * - T1
+     - 25 to 31
+     - 0
+     - 0
+     - 0
+
+An E1 frame therefore gives 256, 257 (C1) or 255 (C2) bits of a channel, and
+a T1 frame 193, 194 or 192.
+
+3.4 Alignment and loss of frame
+-------------------------------
+
+The alignment state is OUT after reset, or IN. At position 1 of each frame the
+word at positions 0 and 1 is judged good (0xF6, 0x28) or bad. Two consecutive
+good words move the state from OUT to IN, and four consecutive bad words move
+it from IN to OUT. Each bad word counts one ``ALIGN_ERRORS`` event, in either
+state. A frame is processed, which means that its control and data bytes are
+used, when the state after its alignment word is IN.
+
+A timer counts core cycles since the last byte with sof was popped from the
+FIFO. On reaching 18,750 cycles (1.5 frames) it forces the state to OUT and
+clears the count of good words. This covers a stopped modem clock, which
+delivers neither ``modem_sof`` nor bad words. Each transition from IN to OUT,
+by either cause, sets the LOF interrupt bit. Out of frame no bits are passed
+on, and each DPLL holds its frequency while the store rides through the gap
+(section 5.3).
+
+3.5 Output to the store controller
+----------------------------------
+
+The deframer's output register is loaded at edge 1 of the write pipeline. It
+holds ``wr_valid``, ``wr_chan``, ``wr_count`` (1 to 9), ``wr_bits[8:0]``
+left-aligned with ``wr_bits[8]`` first in time, and ``wr_just[1:0]``. Bit 0
+of ``wr_just`` marks the byte that carries S1 (one bit more) and bit 1 marks
+the byte that lost its stuff bit (one bit fewer). At most one of them is set.
+A byte that gives no bits produces no ``wr_valid``. Note that for T1 the byte
+that loses the stuff bit (round 24) gives no bits, so a T1 positive
+justification reaches the DPLL only as the one-bit step in fill. The deframer
+also drives the level ``in_frame`` and the event pulses ``ev_align_error``,
+``ev_just_error`` and ``ev_lof``.
+
+4 Elastic store
+===============
+
+4.1 Addressing and bit order
+----------------------------
+
+Channel c is stored in bank c / 2, in the half selected by address bit 9 =
+c[0]. Its 512 words hold 16,384 bits, which is 8.0 ms of E1 and 10.6 ms of T1.
+The write pointer ``wr_ptr`` and the read pointer ``rd_ptr`` of a channel
+count bits and wrap modulo 16,384. Stream bit p is held in word p[13:5] at bit
+31 - p[4:0], so the first bit in time of a word is bit 31, and the serializer
+sends bit 31 first.
+
+4.2 Write pipeline
+------------------
+
+A byte's 7, 8 or 9 bits are written as soon as the byte arrives, with the
+macro's bit mask (A_BM) selecting them, so no byte waits for the rest of its
+word. A byte whose bits straddle two words takes a second write in the next
+cycle. The stages are listed below, with edges counted from the load of the
+FIFO output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 0
+     - FIFO output register in ``modem_if``
+   * - 1
+     - descrambling, classification, majority decode or bit selection, into
+       the deframer output register
+   * - 2
+     - placement register in ``es_ctrl``: word ``wr_ptr[13:5]``, offset
+       ``wr_ptr[4:0]``, count and bits, and ``wr_ptr[c] += count``
+   * - 3
+     - address, data, mask and enables in the pin registers of ``es_bank``
+   * - 4
+     - second write when offset + count > 32, the rest going to the next word
+       from bit 31
+   * - 7 at most
+     - last write of the byte at the macro pins (required, and asserted in
+       ``es_ctrl`` and ``es_bank``)
+
+A write drives A_MEN = A_WEN = 1 and A_REN = 0. A_BM holds ones at the
+written bits and A_DIN holds the bits at their positions, with zeros
+elsewhere. Bytes of a channel that is in reset or disabled, and all bytes
+while BIST holds the store, are not written, but ``wr_ptr`` still advances.
+
+4.3 Read pipeline
+-----------------
+
+Each slice predicts the phase wrap W that begins its next word, and the bank
+reads that word just in time, so the bits in flight between store and pad are
+a constant that the DPLL does not need to see. The stages are listed below,
+with c0 the edge at which the read is in the pin registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Stage
+   * - W - 8
+     - the slice finds that its phase will wrap 8 cycles later (section 6.4)
+   * - W - 7
+     - ``rd_req`` registered in the slice
+   * - c0 = W - 6
+     - arbiter loads the bank's pin registers, or at W - 5 when the bank's
+       other channel reads at W - 6
+   * - c0 + 1
+     - macro samples the address
+   * - c0 + 2
+     - ``capture_q`` in ``es_bank`` at the pin edge, with ``rd_valid`` and
+       ``rd_chan``
+   * - c0 + 3
+     - the slice takes the word into its shift register
+   * - W, at most c0 + 6
+     - first bit (bit 31) in the slice's output register and at the pad
+
+The read-to-pad latency is therefore 6 cycles, or 5 for the second read of a
+bank. An assertion in ``nco_slice`` checks that each read reaches its first
+bit at the pad within 6 cycles.
+
+4.4 Bank arbitration
+--------------------
+
+Reads win over writes at a bank. When both channels of a bank read in one
+cycle, the lower channel number goes first. The writes of a bank are served in
+order from a queue of two bytes. A channel reads once per word, which is at
+least 512 cycles at the highest clamped rate, so a bank sees at most two read
+cycles in any stretch of 16 cycles, and the FIFO delivers at most one byte
+every three cycles.
+
+The worst meeting of reads and writes at a bank is worked out below. Byte A of
+channel 2b leaves the FIFO at edge 0 and straddles two words. Byte B of
+channel 2b + 1, the next position of the round, follows three cycles later
+and also straddles. Both channels of the bank read at edges 3 and 4. Byte C
+belongs to another bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 36
+
+   * - Edge
+     - FIFO output
+     - Deframer
+     - Placement
+     - Pins of bank b
+   * - 0
+     - A
+     -
+     -
+     -
+   * - 1
+     -
+     - A
+     -
+     -
+   * - 2
+     -
+     -
+     - A
+     -
+   * - 3
+     - B
+     -
+     -
+     - read, channel 2b
+   * - 4
+     -
+     - B
+     -
+     - read, channel 2b + 1
+   * - 5
+     -
+     -
+     - B
+     - A, first write
+   * - 6
+     - C
+     -
+     -
+     - A, second write
+   * - 7
+     -
+     - C
+     -
+     - B, first write
+   * - 8
+     -
+     -
+     - C
+     - B, second write
+
+Byte A ends at its edge 6, and byte B at edge 8, which is its edge 5. With the
+two reads at edges 6 and 7 instead, A is written at 3 and 4, and B ends at
+edge 9, which is its edge 6. No third read can join, so the last write of each
+byte is at the pins
+by its edge 6, one cycle inside the required 7.
+
+4.5 Channel states, start fill and slips
+----------------------------------------
+
+The read side of each channel is in state REFILL or RUN and keeps
+``next_word`` (9 bits), ``rd_ptr`` (14 bits, bits started) and a tracking
+flag. D denotes (``wr_ptr`` - 32 x ``next_word``) mod 16,384, the bits stored
+beyond the start of the next word. The start fill is ``START_FILL`` x 64 bits,
+where a register value of 0 is taken as 1 and values above 253 as 253. Its
+reset value of 128 gives 8,192 bits. The state changes below define the store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Condition
+     - Action
+   * - ``rst_n``, channel reset or disable, BIST holding the store
+     - state REFILL, tracking cleared, and ``next_word`` := ``wr_ptr[13:5]``
+       + 1 in each cycle while the cause lasts
+   * - REFILL and D in [start fill, 16,320)
+     - state RUN
+   * - RUN, read request, D < 64 or D >= 16,320 (empty)
+     - empty slip: ``SLIP_COUNT[c]`` + 1, SLIP interrupt, state REFILL,
+       ``next_word`` := ``wr_ptr[13:5]`` + 1 once, no read
+   * - RUN, read request, otherwise
+     - read word ``next_word``, ``rd_ptr`` := 32 x ``next_word``,
+       ``next_word`` + 1, tracking set
+   * - RUN with tracking set, a byte placed, and (new ``wr_ptr`` -
+       ``rd_ptr``) mod 16,384 >= 16,320 (full)
+     - full slip: ``SLIP_COUNT[c]`` + 1, SLIP interrupt, ``next_word`` :=
+       (new ``wr_ptr`` - start fill)[13:5], tracking cleared. The byte is
+       still written, and the next read resumes from ``next_word``.
+   * - bit pulse from the slice
+     - ``rd_ptr`` + 1
+
+A channel in REFILL issues no reads, so its slice sends all ones (AIS) at
+each word boundary until the store holds start-fill bits written after the
+cause ended. This applies after reset, after BIST and after an empty slip, so
+old or undefined contents of the store are not sent. A full slip discards
+the oldest whole words down to the start fill. The full check applies only
+while tracking is set, and an empty slip leaves RUN, so one event counts one
+slip. The empty check may use pointers one cycle old, which the 64-bit margin
+covers.
+
+After ``rst_n`` both pointers are 0 and ``next_word`` is 1. Each channel
+restarts from start fill after reset, BIST and any empty slip, so the store
+needs no initialization.
+
+4.6 Fill seen by the DPLL
+-------------------------
+
+The fill of a channel is (``wr_ptr`` - ``rd_ptr``) mod 16,384 bits. It is
+valid for tracking only in RUN with tracking set. A byte's fill step and its
+justification event (section 5.2) are both made at placement, so a DPLL visit
+sees either both or neither.
+
+4.7 Bank logic and macro pins
+-----------------------------
+
+The banks are ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` macros behind the wrapper
+``sram_1024x32``. The pin registers ``pin_addr_q``, ``pin_din_q``,
+``pin_bm_q``, ``pin_men_q``, ``pin_wen_q`` and ``pin_ren_q`` drive the A_*
+pins with no logic between. ``capture_q`` takes A_DOUT two cycles after a read
+is issued and is placed within 50 um of the macro's pin edge. The only other
+load on A_DOUT is the BIST compare register. The BIST collar drives the
+A_BIST_* pins from its registers, so the macro's BIST multiplexer is the
+only switch between functional and test access. A_DLY is tied to 1, and A_CLK
+and A_BIST_CLK both take ``core_clk``. No access is made in the cycle before
+or after A_BIST_EN changes (section 10.1).
+
+5 DPLL
+======
+
+5.1 Schedule and state
+----------------------
+
+A free-running 6-bit slot counter, cleared by ``rst_n``, schedules the filter.
+Channel c = slot[5:2] is visited for four cycles, so each channel is visited
+every 64 cycles (640 ns). The fill, the tracking flag, the channel's reset
+state, ``in_frame`` and the pending justification are sampled in the first
+cycle of the visit (slot[1:0] = 0), and the broadcast leaves the filter in its
+last cycle. Each channel keeps the state below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 20 30
+
+   * - State
+     - Units
+     - Range
+     - Reset
+   * - ``integ``
+     - 2^-16 of a frequency-word count, signed
+     - WMIN x 2^16 to WMAX x 2^16
+     - nominal x 2^16
+   * - ``leak``
+     - 2^-16 bit, signed
+     - -2^30 to 2^30, saturating
+     - 0
+   * - ``last_fill``
+     - bits
+     - 0 to 16,383
+     - 0
+   * - pending justification
+     - bits, signed
+     - one event between visits
+     - 0
+
+The nominal words and the clamp limits are given below for N bits and for
+N = 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - Word
+     - Value
+     - N = 32
+     - Rate
+   * - E1 nominal
+     - round(2^N x 2.048 / 100)
+     - 87,960,930
+     - 2.048 MHz, 48.8 cycles per bit
+   * - T1 nominal
+     - round(2^N x 1.544 / 100)
+     - 66,314,295
+     - 1.544 MHz, 64.8 cycles per bit
+   * - WMIN
+     - 2^(N-7)
+     - 33,554,432
+     - 781.25 kHz, 128 cycles per bit
+   * - WMAX
+     - 2^(N-4)
+     - 268,435,456
+     - 6.25 MHz, 16 cycles per bit
+
+5.2 Justification and leak
+--------------------------
+
+``es_ctrl`` reports each byte's justification at placement. A byte that
+carries S1 subtracts one bit (65,536 units) from the channel's leak, and a
+byte that lost its stuff bit adds one bit. The fill steps by one bit at the
+same moment, so the two cancel in the phase error. The leak then decays by
+``LEAK`` units per visit, and the step reaches the NCO as a ramp. One unit per
+visit is 2^-16 x 1.5625 MHz = 23.84 bit/s, so the reset value of 5 gives
+119 bit/s, or 58 ppm of E1. Pending events are applied at the channel's next
+visit when that visit runs the filter, and dropped at other visits, where the
+leak is either cleared or follows the fill.
+
+5.3 Visit
+---------
+
+At each visit one of the four cases below applies, in this order of
+precedence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Channel
+     - Action
+   * - in reset or disabled
+     - ``integ`` := nominal x 2^16, ``leak`` := 0, ``last_fill`` := fill,
+       broadcast the nominal word
+   * - not tracking (REFILL, after a full slip until the next read, BIST)
+     - ``leak`` := 0, ``last_fill`` := fill, ``integ`` held, no broadcast, so
+       the slice keeps its word
+   * - tracking, out of frame
+     - ``leak`` := sat(``leak`` + (``last_fill`` - fill) x 65,536),
+       ``last_fill`` := fill, ``integ`` held, no broadcast
+   * - tracking, in frame
+     - the filter step of section 5.4, then broadcast
+
+Out of frame the store keeps sending while nothing is written, so the fill
+falls. The leak takes up each change, which keeps the phase error at its
+value before the gap and the NCO at its frequency. When the frame returns the
+leak decays at the ``LEAK`` rate, so the missing bits are made up by a bounded
+ramp of the phase error rather than a step in frequency.
+
+5.4 Filter arithmetic
+---------------------
+
+The filter step runs as follows, on signed two's complement values.
+
+1. ``leak`` := sat(``leak`` + pending x 65,536, -2^30, 2^30), with a byte that
+   carried S1 counting -1 and a byte that lost its stuff bit +1.
+2. e := (fill - start fill) x 2^16 + ``leak``, in units of 2^-16 bit.
+3. ``integ`` := sat(``integ`` + (e >>> KI), WMIN x 2^16, WMAX x 2^16).
+4. word := sat((``integ`` + (e << KP)) >>> 16, WMIN, WMAX).
+5. Broadcast the channel number and word.
+6. ``leak`` moves toward 0 by ``LEAK`` units and stops at 0.
+7. ``last_fill`` := fill.
+
+The shift >>> is an arithmetic right shift, so it rounds toward minus
+infinity (floor), and << KP is a multiplication by 2^KP. Saturation is to the
+closed range given. Each intermediate is wide enough that nothing wraps
+before saturation. e fits 32 bits signed, the sum in step 3 N + 14 bits
+signed (46 at N = 32), and the sum in step 4 56 bits signed for any N from 28
+to 36 with KP up to 23. For larger KP the proportional term may be saturated
+to N + 14 bits, which leaves the word unchanged because the saturated term
+already drives it to a limit. Fill and start fill are taken as unsigned 14-bit
+values, and ``last_fill`` - fill as a signed difference.
+
+``KP`` (0 to 31), ``KI`` (0 to 31) and ``LEAK`` (0 to 255) are set over SPI,
+with reset values 10, 20 and 5. A phase error of one bit moves the word by
+2^KP counts at once and the integrator by 2^-KI counts per visit. The word is
+saturated to a nonzero minimum before the broadcast, so the NCO keeps running
+under all conditions. A channel reset returns the integrator and the slice's
+word to nominal.
+
+The broadcast bus to the slices carries ``bcast_valid``, ``bcast_chan[3:0]``
+and ``bcast_word[N-1:0]`` from a register.
+
+6 NCO and serializer
+====================
+
+6.1 Phase and recovered clock
+-----------------------------
+
+Each ``nco_slice`` adds its frequency word to an N-bit phase every cycle. A
+wrap is the carry out of that addition and begins a new bit. The phase is
+cleared by ``rst_n`` only. The ``trib_clk`` output register takes the most
+significant bit of the new phase, so the recovered clock falls at each wrap,
+together with the data, and rises halfway through the bit.
+
+6.2 Frequency word
+------------------
+
+The word resets to the nominal value of the channel's type. A broadcast for
+the channel loads ``pending_word``, and at the next wrap the word takes
+``pending_word``. A later broadcast before that wrap replaces the pending
+value, and a broadcast in the same cycle as a wrap takes effect at the
+following wrap. Because the word changes only at wraps, the slice always knows
+the length of the bit in progress.
+
+The word lies between WMIN and WMAX. The upper limit 2^(N-4) gives at least
+16 cycles per bit, three times the E1 rate, which is longer than the 8 cycles
+of the read prediction, so no word is sent before it has been read. The lower
+limit 2^(N-7) gives at most 128 cycles per bit, so a wrap, at which resets,
+AIS and new words act, always comes.
+
+6.3 Serializer
+--------------
+
+A bit counter (0 to 31) advances at each wrap. A read word is taken into the
+shift register during the last bit of the word before, whose last bit is
+already in the output register. At a wrap with the counter at 31, the word
+boundary, the slice starts the read word when one has arrived since the last
+boundary (``rd_valid`` for the channel), and sends all ones (AIS) for the
+next 32 bits otherwise. The word is sent from bit 31 down. The ``trib_data``
+output register changes only at wraps. At each wrap that starts a bit of a
+read word the slice sends a registered ``bit_pulse`` to ``es_ctrl``. After
+``rst_n`` the slice sends AIS from its first wrap until its first read
+word.
+
+A channel reset or disable is seen at a wrap. It sets the word to nominal and
+the bit counter to 0, drops a read word that has not started and sends AIS.
+While the reset lasts each wrap repeats this, so the counter reaches no word
+boundary.
+
+6.4 Read prediction
+-------------------
+
+During the last bit of a word (counter 31) the slice compares phase + 8 x word
+with 2^N in N + 3 bits. The first cycle in which it is reached is exactly 8
+cycles before the wrap, because the word cannot change before that wrap and a
+bit lasts at least 16 cycles. ``rd_req`` is registered at the next edge, W - 7
+(section 4.3). Requests of a channel in REFILL are ignored by ``es_ctrl``.
+
+6.5 East outputs
+----------------
+
+The east outputs never change in two consecutive cycles. The clamp gives at
+least 8 cycles between edges of ``trib_clk``, and ``trib_data`` changes only at
+wraps, which come at least 16 cycles apart. Resets, AIS and enable changes
+take effect only at wraps for the same reason. ``rst_n`` clears both outputs
+asynchronously, and the rule holds from the first edge after its release.
+This is what makes the east output paths two-cycle paths (section 13.5). The
+current word of each slice is also passed to ``reg_file`` for the ``FREQ``
+registers.
+
+7 Registers and SPI
+===================
+
+``spi_slave`` shifts SPI transfers on ``spi_sclk`` (SPI mode 0) and passes
+each request to the core through a toggle handshake, with the address and data
+held until the core acknowledges. The core side performs a one-cycle access to
+``reg_file``, which holds the configuration, counters, status and interrupt
+listed in the frauenfeld-cru Interface Specification, section 5. The
+transfer format is given in its section 4, and the outcome of each meeting of
+requests in its section 8.
+
+8 Clocks and modes
+==================
+
+8.1 Clocks
+----------
+
+The chip has the three clocks below. Each constraint clock takes its port's
+name. Setup uncertainty is 0.3 ns and hold uncertainty 50 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 40
+
+   * - Clock
+     - Pad
+     - Period
+     - Registers
+   * - ``core_clk``
+     - north
+     - 10 ns, 40 ns in shift
+     - almost all, and both clock pins of every macro
+   * - ``modem_clk``
+     - west
+     - 40 ns (up to 25 MHz)
+     - pad capture, FIFO write side
+   * - ``spi_sclk``
+     - north
+     - 100 ns (up to 10 MHz)
+     - SPI shift register, bit counter, request toggle
+
+8.2 Crossings
+-------------
+
+``modem_clk`` and ``spi_sclk`` are asynchronous to ``core_clk``. Each crossing
+is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Crossing
+     - Method
+   * - modem to core
+     - FIFO with Gray-coded write pointer, two-flop synchronizer in the core
+       domain
+   * - core to modem
+     - FIFO read pointer (Gray), two-flop synchronizer in the modem domain,
+       and ``MODEM_RESET`` through ``u_modem_rst_sync``
+   * - SPI to core
+     - request toggle with address and data held until acknowledged,
+       two-flop synchronizer and edge detect in the core domain
+   * - core to SPI
+     - read data held in a core register, acknowledge toggle with a two-flop
+       synchronizer in the SPI domain, sampled at SPI edge 16
+   * - ``rst_n``, ``test_mode``
+     - reset synchronizers for ``rst_n`` (section 9), ``test_mode`` static
+
+8.3 Modes
+---------
+
+The three modes below are timed separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Purpose
+   * - func
+     - all three
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - normal traffic
+   * - bist
+     - all three
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST enable = 1
+     - March test of all eight banks at 100 MHz
+   * - shift
+     - ``core_clk`` at 40 ns
+     - ``test_mode`` = 1
+     - scan shift and capture at 25 MHz, ``scan_en`` timed
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``,
+with the test enable driven by ``test_mode``. In test mode the clock muxes
+``u_modem_clk_mux`` and ``u_spi_clk_mux`` select ``core_clk`` (section 11.2).
+
+9 Resets
+========
+
+9.1 Reset domains
+-----------------
+
+The chip has one reset pin and two soft resets set over SPI. Each acts as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Reset
+     - Source and release
+     - Logic held in reset
+   * - ``rst_n``
+     - pin, asserted asynchronously, released through ``u_core_rst_sync``
+       (two ``core_clk`` edges) and ``u_modem_rst_sync`` (two ``modem_clk``
+       edges)
+     - everything, including the register file and the east outputs
+   * - SPI domain
+     - ``rst_n`` directly, asserted and released asynchronously
+     - bit counter, shift register, request toggle, held address and data,
+       acknowledge synchronizer
+   * - ``MODEM_RESET``
+     - ``CONTROL[0]``, synchronous clear in the core domain, and asynchronous
+       assertion of the modem domain through ``u_modem_rst_sync``
+     - FIFO write and read sides, deframer
+   * - ``CH_RESET[c]``, or ``CH_ENABLE[c]`` = 0
+     - ``CH_RESET`` and ``CH_ENABLE`` registers, synchronous in the core domain
+     - channel c in ``es_ctrl``, ``dpll`` and ``nco_slice``
+
+``spi_sclk`` runs only during transfers and is idle low while ``spi_cs_n`` is
+high, so the SPI domain is released without a synchronizer and the release
+meets no clock edge. The first transfer after reset therefore keeps all its
+bits. ``spi_cs_n`` high asynchronously clears only the bit counter and the
+shift register. The request toggle, the held address and data and the
+acknowledge synchronizer are cleared by the SPI domain's reset alone, so
+raising ``spi_cs_n`` never makes a second request.
+
+9.2 What each reset does alone
+------------------------------
+
+``rst_n`` returns the whole chip to its reset state. All registers take their
+reset values, a BIST run is aborted, the deframer is out of frame, all channels
+are in REFILL at the nominal word of its type, and the east outputs are
+cleared to 0 at once. From the first wrap after release each channel sends AIS
+until its store holds start-fill bits.
+
+The SPI domain's reset is ``rst_n`` itself. It ends any transfer in progress
+without an access, and the core side is reset with it. A transfer cut short by
+``spi_cs_n`` is not a reset of the domain, and it makes no access unless its
+request edge has passed (Interface Specification, section 4.1).
+
+``MODEM_RESET`` empties the FIFO and clears the deframer, which goes out of
+frame without raising the LOF interrupt, since neither cause of loss of frame
+has occurred. A byte already in the placement register of ``es_ctrl`` is still
+written. The channels see the frame as lost. Tracking DPLLs hold their
+frequency and the store rides through, as for any gap. The SPI port, the
+register file, the channels and BIST are unaffected.
+
+``CH_RESET[c]`` or a cleared ``CH_ENABLE[c]`` holds channel c. ``es_ctrl``
+moves the channel to REFILL at once, issues no reads for it and writes none of
+its bytes, while ``wr_ptr`` keeps advancing. The DPLL sets the channel's
+integrator to nominal, clears its leak and broadcasts the nominal word at each
+visit. The slice loads the nominal word and sends AIS from its next wrap.
+Other channels, including the other channel of the same bank, are unaffected.
+
+9.3 No transfer in reset
+------------------------
+
+No port accepts a transfer while the logic behind it is in reset. The modem
+port writes no byte into the FIFO while the modem domain is in reset, which
+lasts until two ``modem_clk`` edges after ``rst_n`` or ``MODEM_RESET`` ends.
+The SPI port shifts no bit while ``rst_n`` is low. A channel in reset accepts
+no byte into the store and issues no read. BIST accepts no start while
+``rst_n`` is low and aborts its run when ``rst_n`` falls.
+
+9.4 Minimum lengths
+-------------------
+
+Each reset must last at least as long as given below. Any two SPI register
+writes are at least 4 us apart at 10 MHz (a write transfer is 40 clocks), so a
+soft reset set by one write and cleared by the next always meets its minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Reset
+     - Minimum
+     - Reason
+   * - ``rst_n`` low
+     - 100 ns
+     - Ten ``core_clk`` cycles and 2.5 periods of a 25 MHz ``modem_clk``.
+       Assertion is asynchronous and needs no clock edge. The pulse passes
+       the input pad and the reset tree at the slow corner with a wide
+       margin, so both sides of each crossing are cleared, and restart from
+       matching pointers and toggles, before any domain is released.
+   * - ``rst_n`` high to the first SPI transfer
+     - 100 ns
+     - The core domain leaves reset two ``core_clk`` edges (20 ns) after
+       ``rst_n`` rises, so the first request meets a running core side, and
+       the SPI domain's asynchronous release has settled before the first
+       ``spi_sclk`` edge.
+   * - ``MODEM_RESET``
+     - 200 ns
+     - Twenty ``core_clk`` cycles and five ``modem_clk`` periods at 25 MHz.
+       The modem side is cleared at once. The core side holds the FIFO read
+       pointer, both pointer synchronizers and the deframer pipeline cleared
+       long enough that neither side sees a stale pointer of the other after
+       release.
+   * - ``CH_RESET[c]``
+     - 1.5 us
+     - 150 ``core_clk`` cycles. The slice acts only at a wrap, at most 128
+       cycles apart at WMIN, and the DPLL visits the channel every 64 cycles.
+       150 cycles cover a whole bit at the lowest clamped rate and two visits,
+       plus the register stage from the SPI write, so the slice has taken the
+       nominal word and the DPLL has cleared the channel before release.
+
+10 Memory BIST
+==============
+
+10.1 Sequence
+-------------
+
+``bist_ctrl`` is started over SPI and tests all eight banks at once at
+100 MHz, one operation per cycle, in the steps below.
+
+1. A write of 1 to ``BIST_CONTROL.START`` raises ``bist_hold`` to ``es_ctrl``.
+   A start while a run is in progress is ignored.
+2. ``es_ctrl`` issues no new access and raises ``store_idle`` after four
+   cycles with no access at the pins. All channels are in REFILL while held.
+3. The bank fail flags are cleared, ``bist_en`` is raised at all collars and
+   two idle cycles follow.
+4. March C- runs on all banks (section 10.2).
+5. The mask test runs on all banks (section 10.3).
+6. Two idle cycles let the last reads complete and be compared.
+7. ``bist_en`` is dropped and two idle cycles follow.
+8. ``bist_hold`` is released. DONE is set, FAIL is set when any bank failed,
+   and the BIST_DONE interrupt is raised.
+
+The idle cycles keep all accesses clear of the cycle before and after a change
+of A_BIST_EN, as the macro requires. The run leaves the store undefined, so
+each channel refills with AIS after it (section 4.5).
+
+10.2 March C-
+-------------
+
+The March C- elements below use the solid backgrounds 0x0000_0000 (0) and
+0xFFFF_FFFF (1) with a full mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Element
+     - Address order
+     - Operations
+     - Cycles
+   * - M0
+     - up
+     - w0
+     - 1,024
+   * - M1
+     - up
+     - r0, w1
+     - 2,048
+   * - M2
+     - up
+     - r1, w0
+     - 2,048
+   * - M3
+     - down
+     - r0, w1
+     - 2,048
+   * - M4
+     - down
+     - r1, w0
+     - 2,048
+   * - M5
+     - up
+     - r0
+     - 1,024
+   * - total
+     -
+     -
+     - 10,240
+
+10.3 Mask test
+--------------
+
+March C- writes with a full mask and cannot see a mask bit stuck at enable,
+which in traffic would corrupt the neighbouring byte of a channel. The mask
+test therefore drives A_BIST_BM from the collar's registers and runs the
+twelve operations below at each of the addresses 0x000, 0x155, 0x2AA and
+0x3FF, one address after the other, 48 operations in all. A mask bit of 1
+writes that bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - Step
+     - Operation
+     - Data
+     - Mask
+     - Expected
+   * - 1
+     - write
+     - 0x0000_0000
+     - 0xFFFF_FFFF
+     -
+   * - 2
+     - write
+     - 0xFFFF_FFFF
+     - 0x5555_5555
+     -
+   * - 3
+     - read
+     -
+     -
+     - 0x5555_5555
+   * - 4
+     - write
+     - 0xFFFF_FFFF
+     - 0xFFFF_FFFF
+     -
+   * - 5
+     - write
+     - 0x0000_0000
+     - 0xAAAA_AAAA
+     -
+   * - 6
+     - read
+     -
+     -
+     - 0x5555_5555
+   * - 7
+     - write
+     - 0x0000_0000
+     - 0xFFFF_FFFF
+     -
+   * - 8
+     - write
+     - 0xFFFF_FFFF
+     - 0xAAAA_AAAA
+     -
+   * - 9
+     - read
+     -
+     -
+     - 0xAAAA_AAAA
+   * - 10
+     - write
+     - 0xFFFF_FFFF
+     - 0xFFFF_FFFF
+     -
+   * - 11
+     - write
+     - 0x0000_0000
+     - 0x5555_5555
+     -
+   * - 12
+     - read
+     -
+     -
+     - 0xAAAA_AAAA
+
+10.4 Command bus and collar
+---------------------------
+
+``bist_ctrl`` broadcasts each operation (enables, address, data code, mask
+code, compare flag and expected code) from one register stage to all eight
+collars, whose pin registers ``bist_*_q`` form the second stage. The codes 00,
+01, 10 and 11 stand for 0x0000_0000, 0xFFFF_FFFF, 0x5555_5555 and
+0xAAAA_AAAA. The expected code travels with its read. Two cycles after the
+read is at the pins, the compare register ``bist_dout_q`` holds A_DOUT and is
+compared with the expected word, inverted when the bank's ``INJECT`` bit is
+set. Any mismatch sets the bank's sticky fail flag, which is cleared at the
+start of a run. ``INJECT`` thus shows that each bank's compare path can fail.
+
+The collar drives A_BIST_EN = ``bist_en_q`` OR ``test_mode`` and A_BIST_MEN =
+``bist_men_q`` AND NOT ``test_mode``, so in test mode all banks are idle
+without a gate on the functional pins.
+
+10.5 Cycle count
+----------------
+
+A run must finish within 12,000 cycles. The count is planned as follows,
+measured from the end of the SPI write of START to ``bist_done``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles (planned)
+   * - START crossing to the core and start pulse
+     - about 5
+   * - hold until ``store_idle``
+     - up to 9
+   * - ``bist_en`` raised, two idle cycles
+     - 3
+   * - command bus to the pins
+     - 2
+   * - March C-
+     - 10,240
+   * - mask test
+     - 48
+   * - last compares
+     - 2
+   * - ``bist_en`` dropped, two idle cycles
+     - 3
+   * - hold released, DONE and ``bist_done`` register
+     - 2
+   * - total
+     - about 10,314
+
+The 10,288 test operations are fixed, and the hand-over steps add about 25
+cycles, which leaves about 1,690 cycles (14%) below the limit. The BIST run of
+the testbench measures the count as ``FIGURE bist_cycles``.
+
+11 Scan
+=======
+
+11.1 Chains
+-----------
+
+Every flop is a muxed-D scan flop on one of four chains, and the chain
+lengths are balanced within 5%. Chains are stitched by placement, with a
+lockup latch, transparent while its clock is low, wherever a chain passes from
+one clock tree to another. No chain ends on the first stage of a synchronizer.
+Each chain enters on a west modem data pad and leaves on an east tributary data
+pad as below, so the entry and exit orders match from north to south and the
+chains do not cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain
+     - Scan in
+     - Scan out
+   * - 0
+     - ``modem_data[0]``
+     - ``trib_data[12]``
+   * - 1
+     - ``modem_data[1]``
+     - ``trib_data[8]``
+   * - 2
+     - ``modem_data[2]``
+     - ``trib_data[4]``
+   * - 3
+     - ``modem_data[3]``
+     - ``trib_data[0]``
+
+11.2 Test-mode logic
+--------------------
+
+With ``test_mode`` = 1 the logic below changes. Shift and capture run at
+25 MHz on ``core_clk``, and ``scan_en`` is read only by the scan flops that
+the flow inserts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - In test mode
+   * - ``u_modem_clk_mux``, ``u_spi_clk_mux``
+     - select ``core_clk``, so all flops shift on one clock
+   * - reset synchronizers
+     - each domain's reset is taken from the test reset through a mux after
+       the synchronizer's flops (``rst_n`` for the core, the core reset for the
+       modem and SPI domains), and the ``spi_cs_n`` term is masked, so scan
+       shift does not pass through a reset
+   * - clock gates
+     - SCE = 1, so all gated clocks run
+   * - BIST collars
+     - A_BIST_EN = 1 and A_BIST_MEN = 0, so the banks are idle
+   * - east data pads
+     - ``trib_data[12-4i]`` carries ``scan_out[i]`` through a mux in
+       ``cru_core``. In the RTL ``scan_out[i]`` is a tie-low wire that the
+       stitching replaces.
+
+12 Floorplan
+============
+
+12.1 Die size
+-------------
+
+The east edge carries the most pads, so it sets the die height. The height is
+built up as below. Pad cells are 80 um wide and 180 um deep, and corner cells
+180 um square.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Height
+   * - 36 east pads at 80 um
+     - 2,880 um
+   * - two corner cells
+     - 360 um
+   * - two bond pads beyond the pad cells, 70 um each
+     - 140 um
+   * - two seal ring offsets, 70 um each
+     - 140 um
+   * - minimum die height
+     - 3,520 um
+   * - I/O fillers beside the four east supply pads
+     - 40 um
+   * - planned die height
+     - 3,560 um
+
+Inside the pad ring 2,920 um remain, and after the core power ring about
+2,850 um of rows. The core width follows from utilization (section 13.6) and
+is about 1.3 mm, for a die near 2.0 x 3.56 mm. The width is fixed at RTL
+freeze.
+
+12.2 Macro rows and bands
+-------------------------
+
+The macros block Metal1 to Metal4 and have their pins on one edge, while data
+enters west and leaves east. They therefore stand in two columns of four with
+their pin edges facing horizontal bank channels, through which both buses,
+the BIST command bus and the scan chains cross the macro field. Each pair of
+rows faces one channel of about 110 um and is 2 x 336.46 + 110 = 783 um high.
+Each pair is centred on the east pads of the eight tributaries that it serves
+(1,280 um of pads). The rows are placed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 16 30
+
+   * - Row
+     - Banks (west, east)
+     - Channels
+     - Orientation
+     - Pin edge faces
+   * - 1 (north)
+     - 0, 1
+     - 0 to 3
+     - R0
+     - down, bank channel 1
+   * - 2
+     - 2, 3
+     - 4 to 7
+     - MX
+     - up, bank channel 1
+   * - 3
+     - 4, 5
+     - 8 to 11
+     - R0
+     - down, bank channel 2
+   * - 4 (south)
+     - 6, 7
+     - 12 to 15
+     - MX
+     - up, bank channel 2
+
+The centres of the two groups of tributary pads are 1,280 + 360 = 1,640 um
+apart (eight pad pairs, then the four supply pads with their fillers), so the
+central band between the pairs is about 1,640 - 783 = 857 um high. The north
+and south bands take the rest, about (2,850 - 2 x 783 - 857) / 2 = 214 um
+each. The exact positions are set by the floorplan script, which is written in
+Python from the pad list and the macro sizes and finds objects by name.
+
+12.3 Regions
+------------
+
+The units are placed in the regions below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Position
+     - Contents
+   * - west strip
+     - west of the macro field, level with the modem pads
+     - ``modem_if``, ``deframer``
+   * - bank channels 1 and 2
+     - between facing pin edges
+     - ``es_bank`` of the four macros around each channel, pin registers and
+       read capture within 50 um of their macro's pin edge. Write buses enter
+       at the west end and read buses leave at the east end.
+   * - central band
+     - between rows 2 and 3
+     - ``es_ctrl``, ``dpll``, the part of ``reg_file`` that does not fit north
+   * - north band
+     - north of row 1
+     - ``spi_slave``, ``reg_file``, ``bist_ctrl``
+   * - east strip
+     - east of the macro field
+     - the 16 ``nco_slice`` units, each beside its pads. The one-cycle
+       transfer from the capture registers absorbs the vertical offset.
+   * - south band
+     - south of row 4
+     - nets from the south pads and buffering, and holds no unit
+
+12.4 Power grid
+---------------
+
+The power grid is built from the layers below. Signals are routed on Metal2
+to Metal5 and not on TopMetal1 or TopMetal2. Seal ring and fill are added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Element
+     - Layers
+   * - core ring
+     - TopMetal1 and TopMetal2, joined to each supply pad
+   * - straps over the core
+     - TopMetal1 vertical, TopMetal2 horizontal
+   * - standard cell rails
+     - Metal1 along the rows
+   * - macro supply
+     - Metal5 straps across each macro's Metal4 VDD, VDDARRAY and VSS pins,
+       tied up to TopMetal1
+
+The grid is sized for the current during BIST, when all eight banks are
+accessed every cycle. The chip is one level, so the whole static IR drop limit
+of 3% (36 mV at 1.2 V) belongs to it. It is fed from the six VDD pads.
+
+13 Sizes and margins
+====================
+
+13.1 Store depth and range
+--------------------------
+
+The store and justification figures below follow from sections 3 and 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - E1
+     - T1
+   * - store per channel (16,384 bits)
+     - 8.0 ms
+     - 10.6 ms
+   * - start fill at reset (8,192 bits), time to empty or full
+     - 4.0 ms
+     - 5.3 ms
+   * - justification range (one bit per 125 us)
+     - 3,906 ppm
+     - 5,181 ppm
+   * - loss-of-frame timeout (18,750 cycles)
+     - 187.5 us
+     - 187.5 us
+
+The modem must deliver at least 530 valid bytes in each 125 us frame, which is
+4.24 Mbyte/s. At 25 MHz it can deliver 3,125 bytes per frame, and each byte
+offered is accepted (``FIGURE modem_bytes_per_clock``, target 1.0).
+
+13.2 Latency budgets
+--------------------
+
+A byte takes at most 7 cycles from the FIFO output register to its last write
+at the macro pins, and the worst case of section 4.4 uses 6. A read takes at
+most 6 cycles from its address at the pins to its first bit at the pad
+(section 4.3). Both budgets are fixed, so the bits in flight are constant and
+each bit is counted once, in ``wr_ptr`` or ``rd_ptr``.
+
+13.3 SRAM read path
+-------------------
+
+The read path from the macro clock to ``capture_q`` is the tightest core path.
+Its budget at the slow corner (1.08 V, 125 C) is planned as below, from the
+kit's Liberty figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - period
+     - 10.00
+   * - setup uncertainty
+     - -0.30
+   * - clock to A_DOUT
+     - -7.32
+   * - 5% late derate on the macro
+     - -0.37
+   * - wire to ``capture_q`` within 50 um
+     - about -0.05
+   * - setup of the capture flop at a slow input slew
+     - about -0.30
+   * - spare
+     - about 1.7
+
+Only ``capture_q`` and the BIST compare register load A_DOUT, to keep this
+spare. The macro inputs need 0.85 to 0.91 ns of hold at slow (0.34 to 0.36 ns
+at fast). They get it from an earlier tap of the clock tree for the macros'
+clock pins, about 0.5 ns of useful skew that also adds to the read path above,
+and from delay cells for the rest.
+
+13.4 SPI output
+---------------
+
+MISO changes after a rising edge of ``spi_sclk`` and the host samples it at the
+next rising edge, 100 ns later at 10 MHz. With 45 ns of output delay, the chip
+has 55 ns from the clock edge at its pad to MISO at its pad. The planned use
+is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - period at 10 MHz
+     - 100.0
+   * - output delay
+     - -45.0
+   * - available to the chip
+     - 55.0
+   * - input pad, clock tree, clock to output of the shift register
+     - about -3
+   * - wire and ``sg13g2_IOPadOut16mA`` into 10 pF at slow
+     - about -4.5
+   * - setup uncertainty
+     - -0.3
+   * - spare
+     - about 47
+
+13.5 East outputs
+-----------------
+
+The east outputs need 8 ns of output delay into 10 pF. The planned path is
+below, counted from the mean clock arrival at the output registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - clock to output of the output register
+     - about 0.5
+   * - wire to the pad
+     - about 0.2
+   * - ``sg13g2_IOPadOut16mA`` into 10 pF at slow
+     - about 4.2
+   * - output delay
+     - 8.0
+   * - needed after the clock edge
+     - about 12.9
+   * - available on a two-cycle path (20 ns less 0.3 ns uncertainty)
+     - 19.7
+   * - spare
+     - about 6.8
+
+12.9 ns does not fit one cycle, so the east outputs are timed as two-cycle
+paths, which section 6.5 makes true. A port assertion in the testbench checks
+the rule in every run, resets included. Both pins of a tributary come from
+registers beside their pads and must arrive within 2 ns of each other. 10 pF
+is beyond the output pad's Liberty limit (2.1 pF at slow) but inside its
+delay tables (1 to 15 pF), so the constraints list each output pad's outside
+pin as an exception held to that range.
+
+13.6 Area and core width
+------------------------
+
+Cell area is planned at 0.83 mm2 after scan insertion, clock tree and repair,
+and the eight macros take 8 x 140,183 um2 = 1.12 mm2. Utilization is counted
+as macros and cells over the core area and must lie between 50% and 56%. With
+the core 2.85 mm high the width follows as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Utilization
+     - Core area
+     - Core width
+   * - 50%
+     - 3.90 mm2
+     - 1.37 mm
+   * - 53% (planned)
+     - 3.68 mm2
+     - 1.29 mm
+   * - 56%
+     - 3.48 mm2
+     - 1.22 mm
+
+The two macro columns take 2 x 416.64 = 833 um of this width, which leaves
+about 450 um for the west and east strips and the macro halos.
+
+13.7 Power
+----------
+
+Core power is planned at 40 mW in functional traffic and 90 mW during BIST, of
+which about 6 mW per bank at typical comes from the macros, all accessed every
+cycle. BIST therefore sets the grid's current, about 75 mA at 1.2 V. The east
+edge has one IOVDD and IOVSS pair, so the 32 east outputs also draw on the
+I/O supply through the pad ring from the other edges.
