@@ -304,13 +304,14 @@ on, and each DPLL holds its frequency while the store rides through the gap
 ----------------------------------
 
 The deframer's output register is loaded at edge 1 of the write pipeline. It
-holds ``wr_valid``, ``wr_chan``, ``wr_count`` (1 to 9), ``wr_bits[8:0]``
+holds ``wr_valid``, ``wr_chan``, ``wr_count`` (0 to 9), ``wr_bits[8:0]``
 left-aligned with ``wr_bits[8]`` first in time, and ``wr_just[1:0]``. Bit 0
 of ``wr_just`` marks the byte that carries S1 (one bit more) and bit 1 marks
 the byte that lost its stuff bit (one bit fewer). At most one of them is set.
-A byte that gives no bits produces no ``wr_valid``. Note that for T1 the byte
-that loses the stuff bit (round 24) gives no bits, so a T1 positive
-justification reaches the DPLL only as the one-bit step in fill. The deframer
+A byte that gives no bits produces no ``wr_valid``, except the T1 byte of
+round 24 that loses its only bit to positive justification. That byte goes
+out with ``wr_count`` = 0 and ``wr_just[1]`` set, so the store controller
+writes nothing for it but passes the event to the DPLL like any other. The deframer
 also drives the level ``in_frame`` and the event pulses ``ev_align_error``,
 ``ev_just_error`` and ``ev_lof``.
 

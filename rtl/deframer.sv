@@ -201,7 +201,9 @@ module deframer (
             next_align_q     <= (position_q == 10'd1);
             next_control_q   <= (position_q >= 10'd2) && (position_q < 10'd18);
             next_scrambled_q <= (position_q >= 10'd2) && (position_q < LAST_POSITION);
-            next_data_q      <= (position_q >= 10'd18) && (position_q < LAST_POSITION) && (count != 4'd0);
+            // A T1 byte that loses its only bit to positive justification
+            // still goes out with no bits, so its event reaches the DPLL.
+            next_data_q      <= (position_q >= 10'd18) && (position_q < LAST_POSITION) && ((count != 4'd0) || (just != 2'b00));
             next_chan_q      <= chan;
             next_count_q     <= count;
             next_just_q      <= just;

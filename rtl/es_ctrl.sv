@@ -128,7 +128,7 @@ module es_ctrl (
 
     assign place_ptr   = wr_ptr_q[wr_chan];
     assign place_end   = {1'b0, place_ptr[4:0]} + {2'd0, wr_count};
-    assign place_write = ~cause_q[wr_chan];
+    assign place_write = ~cause_q[wr_chan] & (wr_count != 4'd0);
 
     // Bits and mask left-aligned, then rotated to the bit offset. The part
     // that wraps round to the top belongs to the next word.
