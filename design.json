@@ -27,11 +27,12 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "cru_tb",
-    "files": ["tb/cru_tb.sv"],
+    "files": ["tb/trib_checker.sv", "tb/cru_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=ppm_plus", "+test=ppm_minus", "+test=bist", "+test=resets",
+                 "+test=lof", "+test=slips", "+test=spi", "+test=just"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cru_model.py",

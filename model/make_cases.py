@@ -1,0 +1,1292 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py
+# Generates the testbench cases in tests/cases from the model
+# ============================================================================
+
+import argparse
+import bisect
+import multiprocessing
+import pathlib
+import random
+import sys
+
+import cru_model as model
+from cru_model import CHANNELS, Loop, Scenario, FrameDesc
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+COMMAND = "python3 model/make_cases.py"
+
+# ============================================================================
+# Register map
+# ============================================================================
+
+ID           = 0x00
+CONTROL      = 0x01
+CH_ENABLE    = 0x02
+CH_RESET     = 0x03
+CH_TYPE      = 0x04
+START_FILL   = 0x05
+LOOP         = 0x06
+STATUS       = 0x07
+IRQ_STATUS   = 0x08
+IRQ_ENABLE   = 0x09
+BIST_CONTROL = 0x0A
+BIST_STATUS  = 0x0B
+BIST_CYCLES  = 0x0C
+MODEM_BYTES  = 0x0D
+ALIGN_ERRORS = 0x0E
+JUST_ERRORS  = 0x0F
+SLIP_COUNT   = 0x10
+FREQ         = 0x20
+FREQ_HI      = 0x30
+FILL         = 0x40
+
+ID_VALUE     = 0x43520001
+LOOP_RESET   = 0x0005140A
+
+# ============================================================================
+# Case file layout (32-bit words for $readmemh)
+# ============================================================================
+
+# Header words: 0 magic, 1 frames, 2 frame table, 3 SPI operations, 4 their table,
+# 5 windows, 6 their table, 7 actions, 8 their table, 9 modem edge of the first
+# sof, 10 last core edge, 11 channel types of the frames, 12 modem clocks with
+# modem_valid high, 16..31 pattern offset per channel, 32..47 bits each channel
+# must have checked by the end.
+MAGIC        = 0x43525501
+HEADER_WORDS = 64
+FRAME_WORDS  = 8
+OP_WORDS     = 6
+WINDOW_WORDS = 6
+ACTION_WORDS = 4
+
+# SPI operation kinds and flags
+OP_WRITE     = 0
+OP_READ      = 1
+OP_WRITE_CUT = 2
+OP_READ_CUT  = 3
+FLAG_BYTES   = 1 << 8         # print FIGURE modem_bytes_per_clock from this read
+FLAG_BIST    = 1 << 9         # this write starts BIST: measure bist_cycles
+FLAG_SAME    = 1 << 10        # must equal the previous read of the same address
+
+# Actions
+ACT_RESET    = 1              # rst_n low 1 ns after the edge, for param ns
+ACT_IRQ      = 2              # irq_n must equal param
+ACT_BIST_PIN = 3              # {bist_fail, bist_done} must equal param
+
+# Window flags
+WIN_AIS      = 1              # all ones must precede the resumed data
+WIN_MUST     = 2              # the channel must resynchronize inside the window
+
+# Timing of the testbench (core edges)
+WRITE_SLOT   = 420            # 40 SPI clocks and the gap before the next transfer
+READ_SLOT    = 500            # 48 SPI clocks and the gap
+FRAME_EDGES  = 4 * model.FRAME_CLOCKS
+
+
+def busy_edges(edges, hold):
+    """Core edges from one transfer's start to the earliest start of the next (spi_cs_n high 100 ns)."""
+    last = 100 * edges - 50
+    return max(-(-(last + max(hold, 50)) // 10) + 1, -(-(last + hold + 100) // 10))
+
+
+class Case:
+    """One case file: header, frames, SPI operations, resynchronization windows and actions."""
+
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.notes = []
+        self.frames = []
+        self.checksums = []
+        self.ops = []
+        self.windows = []
+        self.actions = []
+        self.first_modem_edge = 0
+        self.end_edge = 0
+        self.traffic_end = 0
+        self.types = 0
+        self.valid_clocks = 0
+        self.offsets = [0] * CHANNELS
+        self.min_bits = [0] * CHANNELS
+
+    def note(self, text):
+        self.notes.append(text)
+
+    def write(self, start, address, data, flags=0, hold=0):
+        self.ops.append((start, OP_WRITE, address, data, 0, 0, flags, hold))
+        return start + (WRITE_SLOT if not hold else busy_edges(40, hold))
+
+    def read(self, start, address, low, high=None, mask=0xFFFFFFFF, flags=0, hold=0):
+        high = low if high is None else high
+        self.ops.append((start, OP_READ, address, mask, low & mask, high & mask, flags, hold))
+        return start + (READ_SLOT if not hold else busy_edges(48, hold))
+
+    def cut(self, start, write, address, data, edges):
+        kind = OP_WRITE_CUT if write else OP_READ_CUT
+        self.ops.append((start, kind, address, data, 0, 0, edges, 0))
+        return start + busy_edges(edges, 50)
+
+    def window(self, channel, first, last, low, high, flags):
+        self.windows.append((channel, first, last, low, high, flags))
+
+    def action(self, edge, kind, param=0):
+        self.actions.append((edge, kind, param))
+
+    def words(self):
+        ops = sorted(self.ops, key=lambda op: op[0])
+        for before, after in zip(ops, ops[1:]):
+            edges = {OP_WRITE: 40, OP_READ: 48}.get(before[1], before[6] & 0xFF)
+            if after[0] < before[0] + busy_edges(edges, before[7] or 50):
+                raise ValueError(f"{self.name}: SPI operations overlap at edge {after[0]}")
+        if self.end_edge < self.traffic_end:
+            raise ValueError(f"{self.name}: the case ends at edge {self.end_edge}, before its frames")
+        windows = sorted(self.windows, key=lambda w: (w[1], w[0]))
+        for channel in range(CHANNELS):
+            own = [window for window in windows if window[0] == channel]
+            for before, after in zip(own, own[1:]):
+                if after[1] <= before[2]:
+                    raise ValueError(f"{self.name}: windows of channel {channel} overlap at edge {after[1]}")
+        actions = sorted(self.actions)
+        frame_base = HEADER_WORDS
+        op_base = frame_base + FRAME_WORDS * len(self.frames)
+        window_base = op_base + OP_WORDS * len(ops)
+        action_base = window_base + WINDOW_WORDS * len(windows)
+        header = [0] * HEADER_WORDS
+        header[0:13] = [MAGIC, len(self.frames), frame_base, len(ops), op_base, len(windows), window_base,
+                        len(actions), action_base, self.first_modem_edge, self.end_edge, self.types,
+                        self.valid_clocks]
+        header[16:32] = self.offsets
+        header[32:48] = self.min_bits
+        sections = [("header", header)]
+        frames = []
+        for desc, check in zip(self.frames, self.checksums):
+            flips = [0, 0, 0, 0]
+            for channel in range(CHANNELS):
+                flips[channel // 4] |= (desc.flips[channel] & 0x3F) << (8 * (channel % 4))
+            just = sum(code << (2 * channel) for channel, code in enumerate(desc.just))
+            frames += [desc.align[0] << 24 | desc.align[1] << 16 | desc.length, desc.clocks << 16 | desc.stop,
+                       just] + flips + [check]
+        sections.append(("frames: {align, length}, {clocks, stop}, stuff codes, control flips, checksum", frames))
+        op_words = []
+        for start, kind, address, data, low, high, flags, hold in ops:
+            op_words += [start, flags << 16 | kind << 8 | address, data, low, high, hold]
+        sections.append(("SPI operations: edge, {flags, kind, address}, data or mask, low, high, hold", op_words))
+        window_words = []
+        for window in windows:
+            window_words += list(window)
+        sections.append(("resynchronization windows: channel, first edge, last edge, low, high, flags", window_words))
+        action_words = []
+        for edge, kind, param in actions:
+            action_words += [edge, kind, param, 0]
+        sections.append(("actions: edge, kind, parameter, 0", action_words))
+        return sections
+
+    def text(self):
+        lines = [f"// Generated by {COMMAND} (case {self.name}); do not edit",
+                 f"// {self.title}"]
+        lines += [f"// {note}" for note in self.notes]
+        for title, words in self.words():
+            lines.append(f"// {title}")
+            for index in range(0, len(words), 8):
+                lines.append(" ".join(f"{word & 0xFFFFFFFF:08x}" for word in words[index:index + 8]))
+        return "\n".join(lines) + "\n"
+
+
+# ============================================================================
+# Traffic helpers
+# ============================================================================
+
+OFFSETS = [(2039 * channel + 101) % model.PRBS_PERIOD for channel in range(CHANNELS)]
+
+
+def types_of(mask):
+    return [mask >> channel & 1 for channel in range(CHANNELS)]
+
+
+def loop_word(loop):
+    return loop.leak << 16 | loop.ki << 8 | loop.kp
+
+
+def stuff_plan(types, ppm, count, phase):
+    """Stuff codes per frame that give each channel its offset in ppm (one frame = 125 us)."""
+    accumulator = list(phase)
+    plan = []
+    for _ in range(count):
+        row = []
+        for channel in range(CHANNELS):
+            bits = 193 if types[channel] else 256
+            accumulator[channel] += bits * ppm[channel]
+            if accumulator[channel] >= 1_000_000:
+                accumulator[channel] -= 1_000_000
+                row.append(model.JUST_NEGATIVE)
+            elif accumulator[channel] <= -1_000_000:
+                accumulator[channel] += 1_000_000
+                row.append(model.JUST_POSITIVE)
+            else:
+                row.append(model.JUST_NONE)
+        plan.append(row)
+    return plan
+
+
+def plain_frames(plan):
+    return [FrameDesc(just=row, flips=[0] * CHANNELS) for row in plan]
+
+
+def modem_edge_after(edge):
+    """First modem edge (22 + 40 m ns) after a core edge (5 + 10 n ns)."""
+    return (10 * edge + 5 - 22) // 40 + 1
+
+
+def e1_wraps(last, release=model.CORE_RELEASE):
+    """Edges at which every NCO wraps while it still runs the reset word (E1 nominal)."""
+    word = model.nominal_word(False)
+    edges = []
+    count = 1
+    while True:
+        edge = release + -(-(count << model.ACC_WIDTH) // word)
+        if edge > last:
+            return edges
+        edges.append(edge)
+        count += 1
+
+
+def quiet(wraps, edge, before=1, after=7):
+    return not any(edge - before <= wrap <= edge + after for wrap in wraps)
+
+
+def quiet_start(wraps, start, write=True):
+    """Earliest transfer start at or after start whose request meets no wrap."""
+    while not quiet(wraps, model.spi_request_edge(start, write)):
+        start += 1
+    return start
+
+
+class Setup:
+    """Register writes after reset: T1 channels are held in reset while their type changes."""
+
+    def __init__(self, case, mask, loop, start_fill_code, start=200, irq_enable=None, release=model.CORE_RELEASE):
+        self.config = []
+        types = types_of(mask)
+        loop_value = Loop(loop.kp, loop.ki, loop.leak, model.clamp_start_fill(start_fill_code))
+        self.loop = loop_value
+        self.release = release
+        wraps = e1_wraps(start + 8 * WRITE_SLOT, release)
+        edge = start
+        if mask:
+            edge = case.write(edge, CH_RESET, mask)
+            hold = model.spi_request_edge(edge - WRITE_SLOT, True) + model.ACCESS_NOMINAL
+            edge = quiet_start(wraps, edge)
+            type_edge = model.spi_request_edge(edge, True) + model.ACCESS_NOMINAL
+            edge = case.write(edge, CH_TYPE, mask)
+            t1_wraps = self.t1_wraps(wraps, type_edge, start + 12 * WRITE_SLOT, release)
+        edge = case.write(edge, LOOP, loop_word(loop))
+        edge = case.write(edge, START_FILL, start_fill_code)
+        if irq_enable is not None:
+            edge = case.write(edge, IRQ_ENABLE, irq_enable)
+        if mask:
+            edge = quiet_start(t1_wraps, edge)
+            release = model.spi_request_edge(edge, True) + model.ACCESS_NOMINAL
+            edge = case.write(edge, CH_RESET, 0)
+        for channel in range(CHANNELS):
+            events = [(0, "loop", loop_value)]
+            if types[channel]:
+                events += [(hold, "active", False), (type_edge, "t1", True), (release, "active", True)]
+            self.config.append(events)
+        self.done = edge
+
+    @staticmethod
+    def t1_wraps(wraps, type_edge, last, release):
+        first = min(wrap for wrap in wraps if wrap > type_edge + 4)
+        word_e1 = model.nominal_word(False)
+        word_t1 = model.nominal_word(True)
+        phase = ((first - release) * word_e1) % (1 << model.ACC_WIDTH)
+        edges = []
+        edge = first
+        while edge <= last:
+            step = -(-((1 << model.ACC_WIDTH) - phase) // word_t1)
+            edge += step
+            phase = phase + step * word_t1 - (1 << model.ACC_WIDTH)
+            edges.append(edge)
+        return edges
+
+
+def traffic(case, mask, frames, first_modem_edge):
+    types = types_of(mask)
+    schedule = model.Schedule(OFFSETS, types, frames, first_modem_edge)
+    case.frames = frames
+    case.checksums = schedule.checksums()
+    case.first_modem_edge = first_modem_edge
+    case.types = mask
+    case.offsets = OFFSETS
+    case.valid_clocks = schedule.valid_clocks
+    case.traffic_end = 4 * schedule.last_modem_edge + 10
+    return schedule
+
+
+# ============================================================================
+# Scenario sweep
+# ============================================================================
+
+SCENARIOS = [Scenario(place, sample, broadcast)
+             for place in range(8, 16) for sample in range(-4, 5) for broadcast in range(2, 9)]
+NOMINAL = Scenario()
+
+
+def run_channel(job):
+    channel, scenario, loop, config, placements, end, frame_changes = job[:7]
+    release = job[7] if len(job) > 7 else model.CORE_RELEASE
+    run = model.ChannelRun(channel, False, loop, scenario, release, placements, config, end, frame_changes)
+    result = run.run()
+    first_bit = result.bit_starts[0] if result.bit_starts else None
+    return result.words, result.slips, first_bit, len(result.bit_starts)
+
+
+def channel_jobs(channels, scenarios, configs, frames, first_modem_edge, mask, end):
+    """One job per channel and scenario; the write path moves with each scenario's place."""
+    types = types_of(mask)
+    deframed = {}
+    jobs = []
+    for scenario in scenarios:
+        if scenario.place not in deframed:
+            schedule = model.Schedule(OFFSETS, types, frames, first_modem_edge, scenario)
+            deframed[scenario.place] = schedule.deframe()
+        result = deframed[scenario.place]
+        for channel in channels:
+            placements = [placement[:3] for placement in result.placements[channel]]
+            loop = configs[channel][0][2]
+            config = configs[channel][1:]
+            jobs.append((channel, scenario, loop, config, placements, end, result.frame_changes))
+    return jobs
+
+
+def sweep(jobs):
+    with multiprocessing.Pool() as pool:
+        return pool.map(run_channel, jobs, chunksize=4)
+
+
+def word_range(timelines, first, last):
+    """Lowest and highest word that any scenario holds after any edge from first to last."""
+    low = high = None
+    for timeline in timelines:
+        edges = timeline[0]
+        index = max(bisect.bisect_right(edges, first) - 1, 0)
+        while True:
+            word = timeline[1][index]
+            low = word if low is None else min(low, word)
+            high = word if high is None else max(high, word)
+            index += 1
+            if index >= len(edges) or edges[index] > last:
+                break
+    return low, high
+
+
+def timeline(words):
+    return [edge for edge, _ in words], [word for _, word in words]
+
+
+def average_ppm(words, first, last, nominal):
+    total = 0
+    for index, (edge, word) in enumerate(words):
+        end = words[index + 1][0] if index + 1 < len(words) else last
+        span = min(end, last) - max(edge, first)
+        if span > 0:
+            total += word * span
+    return (total / (last - first) / nominal - 1) * 1e6
+
+
+def read_window(start):
+    """Core edges after which the word returned by a read starting at start may have been taken."""
+    request = model.spi_request_edge(start, False)
+    return request + model.ACCESS_EARLY - 1, request + model.ACCESS_LATE
+
+
+def nominal_runs(setup, deframed, end):
+    jobs = []
+    for channel in range(CHANNELS):
+        placements = [placement[:3] for placement in deframed.placements[channel]]
+        jobs.append((channel, NOMINAL, setup.config[channel][0][2], setup.config[channel][1:], placements, end,
+                     deframed.frame_changes))
+    return [run_channel(job) for job in jobs]
+
+
+def first_bit_windows(case, schedule, deframed, results, margin_bits=256):
+    """Initial windows close a little after each channel's first data bit; minimum bits at the end."""
+    first = deframed.processed[0]
+    for channel, (_, _, first_bit, count) in enumerate(results):
+        if first_bit is None:
+            raise ValueError(f"{case.name}: channel {channel} sends no data in the model")
+        index = schedule.frame_pointer[first][channel] + 32
+        if first_bit[1] != 32:
+            raise ValueError(f"{case.name}: channel {channel} starts at store bit {first_bit[1]}, not 32")
+        case.window(channel, 0, first_bit[0] + 8000, index, index, WIN_AIS | WIN_MUST)
+        case.min_bits[channel] = max(count - margin_bits, 0)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def workload():
+    case = Case("workload", "all channels, mixed E1 and T1, modem_valid held high for every frame")
+    mask = 0xA5C3
+    types = types_of(mask)
+    loop = Loop(kp=14, ki=8, leak=64)
+    setup = Setup(case, mask, loop, 6)
+    count = 24
+    ppm = [(50, -50, 30, -30, 0, 80, -80, 15)[channel % 8] for channel in range(CHANNELS)]
+    plan = stuff_plan(types, ppm, count, [400_000 + 37_000 * channel for channel in range(CHANNELS)])
+    first_modem_edge = modem_edge_after(setup.done + 200)
+    schedule = traffic(case, mask, plain_frames(plan), first_modem_edge)
+    drained = 4 * schedule.last_modem_edge + 100
+    edge = case.read(drained, STATUS, 0xFFFF0001, mask=0xFFFF0001)
+    edge = case.read(edge, MODEM_BYTES, schedule.valid_clocks, flags=FLAG_BYTES)
+    for channel in range(CHANNELS):
+        edge = case.read(edge, SLIP_COUNT + channel, 0)
+    case.end_edge = edge + 100
+    deframed = schedule.deframe(end=case.end_edge)
+    results = nominal_runs(setup, deframed, case.end_edge)
+    for channel, result in enumerate(results):
+        if result[1]:
+            raise ValueError(f"workload: channel {channel} slips in the model: {result[1][:3]}")
+    first_bit_windows(case, schedule, deframed, results)
+    case.note(f"{count} frames, CH_TYPE 0x{mask:04x}, START_FILL 6, LOOP 0x{loop_word(loop):08x}")
+    case.note(f"modem clocks with valid high: {schedule.valid_clocks}")
+    return case
+
+
+def ppm_case(sign):
+    name = "ppm_plus" if sign > 0 else "ppm_minus"
+    case = Case(name, f"all channels at {sign * 50:+d} ppm, frequency words against the model")
+    mask = 0x3C3C
+    types = types_of(mask)
+    loop = Loop(kp=17, ki=12, leak=40)
+    setup = Setup(case, mask, loop, 10)
+    count = 80
+    ppm = [sign * 50] * CHANNELS
+    phase = []
+    for channel in range(CHANNELS):
+        per_frame = (193 if types[channel] else 256) * 50
+        phase.append(sign * (1_000_000 - per_frame * (12 + 4 * channel)))
+    plan = stuff_plan(types, ppm, count, phase)
+    frames = plain_frames(plan)
+    first_modem_edge = modem_edge_after(setup.done + 200)
+    schedule = traffic(case, mask, frames, first_modem_edge)
+    traffic_end = 4 * schedule.last_modem_edge
+    check_end = traffic_end - 8 * READ_SLOT
+    end = traffic_end + 40 * READ_SLOT
+    jobs = channel_jobs(range(CHANNELS), SCENARIOS, setup.config, frames, first_modem_edge, mask, end)
+    results = sweep(jobs)
+    timelines = [[] for _ in range(CHANNELS)]
+    for job, result in zip(jobs, results):
+        if result[1]:
+            raise ValueError(f"{name}: channel {job[0]} slips in scenario {job[1]}: {result[1][:2]}")
+        timelines[job[0]].append(timeline(result[0]))
+    nominal = {job[0]: result for job, result in zip(jobs, results) if job[1] == NOMINAL}
+
+    # Frequency reads, each channel in turn, at the narrowest envelope near each slot
+    first_read = 4 * schedule.frame_start[6]
+    edge = first_read
+    reads = 0
+    widths = []
+    while edge + 2 * READ_SLOT < check_end:
+        channel = reads % CHANNELS
+        best = None
+        for start in range(edge, edge + 400, 7):
+            first, last = read_window(start)
+            low, high = word_range(timelines[channel], first, last)
+            if best is None or high - low < best[2] - best[1]:
+                best = (start, low, high)
+        start, low, high = best
+        case.read(start, FREQ + channel, low, high)
+        widths.append(high - low)
+        reads += 1
+        edge = start + READ_SLOT + (check_end - first_read) // 170
+    edge = check_end
+    for channel in range(CHANNELS):
+        edge = case.read(edge, SLIP_COUNT + channel, 0)
+    edge = case.read(edge, STATUS, 0xFFFF0001, mask=0xFFFF0001)
+    edge = case.read(edge, JUST_ERRORS, 0)
+    edge = case.read(edge, ALIGN_ERRORS, 0)
+    case.end_edge = edge + 100
+    deframed = schedule.deframe(end=case.end_edge)
+    first_bit_windows(case, schedule, deframed, [nominal[channel] for channel in range(CHANNELS)])
+
+    # Lock: the mean word from frame 20 on, in the nominal scenario, is the offset to within the
+    # 1.5 bits by which the loop's integer fill lets the output phase wander over that time.
+    lock = []
+    first_lock = 4 * schedule.frame_start[20]
+    for channel in range(CHANNELS):
+        words = nominal[channel][0]
+        offset = average_ppm(words, first_lock, traffic_end, model.nominal_word(types[channel]))
+        bits = (1.544e6 if types[channel] else 2.048e6) * (traffic_end - first_lock) * 1e-8
+        lock.append(offset)
+        if abs(offset - sign * 50) > 1.5 / bits * 1e6:
+            raise ValueError(f"{name}: channel {channel} does not lock in the model ({offset:+.1f} ppm)")
+    widths.sort()
+    case.note(f"{count} frames, CH_TYPE 0x{mask:04x}, START_FILL 10, LOOP 0x{loop_word(loop):08x}")
+    case.note(f"{reads} FREQ reads, each expecting the range over {len(SCENARIOS)} timing scenarios (place 8..15,")
+    case.note(f"sample -4..4, broadcast 2..8) and the read's 1..5-cycle access window;"
+              f" median width {widths[len(widths) // 2]}, widest {widths[-1]}")
+    case.note("model mean word from frame 20 on (ppm): " + " ".join(f"{value:+.0f}" for value in lock))
+    return case
+
+
+def ppm_plus():
+    return ppm_case(+1)
+
+
+def ppm_minus():
+    return ppm_case(-1)
+
+
+def nominal_models(setup, deframed, end, channels=range(CHANNELS)):
+    """Channel models of the nominal scenario, with every bit start kept."""
+    result = {}
+    for channel in channels:
+        placements = [placement[:3] for placement in deframed.placements[channel]]
+        run = model.ChannelRun(channel, False, setup.config[channel][0][2], NOMINAL, setup.release, placements,
+                               setup.config[channel][1:], end, deframed.frame_changes)
+        result[channel] = run.run()
+    return result
+
+
+def output_edge(channel_model, store_index):
+    for edge, index in channel_model.bit_starts:
+        if index == store_index:
+            return edge
+    raise ValueError(f"channel {channel_model.channel}: store bit {store_index} is never sent")
+
+
+def gap_edges(schedule, frame):
+    """Core edges between the last data byte of a frame and the first of the next."""
+    first = 4 * (schedule.frame_start[frame] + model.CONTAINER) + 10
+    last = 4 * (schedule.frame_start[frame + 1] + 18) + 10
+    return first, last
+
+
+def quiet_reads(events, start):
+    """Earliest read start at or after start whose access cannot meet an event."""
+    while True:
+        request = model.spi_request_edge(start, False)
+        if not any(request - 2 <= event <= request + model.ACCESS_LATE + 2 for event in events):
+            return start
+        start += 3
+
+
+def access(start, write):
+    return model.spi_request_edge(start, write) + model.ACCESS_NOMINAL
+
+
+def spi():
+    case = Case("spi", "register access: reset values, read-back, clear on read, short transfers, spi_cs_n timing")
+    nominal_e1 = model.nominal_word(False)
+    edge = 200
+    for address, value in [(ID, ID_VALUE), (CONTROL, 0), (CH_ENABLE, 0xFFFF), (CH_RESET, 0), (CH_TYPE, 0),
+                           (START_FILL, 128), (LOOP, LOOP_RESET), (STATUS, 0), (IRQ_STATUS, 0), (IRQ_ENABLE, 0),
+                           (BIST_CONTROL, 0), (BIST_STATUS, 0), (BIST_CYCLES, 0), (MODEM_BYTES, 0),
+                           (ALIGN_ERRORS, 0), (JUST_ERRORS, 0), (SLIP_COUNT, 0), (SLIP_COUNT + 15, 0),
+                           (FREQ, nominal_e1), (FREQ + 15, nominal_e1), (FREQ_HI, 0), (FILL, 0), (FILL + 9, 0),
+                           (0x31, 0), (0x3F, 0), (0x50, 0), (0x7F, 0)]:
+        edge = case.read(edge, address, value)
+
+    # Register next to address 0, spi_cs_n raised at its earliest (40 ns) and latest (10 us)
+    for data, hold_write, hold_read in [(0xFFFFFFFF, 40, 40), (0, 10000, 10000), (1, 10000, 40), (0, 40, 10000)]:
+        edge = case.write(edge, CONTROL, data, hold=hold_write)
+        edge = case.read(edge, CONTROL, data & 1, hold=hold_read)
+
+    # Field widths and read-only registers
+    for address, data, value in [(CH_TYPE, 0xFFFFFFFF, 0xFFFF), (CH_TYPE, 0xA5A55A5A, 0x5A5A), (CH_TYPE, 0, 0),
+                                 (LOOP, 0xFFFFFFFF, 0x00FF1F1F), (LOOP, LOOP_RESET, LOOP_RESET),
+                                 (IRQ_ENABLE, 0xFFFFFFFF, 0x3FFFF), (IRQ_ENABLE, 0, 0),
+                                 (BIST_CONTROL, 0x0000AA00, 0xAA00), (BIST_CONTROL, 0, 0),
+                                 (START_FILL, 0xFFFFFFFF, 0xFF), (ID, 0, ID_VALUE), (MODEM_BYTES, 5, 0),
+                                 (0x7F, 0xFFFFFFFF, 0), (FREQ_HI, 0xFFFFFFFF, 0)]:
+        edge = case.write(edge, address, data)
+        edge = case.read(edge, address, value)
+
+    # Writes cut short before their request make no access
+    edge = case.write(edge, START_FILL, 0x55)
+    for edges in (39, 33, 9, 1):
+        edge = case.cut(edge, True, START_FILL, 0xAA, edges)
+        edge = case.read(edge, START_FILL, 0x55)
+    edge = case.write(edge, START_FILL, 0x2A, hold=40)
+    edge = case.read(edge, START_FILL, 0x2A)
+    edge = case.write(edge, START_FILL, 128)
+
+    # Alignment: bad first byte, bad second byte, both bad, and good words, then clear on read
+    good, first_bad, second_bad, both_bad = (0xF6, 0x28), (0xF7, 0x28), (0xF6, 0x29), (0x09, 0xD7)
+    aligns = [first_bad, second_bad, good, first_bad, good, good, second_bad, both_bad, first_bad, good,
+              first_bad, second_bad, both_bad, first_bad, good]
+    count = len(aligns)
+    frames = [FrameDesc(just=[0] * CHANNELS, flips=[0] * CHANNELS, align=align) for align in aligns]
+    first_modem_edge = modem_edge_after(edge + 100)
+    schedule = traffic(case, 0, frames, first_modem_edge)
+    end = 4 * schedule.last_modem_edge + 4 * READ_SLOT
+    deframed = schedule.deframe(end=end)
+    events = deframed.align_events
+    if len(events) != sum(1 for align in aligns if align != good):
+        raise ValueError("spi: every bad alignment word must count")
+    if deframed.processed != [5, 6, 7, 8, 9, 10, 11, 12]:
+        raise ValueError(f"spi: unexpected frames in use {deframed.processed}")
+    cleared = 0
+
+    def counted(start):
+        request = access(start, False)
+        return sum(1 for event in events if cleared < event <= request)
+
+    def frame_edge(frame, fraction):
+        return 4 * schedule.frame_start[frame] + int(fraction * FRAME_EDGES)
+
+    def status(start):
+        in_frame = deframed.in_frame(access(start, False))
+        return case.read(start, STATUS, int(in_frame), mask=1)
+
+    edge = quiet_reads(events, frame_edge(1, 0.3))
+    case.read(edge, ALIGN_ERRORS, counted(edge))
+    cleared = access(edge, False)
+    # A read cut before edge 8 makes no access; one cut after it clears the counter
+    edge = quiet_reads(events, frame_edge(2, 0.3))
+    edge = case.cut(edge, False, ALIGN_ERRORS, 0, 7)
+    edge = status(edge)
+    edge = quiet_reads(events, frame_edge(3, 0.3))
+    case.read(edge, ALIGN_ERRORS, counted(edge))
+    cleared = access(edge, False)
+    edge = quiet_reads(events, frame_edge(4, 0.3))
+    edge = case.cut(edge, False, ALIGN_ERRORS, 0, 8)
+    cleared = access(edge - busy_edges(8, 50), False)
+    edge = status(edge)
+    edge = quiet_reads(events, frame_edge(5, 0.3))
+    edge = case.read(edge, ALIGN_ERRORS, counted(edge))
+    cleared = access(edge - READ_SLOT, False)
+    edge = status(edge)
+    edge = quiet_reads(events, frame_edge(5, 0.6))
+    case.cut(edge, False, ALIGN_ERRORS, 0, 30)
+    cleared = access(edge, False)
+    # spi_cs_n held 10 us after a clearing read while an event arrives: the event must stay counted
+    edge = quiet_reads(events, 4 * schedule.frame_start[7] - 400)
+    case.read(edge, ALIGN_ERRORS, counted(edge), hold=10000)
+    cleared = access(edge, False)
+    if counted(edge + 1400) != 1:
+        raise ValueError("spi: no event during the held spi_cs_n")
+    for frame in (7, 9, 11, 13, 14):
+        edge = quiet_reads(events, frame_edge(frame, 0.3))
+        edge = case.read(edge, ALIGN_ERRORS, counted(edge))
+        cleared = access(edge - READ_SLOT, False)
+        edge = status(edge)
+    edge = case.read(edge, IRQ_STATUS, 1 << 16 if deframed.lof_events else 0, mask=1 << 16)
+    edge = quiet_reads(events, max(edge, end - 2 * READ_SLOT))
+    edge = case.read(edge, ALIGN_ERRORS, counted(edge))
+    case.end_edge = max(edge, case.traffic_end) + 100
+    case.note(f"{count} frames with alignment words " + " ".join(f"{a:02x}{b:02x}" for a, b in aligns))
+    return case
+
+
+def bist():
+    case = Case("bist", "memory BIST of all banks, error injection per bank, BIST during traffic")
+    mask = 0x0F00
+    types = types_of(mask)
+    loop = Loop(kp=17, ki=3, leak=40)
+    setup = Setup(case, mask, loop, 4, irq_enable=1 << 17)
+    edge = setup.done
+    pins = 0
+    for number, inject in enumerate([0x00, 0x55, 0xAA] + [1 << bank for bank in range(8)]):
+        start = edge
+        request = model.spi_request_edge(start, True)
+        case.action(start - 5, ACT_BIST_PIN, pins)
+        edge = case.write(start, BIST_CONTROL, inject << 8 | 1, flags=FLAG_BIST if number == 0 else 0)
+        case.action(request + 200, ACT_BIST_PIN, 0)
+        edge = case.read(edge, BIST_STATUS, 0x4, mask=0x5)
+        if number == 0:
+            # A second START in mid-run is ignored, so the run still ends in time
+            edge = case.write(request + 5000, BIST_CONTROL, 1)
+        edge = max(edge, request + 12010)
+        pins = (2 if inject else 0) | 1
+        case.action(edge, ACT_BIST_PIN, pins)
+        edge = case.read(edge, BIST_STATUS, inject << 8 | pins)
+        edge = case.read(edge, BIST_CYCLES, 10288, 11999)
+        edge = case.read(edge, IRQ_STATUS, 1 << 17, mask=1 << 17)
+        case.action(edge, ACT_IRQ, 0)
+        edge = case.write(edge, IRQ_STATUS, 1 << 17)
+        case.action(edge, ACT_IRQ, 1)
+        edge = case.read(edge, BIST_CONTROL, inject << 8)
+
+    # BIST during traffic, released in a frame's gap so that the refill point is exact
+    edge = case.write(edge, BIST_CONTROL, 0)
+    count = 14
+    plan = stuff_plan(types, [50, -50] * 8, count, [500_000] * CHANNELS)
+    first_modem_edge = modem_edge_after(edge + 100)
+    schedule = traffic(case, mask, plain_frames(plan), first_modem_edge)
+    gap_first, gap_last = gap_edges(schedule, 5)
+    request = gap_first + 60 - 10288
+    start = request - (model.spi_request_edge(0, True) - 0)
+    while model.spi_request_edge(start, True) < request:
+        start += 1
+    request = model.spi_request_edge(start, True)
+    if request + 12000 + model.ACCESS_LATE > gap_last - 60:
+        raise ValueError("bist: release does not fit the gap")
+    case.write(start, BIST_CONTROL, 1)
+    edge = case.read(request + 12010, BIST_STATUS, 1)
+    edge = case.read(edge, IRQ_STATUS, 1 << 17, mask=1 << 17)
+    edge = case.write(edge, IRQ_STATUS, 1 << 17)
+    traffic_end = 4 * schedule.last_modem_edge
+    hold = (access(start, True), access(start, True) + 10400)
+    config = [events + [(hold[0], "hold", True), (hold[1], "hold", False)] for events in setup.config]
+
+    # Words after the refill: the integrator, strong here (KI 3), is held through BIST. The hold
+    # begins 1 to 8 edges after the write's request edge (crossing, bist_ctrl, es_ctrl), so a channel
+    # whose fill sample can fall in that span may track for one visit more or less.
+    reads_from = 4 * schedule.frame_start[8]
+    first_hold = request + 1
+    jobs = []
+    for channel in range(CHANNELS):
+        samples = [model.CORE_RELEASE + 4 * channel + sample for sample in range(-4, 5)]
+        near = any((first_hold - edge) % 64 < 8 or (edge - first_hold) % 64 < 8 for edge in samples)
+        for begin in (range(first_hold, first_hold + 8) if near else [hold[0]]):
+            events = setup.config[channel] + [(begin, "hold", True), (hold[1], "hold", False)]
+            held_config = [events] * CHANNELS
+            jobs += channel_jobs([channel], SCENARIOS, held_config, case.frames, first_modem_edge, mask,
+                                 4 * schedule.frame_start[count - 1])
+    timelines = [[] for _ in range(CHANNELS)]
+    for job, result in zip(jobs, sweep(jobs)):
+        timelines[job[0]].append(timeline(result[0]))
+    edge = max(edge, reads_from)
+    for channel in list(range(CHANNELS)) * 4:
+        best = None
+        for begin in range(edge, edge + 300, 7):
+            low, high = word_range(timelines[channel], *read_window(begin))
+            if best is None or high - low < best[2] - best[1]:
+                best = (begin, low, high)
+        begin, low, high = best
+        edge = case.read(begin, FREQ + channel, low, high) + 100
+    for channel in range(CHANNELS):
+        edge = case.read(edge, SLIP_COUNT + channel, 0)
+    edge = case.read(edge, STATUS, 0xFFFF0001, mask=0xFFFF0003)
+    case.end_edge = max(edge, case.traffic_end) + 100
+    deframed = schedule.deframe(end=case.end_edge)
+    held = Setup.__new__(Setup)
+    held.config = config
+    held.release = setup.release
+    models = nominal_models(held, deframed, case.end_edge)
+    drift = [abs(sent.integ - (sent.nominal << 16)) >> 16 for sent in nominal_models(held, deframed, hold[0]).values()]
+    if min(drift) < 400:
+        raise ValueError(f"bist: the integrator stays too near nominal to show it is held ({min(drift)})")
+    case.note(f"integrator away from nominal at BIST by {min(drift)} to {max(drift)} counts")
+    first = deframed.processed[0]
+    for channel in range(CHANNELS):
+        sent = models[channel]
+        if sent.slips:
+            raise ValueError(f"bist: channel {channel} slips in the model: {sent.slips}")
+        index = schedule.frame_pointer[first][channel] + 32
+        case.window(channel, 0, output_edge(sent, 32) + 8000, index, index, WIN_AIS | WIN_MUST)
+        written = deframed.written_by(channel, gap_first)
+        resume = 32 * (written // 32 + 1)
+        index = schedule.frame_pointer[first][channel] + resume
+        case.window(channel, hold[0] - 20, output_edge(sent, resume) + 8000 + 2000, index, index, WIN_AIS | WIN_MUST)
+        case.min_bits[channel] = 200
+    case.note(f"BIST with INJECT 00 55 aa 01..80, then during traffic (CH_TYPE 0x{mask:04x}, START_FILL 4)")
+    return case
+
+
+def lof():
+    case = Case("lof", "modem_clk stopped past the loss-of-frame timeout: words held, traffic recovered")
+    mask = 0x5555
+    types = types_of(mask)
+    loop = Loop(kp=17, ki=12, leak=40)
+    setup = Setup(case, mask, loop, 20, irq_enable=1 << 16)
+    before, after, stop = 12, 10, 6250
+    plan = stuff_plan(types, [50, -50] * 8, before + after,
+                      [900_000 - 90_000 * channel for channel in range(CHANNELS)])
+    frames = plain_frames(plan)
+    frames[before - 1].stop = stop
+    first_modem_edge = modem_edge_after(setup.done + 200)
+    schedule = traffic(case, mask, frames, first_modem_edge)
+    restart = 4 * schedule.frame_start[before]
+    deframed = schedule.deframe(end=4 * schedule.last_modem_edge)
+    lof_edge = deframed.lof_events[0]
+    checked = [0, 1, 6, 7]
+    end = 4 * schedule.last_modem_edge + 30 * READ_SLOT
+    jobs = channel_jobs(checked, SCENARIOS, setup.config, frames, first_modem_edge, mask, end)
+    timelines = {channel: [] for channel in checked}
+    for job, result in zip(jobs, sweep(jobs)):
+        if result[1]:
+            raise ValueError(f"lof: channel {job[0]} slips in scenario {job[1]}")
+        timelines[job[0]].append(timeline(result[0]))
+
+    edge = lof_edge + 200
+    edge = case.read(edge, STATUS, 0, mask=1)
+    edge = case.read(edge, IRQ_STATUS, 1 << 16, mask=1 << 16)
+    case.action(edge, ACT_IRQ, 0)
+    for repeat in range(2):
+        for channel in checked:
+            low, high = word_range(timelines[channel], *read_window(edge))
+            edge = case.read(edge, FREQ + channel, low, high, flags=FLAG_SAME if repeat else 0)
+        edge += 5000
+    edge = case.write(edge, IRQ_STATUS, 1 << 16)
+    case.action(edge, ACT_IRQ, 1)
+    edge = case.read(edge, IRQ_STATUS, 0, mask=1 << 16)
+    if edge > restart - 100:
+        raise ValueError("lof: the gap is too short for its reads")
+    traffic_end = 4 * schedule.last_modem_edge
+    edge = traffic_end - 20 * READ_SLOT
+    for channel in range(CHANNELS):
+        edge = case.read(edge, SLIP_COUNT + channel, 0)
+    edge = case.read(edge, STATUS, 0xFFFF0001, mask=0xFFFF0001)
+    edge = case.read(edge, ALIGN_ERRORS, 0)
+    case.end_edge = max(edge, case.traffic_end) + 100
+    deframed = schedule.deframe(end=case.end_edge)
+    models = nominal_models(setup, deframed, case.end_edge)
+    first = deframed.processed[0]
+    resumed = min(frame for frame in deframed.processed if frame >= before)
+    for channel in range(CHANNELS):
+        sent = models[channel]
+        if sent.slips:
+            raise ValueError(f"lof: channel {channel} slips in the model")
+        index = schedule.frame_pointer[first][channel] + 32
+        case.window(channel, 0, output_edge(sent, 32) + 8000, index, index, WIN_AIS | WIN_MUST)
+        written = deframed.written_by(channel, restart)
+        index = schedule.frame_pointer[resumed][channel]
+        case.window(channel, restart, output_edge(sent, written) + 6000, index, index, WIN_MUST)
+        case.min_bits[channel] = 500
+    case.note(f"{before} frames, modem_clk stopped {stop} periods, {after} frames; CH_TYPE 0x{mask:04x}, START_FILL 20")
+    return case
+
+
+def just():
+    case = Case("just", "justification control with corrupted copies: majority vote and JUST_ERRORS")
+    mask = 0x0FF0
+    types = types_of(mask)
+    loop = Loop(kp=17, ki=12, leak=40)
+    setup = Setup(case, mask, loop, 6)
+    count = 16
+    ppm = [(3000, -3000, 2000, -2000)[channel % 4] for channel in range(CHANNELS)]
+    plan = stuff_plan(types, ppm, count, [300_000 * (channel % 3) for channel in range(CHANNELS)])
+    frames = plain_frames(plan)
+    rng = random.Random(7)
+    broken = []
+    for number, desc in enumerate(frames):
+        if number == 0:
+            continue
+        for channel in range(CHANNELS):
+            code = desc.just[channel]
+            if code:
+                desc.flips[channel] = 1 << rng.randrange(6)
+            elif rng.random() < 0.3:
+                desc.flips[channel] = 0b110110 if rng.random() < 0.5 else 0b100100
+        if number in (5, 9):
+            # Both flags decoding to 1 on a stuffed frame: taken as no justification
+            for channel in range(CHANNELS):
+                code = desc.just[channel]
+                if code and channel % 5 == number % 5:
+                    desc.flips[channel] = 0b000110 if code == model.JUST_NEGATIVE else 0b110000
+                    broken.append((number, channel, code))
+    first_modem_edge = modem_edge_after(setup.done + 200)
+    schedule = traffic(case, mask, frames, first_modem_edge)
+    traffic_end = 4 * schedule.last_modem_edge
+    deframed = schedule.deframe(end=traffic_end)
+    events = deframed.just_events
+    edge = quiet_reads(events, 4 * schedule.frame_start[4] + 4000)
+    case.read(edge, JUST_ERRORS, sum(1 for event in events if event <= access(edge, False)))
+    cleared = access(edge, False)
+    edge = quiet_reads(events, traffic_end - 20 * READ_SLOT)
+    edge = case.read(edge, JUST_ERRORS, sum(1 for event in events if cleared < event <= access(edge, False)))
+    for channel in range(CHANNELS):
+        edge = case.read(edge, SLIP_COUNT + channel, 0)
+    edge = case.read(edge, ALIGN_ERRORS, 0)
+    case.end_edge = max(edge, case.traffic_end) + 100
+    deframed = schedule.deframe(end=case.end_edge)
+    models = nominal_models(setup, deframed, case.end_edge)
+    first = deframed.processed[0]
+    for channel in range(CHANNELS):
+        sent = models[channel]
+        if sent.slips:
+            raise ValueError(f"just: channel {channel} slips in the model")
+        index = schedule.frame_pointer[first][channel] + 32
+        case.window(channel, 0, output_edge(sent, 32) + 8000, index, index, WIN_AIS | WIN_MUST)
+        case.min_bits[channel] = 500
+    for number, channel, code in broken:
+        t1 = types[channel]
+        if code == model.JUST_NEGATIVE:
+            lost = schedule.frame_pointer[number][channel]
+        else:
+            lost = schedule.frame_pointer[number + 1][channel] - 1
+        store = lost - schedule.frame_pointer[first][channel]
+        when = output_edge(models[channel], store)
+        case.window(channel, when - 3000, when + 6000, lost - 1, lost + 1, WIN_MUST)
+    case.note(f"{count} frames, CH_TYPE 0x{mask:04x}, single copies inverted on stuffed frames, "
+              f"both flags forced on unstuffed ones; {len(broken)} stuffed frames made ambiguous")
+    return case
+
+
+def reset_pulse(case, edge, length=100):
+    """rst_n low from 1 ns after edge for length ns; returns the core release edge."""
+    case.action(edge, ACT_RESET, length)
+    rise = 5 + 10 * edge + 1 + length
+    return model.edge_after(rise) + 1
+
+
+def valid_modem_bytes(schedule, first_modem, read_start, drops=()):
+    """Range of MODEM_BYTES read at read_start when bytes count from modem edge first_modem on."""
+    request = model.spi_request_edge(read_start, False)
+
+    def count(first, last, dropped):
+        total = 0
+        for number, desc in enumerate(schedule.frames):
+            low = max(first, schedule.frame_start[number])
+            high = min(last, schedule.frame_start[number] + desc.clocks - 1)
+            total += max(high - low + 1, 0)
+        return total - dropped
+
+    lost_low = sum(max((high - low) // 4 - 3, 0) for low, high in drops)
+    lost_high = sum((high - low) // 4 + 3 for low, high in drops)
+    low = count(first_modem + 2, (request + model.ACCESS_EARLY - 16) // 4, lost_high)
+    high = count(first_modem, (request + model.ACCESS_LATE - 6) // 4, lost_low)
+    return low, high
+
+
+def resets():
+    case = Case("resets", "each reset alone and together, at minimum length, in mid-traffic and across crossings")
+    rng = random.Random(2024)
+
+    # rst_n in each cycle of an SPI write's and read's crossing; the first transfer follows 100 ns after
+    edge = 200
+    release = model.CORE_RELEASE
+    for offset in range(-3, 7):
+        start = edge
+        request = model.spi_request_edge(start, True)
+        case.write(start, LOOP, 0x00AA1F15)
+        release = reset_pulse(case, request + offset)
+        edge = case.read(request + offset + 20, LOOP, LOOP_RESET)
+        edge = case.read(edge, ID, ID_VALUE)
+    for offset in list(range(-3, 7)) + [None] * 8:
+        start = edge
+        request = model.spi_request_edge(start, False)
+        if offset is None:
+            # SPI clock cycles of the turnaround, while the acknowledge crosses back
+            turn = 9 + rng.randrange(8)
+            at = model.edge_after(model.spi_edge_time(start, turn) - 25)
+        else:
+            at = request + offset
+        edge = case.cut(start, False, ID, 0, 48)
+        release = reset_pulse(case, at)
+        edge = case.read(max(edge, at + 20), ID, ID_VALUE)
+        edge = case.read(edge, LOOP, LOOP_RESET)
+
+    # Traffic
+    mask = 0x00F0
+    types = types_of(mask)
+    loop = Loop(kp=17, ki=3, leak=40)
+    setups = [Setup(case, mask, loop, 4, start=edge + 100, irq_enable=0xFFFF, release=release)]
+    count = 28
+    plan = stuff_plan(types, [50, -50] * 8, count, [500_000] * CHANNELS)
+    frames = plain_frames(plan)
+    first_modem_edge = modem_edge_after(setups[0].done + 200)
+    schedule = traffic(case, mask, frames, first_modem_edge)
+    frame_edge = [4 * start for start in schedule.frame_start]
+    sof_pops = [4 * start + 8 for start in schedule.frame_start]
+    deframer_resets = []
+    events = []                      # (kind, edge, details)
+
+    # CH_RESET of channel 5 alone, at minimum length, released in a gap
+    gap_first, gap_last = gap_edges(schedule, 4)
+    start = gap_first + rng.randrange(2000)
+    case.write(start, CH_RESET, 1 << 5)
+    edge = case.write(start + WRITE_SLOT, CH_RESET, 0)
+    events.append(("channel", access(start, True), access(start + WRITE_SLOT, True)))
+    edge = case.read(edge, CH_RESET, 0)
+
+    # MODEM_RESET alone, at minimum length, ten bytes after a sof while the FIFO still holds it:
+    # no data of that frame is placed, and every channel empties and refills
+    gap_first = 4 * (schedule.frame_start[7] + 10) + 8
+    start = gap_first - model.spi_request_edge(0, True) - model.ACCESS_NOMINAL
+    bytes_before = start - READ_SLOT
+    low, high = valid_modem_bytes(schedule, modem_edge_after(frame_edge[0]) - 1, bytes_before)
+    case.read(bytes_before, MODEM_BYTES, low, high)
+    case.write(start, CONTROL, 1)
+    edge = case.write(start + WRITE_SLOT, CONTROL, 0)
+    modem_reset = (access(start, True) - 2, access(start + WRITE_SLOT, True) + 30)
+    deframer_resets.append(modem_reset)
+    events.append(("modem", modem_reset[0], modem_reset[1]))
+    low, high = valid_modem_bytes(schedule, modem_edge_after(frame_edge[0]) - 1, edge, [modem_reset])
+    edge = case.read(edge, MODEM_BYTES, low, high)
+    slip_check = frame_edge[12] - 20 * READ_SLOT - 2000
+    for channel in range(CHANNELS):
+        slip_check = case.read(slip_check, SLIP_COUNT + channel, 1)
+    slip_check = case.read(slip_check, IRQ_STATUS, 0xFFFF, mask=0xFFFF)
+    slip_check = case.read(slip_check, ALIGN_ERRORS, 0)
+    slip_check = case.read(slip_check, JUST_ERRORS, 0)
+    case.action(slip_check, ACT_IRQ, 0)
+    slip_check = case.write(slip_check, IRQ_STATUS, 0xFFFF)
+    case.action(slip_check, ACT_IRQ, 1)
+
+    def quiet_reset(low, high):
+        while True:
+            at = rng.randrange(low, high)
+            if not any(abs(at - pop) < 400 for pop in sof_pops):
+                return at
+
+    # rst_n alone in mid-traffic, at a random point of frame 12
+    at = quiet_reset(frame_edge[12] + 200, frame_edge[13] - 6000)
+    release = reset_pulse(case, at)
+    deframer_resets.append((at, 4 * (modem_edge_after(at + 11) + 4) + 12))
+    events.append(("rst_n", at, release))
+    edge = case.read(at + 20, ID, ID_VALUE)
+    edge = case.read(edge, START_FILL, 128)
+    setups.append(Setup(case, mask, loop, 4, start=edge, irq_enable=0xFFFF, release=release))
+    low, high = valid_modem_bytes(schedule, modem_edge_after(at + 11), setups[-1].done)
+    edge = case.read(setups[-1].done, MODEM_BYTES, low, high)
+    # Every word is back at nominal before any channel tracks again
+    for channel in range(CHANNELS):
+        edge = case.read(edge, FREQ + channel, model.nominal_word(types[channel]))
+    if edge > frame_edge[14]:
+        raise ValueError("resets: nominal word reads run into the traffic after rst_n")
+    alone = (at, release, setups[-1])
+
+    # rst_n at four successive core cycles of the modem crossing
+    base = quiet_reset(frame_edge[17] + 200, frame_edge[17] + 2000)
+    for step in range(4):
+        at = base + 1001 * step
+        release = reset_pulse(case, at)
+        deframer_resets.append((at, 4 * (modem_edge_after(at + 11) + 4) + 12))
+        edge = case.read(at + 20, ID, ID_VALUE)
+    events.append(("rst_n", base, release))
+    setups.append(Setup(case, mask, loop, 4, start=edge, irq_enable=0xFFFF, release=release))
+
+    # All together: MODEM_RESET and CH_RESET set, then rst_n
+    start = frame_edge[22] + rng.randrange(2000)
+    case.write(start, CONTROL, 1)
+    edge = case.write(start + WRITE_SLOT, CH_RESET, 0xFFFF)
+    at = quiet_reset(edge + 10, edge + 300)
+    deframer_resets.append((access(start, True) - 2, at))
+    release = reset_pulse(case, at)
+    deframer_resets.append((at, 4 * (modem_edge_after(at + 11) + 4) + 12))
+    events.append(("rst_n", access(start, True), release))
+    edge = case.read(at + 20, CONTROL, 0)
+    edge = case.read(edge, CH_RESET, 0)
+    setups.append(Setup(case, mask, loop, 4, start=edge, irq_enable=0xFFFF, release=release))
+
+    traffic_end = 4 * schedule.last_modem_edge
+    edge = traffic_end - 20 * READ_SLOT
+    for channel in range(CHANNELS):
+        edge = case.read(edge, SLIP_COUNT + channel, 0)
+    edge = case.read(edge, STATUS, 0xFFFF0001, mask=0xFFFF0001)
+    case.end_edge = max(edge, case.traffic_end) + 100
+
+    # Words after the recovery from rst_n alone, against the model from the new release
+    at, release, setup = alone
+    jobs = []
+    deframed = {}
+    for scenario in SCENARIOS:
+        if scenario.place not in deframed:
+            deframed[scenario.place] = model.Schedule(OFFSETS, types, frames, first_modem_edge, scenario).deframe(
+                resets=deframer_resets, end=case.end_edge)
+        result = deframed[scenario.place]
+        changes = [(0, False)] + [change for change in result.frame_changes if change[0] > at]
+        for channel in range(CHANNELS):
+            placements = [placement[:3] for placement in result.placements[channel] if placement[0] > at]
+            jobs.append((channel, scenario, setup.config[channel][0][2], setup.config[channel][1:], placements,
+                         base, changes, release))
+    timelines = [[] for _ in range(CHANNELS)]
+    for job, result in zip(jobs, sweep(jobs)):
+        timelines[job[0]].append(timeline(result[0]))
+    edge = frame_edge[16]
+    for channel in range(CHANNELS):
+        best = None
+        for start in range(edge, edge + 300, 7):
+            low, high = word_range(timelines[channel], *read_window(start))
+            if best is None or high - low < best[2] - best[1]:
+                best = (start, low, high)
+        start, low, high = best
+        if low == model.nominal_word(types[channel]) and high == low:
+            raise ValueError(f"resets: channel {channel} does not track again before the next reset")
+        edge = case.read(start, FREQ + channel, low, high)
+    if edge > base - 20:
+        raise ValueError("resets: word reads after recovery run into the next reset")
+
+    # Expected resumption points
+    deframed = schedule.deframe(resets=deframer_resets, end=case.end_edge)
+    processed = deframed.processed
+    # Segment 1: start to the first rst_n in traffic, with the channel reset and the modem reset
+    first_reset = events[2][1]
+    channel_first, channel_last = events[0][1], events[0][2]
+    config = []
+    for number, setup_events in enumerate(setups[0].config):
+        extra = [(channel_first, "active", False), (channel_last, "active", True)] if number == 5 else []
+        config.append(setup_events + extra)
+    held = Setup.__new__(Setup)
+    held.config = config
+    held.release = setups[0].release
+    models = nominal_models(held, deframed, first_reset - 10)
+    first = processed[0]
+    after_modem = min(frame for frame in processed if frame_edge[frame] > modem_reset[1])
+    for channel in range(CHANNELS):
+        sent = models[channel]
+        index = schedule.frame_pointer[first][channel] + 32
+        close = output_edge(sent, 32) + 8000
+        case.window(channel, 0, close, index, index, WIN_AIS | WIN_MUST)
+        if channel == 5:
+            gap_first4, _ = gap_edges(schedule, 4)
+            written = deframed.written_by(channel, gap_first4)
+            resume = 32 * (written // 32 + 1)
+            index = schedule.frame_pointer[first][channel] + resume
+            case.window(channel, channel_first - 10, output_edge(sent, resume) + 8000, index, index,
+                        WIN_AIS | WIN_MUST)
+        empties = [edge_ for edge_, kind in sent.slips if kind == "empty"]
+        if len(sent.slips) != 1 or not empties:
+            raise ValueError(f"resets: channel {channel} should slip once at empty after MODEM_RESET: {sent.slips}")
+        written = deframed.written_by(channel, gap_first)
+        resume = 32 * (written // 32 + 1)
+        index = schedule.frame_pointer[after_modem][channel] + resume - written
+        case.window(channel, modem_reset[0], output_edge(sent, resume) + 8000, index, index, WIN_AIS | WIN_MUST)
+    # Segments after each rst_n: stream bit 32 of the first frame used after it
+    later = [event[1] for event in events[3:]] + [case.end_edge - 10]
+    for number, (_, at, release_edge) in enumerate(events[2:]):
+        resumed = min(frame for frame in processed if frame_edge[frame] > at)
+        close = later[number] - 20
+        if close < frame_edge[resumed] + 17 * FRAME_EDGES // 10 + 6000:
+            raise ValueError(f"resets: too little time to resynchronize after the reset at {at}")
+        for channel in range(CHANNELS):
+            index = schedule.frame_pointer[resumed][channel] + 32
+            case.window(channel, at - 10, close, index, index, WIN_AIS | WIN_MUST)
+    for channel in range(CHANNELS):
+        case.min_bits[channel] = 100
+    case.note(f"random points from seed 2024; CH_TYPE 0x{mask:04x}, START_FILL 4; rst_n pulses of 100 ns")
+    return case
+
+
+def slip_job(job):
+    channel, scenario, loop, config, placements, end, frame_changes = job
+    run = model.ChannelRun(channel, False, loop, scenario, model.CORE_RELEASE, placements, config, end, frame_changes)
+    result = run.run()
+    return result.slips, result.reads
+
+
+def slips():
+    case = Case("slips", "empty slips with frames withheld, full slips with frames sent faster than read")
+    mask = 0x000F
+    types = types_of(mask)
+    loop = Loop(kp=17, ki=12, leak=40)
+    setup = Setup(case, mask, loop, 4, irq_enable=0xFFFF)
+    slow, before, stop, fast, fast_clocks = 10, 4, 15000, 150, 1000
+    plan = stuff_plan(types, [50, -50] * 8, slow + fast, [500_000] * CHANNELS)
+    frames = plain_frames(plan)
+    frames[before - 1].stop = stop
+    for desc in frames[slow:]:
+        desc.clocks = fast_clocks
+    first_modem_edge = modem_edge_after(setup.done + 200)
+    schedule = traffic(case, mask, frames, first_modem_edge)
+    frame_edge = [4 * start for start in schedule.frame_start]
+    stopped = frame_edge[before - 1] + 4 * model.FRAME_CLOCKS
+    restart = frame_edge[before]
+
+    # Empty slips: every channel drains while the modem clock is stopped
+    edge = frame_edge[before + 4]
+    for channel in range(CHANNELS):
+        edge = case.read(edge, SLIP_COUNT + channel, 1)
+    edge = case.read(edge, IRQ_STATUS, 0xFFFF, mask=0xFFFF)
+    case.action(edge, ACT_IRQ, 0)
+    edge = case.write(edge, IRQ_STATUS, 0xFFFF)
+    case.action(edge, ACT_IRQ, 1)
+
+    # Full slips: loop gain off, frames every 40 us, so the store fills at about three times its read rate
+    open_loop = Loop(kp=0, ki=31, leak=0)
+    start = quiet_reads([], edge)
+    case.write(start, LOOP, loop_word(open_loop))
+    opened = access(start, True)
+    config = [events + [(opened, "loop", Loop(0, 31, 0, setup.loop.start_fill))] for events in setup.config]
+    traffic_end = 4 * schedule.last_modem_edge
+    end = traffic_end + 20 * READ_SLOT
+
+    jobs = []
+    deframed = {}
+    for scenario in SCENARIOS:
+        if scenario.place not in deframed:
+            deframed[scenario.place] = model.Schedule(OFFSETS, types, frames, first_modem_edge,
+                                                      scenario).deframe(end=end)
+        result = deframed[scenario.place]
+        for channel in range(CHANNELS):
+            placements = [placement[:3] for placement in result.placements[channel]]
+            jobs.append((channel, scenario, config[channel][0][2], config[channel][1:], placements, end,
+                         result.frame_changes))
+    with multiprocessing.Pool() as pool:
+        results = pool.map(slip_job, jobs, chunksize=4)
+    late = {channel: set() for channel in range(CHANNELS)}
+    early = {channel: set() for channel in range(CHANNELS)}
+    slipped = {channel: [] for channel in range(CHANNELS)}
+    resume = {channel: [] for channel in range(CHANNELS)}
+    for job, (slip_list, reads) in zip(jobs, results):
+        channel = job[0]
+        early[channel].add(tuple(kind for when, kind in slip_list if when < opened))
+        fulls = [when for when, kind in slip_list if when > opened]
+        late[channel].add(tuple(kind for when, kind in slip_list if when > opened))
+        if len(fulls) == 1:
+            slipped[channel].append(fulls[0])
+            resume[channel].append(min((when, word) for when, word in reads if when > fulls[0]))
+    for channel in range(CHANNELS):
+        if early[channel] != {("empty",)} or late[channel] != {("full",)}:
+            raise ValueError(f"slips: channel {channel} slips {early[channel]} then {late[channel]}")
+    edge = traffic_end - 18 * READ_SLOT
+    for channel in range(CHANNELS):
+        edge = case.read(edge, SLIP_COUNT + channel, 1)
+    edge = case.read(edge, IRQ_STATUS, 0xFFFF, mask=0xFFFF)
+    case.end_edge = max(edge, case.traffic_end) + 100
+
+    # Resynchronization windows
+    nominal = model.Schedule(OFFSETS, types, frames, first_modem_edge, NOMINAL).deframe(end=case.end_edge)
+    first = nominal.processed[0]
+    resumed = min(frame for frame in nominal.processed if frame >= before)
+    holding = Setup.__new__(Setup)
+    holding.config = config
+    holding.release = setup.release
+    models = nominal_models(holding, nominal, case.end_edge)
+    for channel in range(CHANNELS):
+        sent = models[channel]
+        index = schedule.frame_pointer[first][channel] + 32
+        case.window(channel, 0, output_edge(sent, 32) + 8000, index, index, WIN_AIS | WIN_MUST)
+        written = nominal.written_by(channel, stopped)
+        store = 32 * (written // 32 + 1)
+        index = schedule.frame_pointer[resumed][channel] + store - written
+        case.window(channel, stopped, output_edge(sent, store) + 8000, index, index, WIN_AIS | WIN_MUST)
+        words = [word for _, word in resume[channel]]
+        low = schedule.frame_pointer[resumed][channel] + 32 * min(words) - written
+        high = schedule.frame_pointer[resumed][channel] + 32 * max(words) - written
+        last = max(when for when, _ in resume[channel]) + 40 * 130 + 8000
+        case.window(channel, min(slipped[channel]) - 100, last, low, high, WIN_MUST)
+        case.min_bits[channel] = 100
+    case.note(f"{slow} frames of 125 us (modem_clk stopped {stop} periods after frame {before - 1}), "
+              f"then {fast} of {fast_clocks} modem clocks; CH_TYPE 0x{mask:04x}, START_FILL 4")
+    return case
+
+
+CASE_BUILDERS = [workload, ppm_plus, ppm_minus, bist, lof, spi, just, resets, slips]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases")
+    parser.add_argument("--check", action="store_true", help="fail if the committed cases differ")
+    parser.add_argument("--only", nargs="*", help="case names")
+    arguments = parser.parse_args()
+    model.self_check()
+    CASES.mkdir(parents=True, exist_ok=True)
+    differ = []
+    for builder in CASE_BUILDERS:
+        if arguments.only and builder.__name__ not in arguments.only:
+            continue
+        case = builder()
+        path = CASES / f"{case.name}.hex"
+        text = case.text()
+        if arguments.check:
+            if not path.exists() or path.read_text() != text:
+                differ.append(path.name)
+        else:
+            path.write_text(text)
+            print(f"wrote {path.relative_to(ROOT)}")
+    if differ:
+        print("cases differ from a fresh generation: " + ", ".join(differ))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
