@@ -80,14 +80,20 @@ module dpll #(
     assign slot_ahead = slot_q + 6'd2;
 
     // fill_chan leads the visit by one cycle, so the fill is valid in the
-    // first cycle of the visit whether es_ctrl returns it directly or registered
+    // first cycle of the visit whether es_ctrl returns it directly or registered.
+    // select_q is its one-hot copy, which selects the next channel's state in
+    // the last cycle of a visit.
+    logic [15:0] select_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_q    <= '0;
             fill_chan <= '0;
+            select_q  <= 16'd1;
         end else begin
             slot_q    <= slot_q + 6'd1;
             fill_chan <= slot_ahead[5:2];
+            select_q  <= 16'd1 << slot_ahead[5:2];
         end
     end
 
@@ -169,12 +175,20 @@ module dpll #(
     end
 
     // ========================================================================
-    // Stage clocks, one load per visit
+    // Stage clocks
     // ========================================================================
 
+    logic fetch_clk;
     logic stage_a_clk;
     logic stage_b_clk;
     logic stage_c_clk;
+
+    clock_gate u_fetch_gate (
+        .clk         (clk),
+        .enable      (phase == 2'd3 || phase == 2'd0),
+        .test_enable (test_mode),
+        .gated_clk   (fetch_clk)
+    );
 
     clock_gate u_stage_a_gate (
         .clk         (clk),
@@ -198,22 +212,44 @@ module dpll #(
     );
 
     // ========================================================================
-    // Cycle 0: read state, classify, apply justification
+    // Cycle before the visit: read the channel's stored state
     // ========================================================================
 
-    logic [INTEG_WIDTH-1:0]        read_integ;
-    logic signed [ERROR_WIDTH-1:0] read_leak;
-    logic [13:0]                   read_last_fill;
+    // The state is read in the last cycle of the previous visit and held in
+    // stage A, which keeps the slot decode and the 16:1 read out of the
+    // justification and clamp in cycle 0. The channel's own state is next
+    // written in the last cycle of its visit, so the early read sees the
+    // same values.
+    logic [INTEG_WIDTH-1:0]        fetch_integ;
+    logic signed [ERROR_WIDTH-1:0] fetch_leak;
+    logic [13:0]                   fetch_last_fill;
+
+    always_comb begin
+        fetch_integ     = '0;
+        fetch_leak      = '0;
+        fetch_last_fill = '0;
+        for (int c = 0; c < 16; c++) begin
+            fetch_integ     = fetch_integ | (integ_state[c] & {INTEG_WIDTH{select_q[c]}});
+            fetch_leak      = fetch_leak | (leak_state[c] & {ERROR_WIDTH{select_q[c]}});
+            fetch_last_fill = fetch_last_fill | (last_fill_state[c] & {14{select_q[c]}});
+        end
+    end
+
+    // ========================================================================
+    // Cycle 0: classify, apply justification
+    // ========================================================================
+
     logic [1:0]                    mode;
-    logic signed [ERROR_WIDTH:0]   leak_step;
-    logic signed [ERROR_WIDTH:0]   leak_sum;
-    logic signed [ERROR_WIDTH-1:0] leak_applied;
+    logic signed [ERROR_WIDTH-1:0] leak_raised;
+    logic signed [ERROR_WIDTH-1:0] leak_lowered;
     logic [13:0]                   minuend;
     logic [13:0]                   subtrahend;
 
-    assign read_integ     = integ_state[chan];
-    assign read_leak      = leak_state[chan];
-    assign read_last_fill = last_fill_state[chan];
+    logic [1:0]                    a_mode;
+    logic [INTEG_WIDTH-1:0]        a_integ;
+    logic signed [ERROR_WIDTH-1:0] a_leak;
+    logic [13:0]                   a_last_fill;
+    logic signed [14:0]            a_difference;
 
     always_comb begin
         if (!ch_active[chan])
@@ -227,49 +263,54 @@ module dpll #(
     end
 
     // One bit is 65,536 units. A carried S1 lowers the leak and a dropped
-    // stuff bit raises it.
-    always_comb begin
-        leak_step = '0;
-        if (mode == MODE_TRACK && pending_q[chan])
-            leak_step = pending_dir_q[chan] ? 33'sd65536 : -33'sd65536;
-    end
-
-    assign leak_sum = read_leak + leak_step;
-
-    always_comb begin
-        if (leak_sum > LEAK_LIMIT)
-            leak_applied = LEAK_LIMIT;
-        else if (leak_sum < -LEAK_LIMIT)
-            leak_applied = -LEAK_LIMIT;
+    // stuff bit raises it. Both results are formed from the stored leak alone,
+    // so the pending event and the mode only choose between them.
+    function automatic logic signed [ERROR_WIDTH-1:0] clamp_leak(
+        input logic signed [ERROR_WIDTH:0] value
+    );
+        if (value > LEAK_LIMIT)
+            return LEAK_LIMIT;
+        else if (value < -LEAK_LIMIT)
+            return -LEAK_LIMIT;
         else
-            leak_applied = leak_sum[ERROR_WIDTH-1:0];
-    end
+            return value[ERROR_WIDTH-1:0];
+    endfunction
+
+    assign leak_raised  = clamp_leak(a_leak + 33'sd65536);
+    assign leak_lowered = clamp_leak(a_leak - 33'sd65536);
 
     // Tracking needs fill - start_fill, coasting needs last_fill - fill
-    assign minuend    = (mode == MODE_TRACK) ? fill_bits : read_last_fill;
+    assign minuend    = (mode == MODE_TRACK) ? fill_bits : a_last_fill;
     assign subtrahend = (mode == MODE_TRACK) ? start_fill : fill_bits;
 
-    logic [1:0]                    a_mode;
-    logic [INTEG_WIDTH-1:0]        a_integ;
-    logic signed [ERROR_WIDTH-1:0] a_leak;
-    logic signed [14:0]            a_difference;
+    // Without a pending event, or when not tracking, the leak is kept. A
+    // stored leak is always within the clamp, so this equals a zero step.
+    always_ff @(posedge fetch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_integ     <= INTEG_E1;
+            a_leak      <= '0;
+            a_last_fill <= '0;
+        end else if (phase == 2'd3) begin
+            a_integ     <= fetch_integ;
+            a_leak      <= fetch_leak;
+            a_last_fill <= fetch_last_fill;
+        end else begin
+            if (mode == MODE_TRACK && pending_q[chan])
+                a_leak  <= pending_dir_q[chan] ? leak_raised : leak_lowered;
+            if (mode == MODE_RESET)
+                a_integ <= ch_type[chan] ? INTEG_T1 : INTEG_E1;
+        end
+    end
 
     always_ff @(posedge stage_a_clk or negedge rst_n) begin
         if (!rst_n) begin
             a_mode       <= MODE_RESET;
-            a_integ      <= INTEG_E1;
-            a_leak       <= '0;
             a_difference <= '0;
             a_fill       <= '0;
         end else begin
             a_mode       <= mode;
-            a_leak       <= leak_applied;
             a_difference <= $signed({1'b0, minuend}) - $signed({1'b0, subtrahend});
             a_fill       <= fill_bits;
-            if (mode == MODE_RESET)
-                a_integ <= ch_type[chan] ? INTEG_T1 : INTEG_E1;
-            else
-                a_integ <= read_integ;
         end
     end
 

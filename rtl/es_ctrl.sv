@@ -403,26 +403,28 @@ module es_ctrl (
     // ------------------------------------------------------------------------
     // Full check
     // ------------------------------------------------------------------------
-    // Made in the cycle after the pointer has moved.
+    // Made in the cycle after the pointer has moved. The resync word is
+    // formed with the pointer update, a cycle ahead, which keeps the
+    // subtraction and the wire from the register file out of the next_word
+    // path. Because start_fill is a multiple of 64, only the word part needs
+    // subtracting. A write to START_FILL reaches this reload one cycle later
+    // than the refill check, which is harmless for static configuration.
     logic        check_valid_q;
     logic [3:0]  check_chan_q;
-    logic [8:0]  check_word_q;
-    logic [8:0]  resync_word;
+    logic [8:0]  resync_word_q;
     logic [15:0] full_slip;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_valid_q <= 1'b0;
             check_chan_q  <= '0;
-            check_word_q  <= '0;
+            resync_word_q <= '0;
         end else begin
             check_valid_q <= advance_valid_q;
             check_chan_q  <= advance_chan_q;
-            check_word_q  <= advance_next_ptr[13:5];
+            resync_word_q <= advance_next_ptr[13:5] - start_fill[13:5];
         end
     end
-
-    assign resync_word = check_word_q - start_fill[13:5];
 
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
@@ -455,7 +457,7 @@ module es_ctrl (
                     end
                     if (full_slip[c]) begin
                         track_q[c]     <= 1'b0;
-                        next_word_q[c] <= resync_word;
+                        next_word_q[c] <= resync_word_q;
                     end else if (read_go[c]) begin
                         track_q[c]     <= 1'b1;
                         next_word_q[c] <= read_word_next[c/2];
