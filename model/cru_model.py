@@ -105,6 +105,7 @@ class FrameDesc:
     length: int = CONTAINER          # container bytes sent before the filler
     clocks: int = FRAME_CLOCKS       # modem clocks from this sof to the next
     stop: int = 0                    # modem clock periods stopped after the frame
+    burst: int = 0                   # periods after the container that carry two filler bytes (50 MHz)
 
 
 def checksum(data):
@@ -597,6 +598,11 @@ def word_at(words, edge):
 CORE_RELEASE   = 101
 RESET_RELEASE  = 1002
 
+# A burst's second bytes are ignored filler and are not modelled. The 25 MHz
+# filler after it must run long enough for the FIFO to drain (16 bytes at one
+# every 3 core cycles against one every 4 offered) before the next sof.
+BURST_DRAIN    = 60
+
 
 def edge_after(time_ns):
     """Index of the first core edge strictly after a time."""
@@ -650,7 +656,9 @@ class Schedule:
             self.frame_bytes.append(data)
             self.frame_start.append(modem)
             self.frame_pointer.append(start)
-            self.valid_clocks += desc.clocks
+            if desc.burst and desc.length + desc.burst + BURST_DRAIN > desc.clocks:
+                raise ValueError("a burst must end within the filler, with time for the FIFO to drain")
+            self.valid_clocks += desc.clocks + desc.burst
             modem += desc.clocks + desc.stop
         self.last_modem_edge = modem
         self.end_pointer = list(self.encoder.pointer)

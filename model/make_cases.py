@@ -6,6 +6,7 @@
 
 import argparse
 import bisect
+import math
 import multiprocessing
 import pathlib
 import random
@@ -53,8 +54,9 @@ LOOP_RESET   = 0x0005140A
 # Header words: 0 magic, 1 frames, 2 frame table, 3 SPI operations, 4 their table,
 # 5 windows, 6 their table, 7 actions, 8 their table, 9 modem edge of the first
 # sof, 10 last core edge, 11 channel types of the frames, 12 modem clocks with
-# modem_valid high, 16..31 pattern offset per channel, 32..47 bits each channel
-# must have checked by the end.
+# modem_valid high, 13 frame with a burst, 14 its {first period, periods},
+# 16..31 pattern offset per channel, 32..47 bits each channel must have checked
+# by the end.
 MAGIC        = 0x43525501
 HEADER_WORDS = 64
 FRAME_WORDS  = 8
@@ -70,6 +72,7 @@ OP_READ_CUT  = 3
 FLAG_BYTES   = 1 << 8         # print FIGURE modem_bytes_per_clock from this read
 FLAG_BIST    = 1 << 9         # this write starts BIST: measure bist_cycles
 FLAG_SAME    = 1 << 10        # must equal the previous read of the same address
+FLAG_DELTA   = 1 << 11        # low..high bound the increase since the previous read
 
 # Actions
 ACT_RESET    = 1              # rst_n low 1 ns after the edge, for param ns
@@ -158,6 +161,11 @@ class Case:
         header[0:13] = [MAGIC, len(self.frames), frame_base, len(ops), op_base, len(windows), window_base,
                         len(actions), action_base, self.first_modem_edge, self.end_edge, self.types,
                         self.valid_clocks]
+        bursts = [number for number, desc in enumerate(self.frames) if desc.burst]
+        if len(bursts) > 1:
+            raise ValueError(f"{self.name}: the testbench plays one burst per case")
+        for number in bursts:
+            header[13:15] = [number, self.frames[number].length << 16 | self.frames[number].burst]
         header[16:32] = self.offsets
         header[32:48] = self.min_bits
         sections = [("header", header)]
@@ -1260,7 +1268,159 @@ def slips():
     return case
 
 
-CASE_BUILDERS = [workload, ppm_plus, ppm_minus, bist, lof, spi, just, resets, slips]
+def modem():
+    case = Case("modem", "default configuration from rst_n: first bytes after rst_n and MODEM_RESET, entry into "
+                "frame, DPLL start, FIFO overrun")
+    mask = 0
+    types = types_of(mask)
+    good = model.ALIGN_WORD
+    bad = [(0xF7, 0x28), (0xF6, 0x29), (0x09, 0xD7), (0xF6, 0x00)]
+    short, burst = 40, 200
+
+    def frame(align, clocks=1000, stop=0, burst_periods=0):
+        return FrameDesc(just=[0] * CHANNELS, flips=[0] * CHANNELS, align=align,
+                         length=min(clocks, model.CONTAINER), clocks=clocks, stop=stop, burst=burst_periods)
+
+    # Frames 0 and 7 begin on the first modem edge after rst_n and MODEM_RESET, so their sof is
+    # dropped. Between them one good word is followed by bad ones, good-bad-good, and a good word
+    # just before MODEM_RESET; only frame 11 makes the second good word in a row.
+    frames = [frame(good, short, stop=140), frame(good), frame(bad[0]), frame(bad[1]), frame(good), frame(bad[2]),
+              frame(good), frame(good, short, stop=160), frame(good), frame(bad[3]), frame(good)]
+    frames += [frame(good, model.FRAME_CLOCKS) for _ in range(4)]
+    frames += [frame(good, model.FRAME_CLOCKS - 150, stop=150),
+               frame(good, model.FRAME_CLOCKS - 150, stop=150, burst_periods=burst)]
+    frames += [frame(good, model.FRAME_CLOCKS) for _ in range(2)]
+    first_modem_edge = 20
+
+    # rst_n rises at 1,002 ns, 20 ns before modem edge 25: edges 20 to 25 are dropped and 26 is
+    # free. The byte sampled at the last edge before the clock stops waits in the pad register for
+    # the next edge, so each count taken in a stop leaves it out.
+    after_reset = (model.RESET_RELEASE - 22) // 40 + 1
+    offered = first_modem_edge + short - after_reset
+    edge = case.read(260, MODEM_BYTES, offered - 3, offered - 2)
+    edge = case.write(edge, START_FILL, 4)
+    start_fill_edge = access(edge - WRITE_SLOT, True)
+
+    # MODEM_RESET with modem_clk stopped after frame 6; the clock restarts on the first period
+    # whose edge comes 10 ns or more after the latest end of the reset
+    end_6 = first_modem_edge + short + frames[0].stop + 6 * 1000
+    bytes_6 = 4 * end_6 + 20
+    reset_on = bytes_6 + READ_SLOT
+    reset_off = reset_on + WRITE_SLOT
+    latest_end = model.spi_request_edge(reset_off, True) + model.ACCESS_LATE
+    restart = -(-(10 * latest_end + 5 + 10 - 22) // 40)
+    frames[6].stop = restart - end_6
+    schedule = traffic(case, mask, frames, first_modem_edge)
+    if schedule.frame_start[7] != restart:
+        raise ValueError("modem: frame 7 does not restart the clock after MODEM_RESET")
+    frame_edge = [4 * start for start in schedule.frame_start]
+    resets = [(0, 4 * (first_modem_edge + short) + 20),
+              (access(reset_on, True) - 2, 4 * (restart + short) + 20)]
+    deframed = schedule.deframe(resets=resets)
+    if deframed.processed[0] != 11:
+        raise ValueError(f"modem: frame {deframed.processed[0]} is processed first, not frame 11")
+    # Frame 0's held byte enters with frame 1, and MODEM_RESET clears frame 6's
+    case.read(bytes_6, MODEM_BYTES, 6000, flags=FLAG_DELTA)
+    case.write(reset_on, CONTROL, 1)
+    case.write(reset_off, CONTROL, 0)
+    case.read(frame_edge[7] + 4 * short + 20, MODEM_BYTES, short - 3, short - 2, flags=FLAG_DELTA)
+
+    # Out of frame until frame 11: nothing is written and no channel runs
+    events = deframed.align_events
+    for frame_number in (1, 2, 3, 4, 5, 6, 8, 9, 10):
+        edge = frame_edge[frame_number] + 400
+        in_frame = deframed.in_frame(access(edge, False))
+        if in_frame:
+            raise ValueError(f"modem: in frame during frame {frame_number}")
+        edge = case.read(edge, STATUS, 0, mask=0xFFFF0001)
+        for channel in ((3 * frame_number) % CHANNELS, (3 * frame_number + 8) % CHANNELS):
+            edge = case.read(edge, FILL + channel, 0, mask=0x3FFFF)
+    edge = quiet_reads(events, edge)
+    counted = sum(1 for event in events if event <= access(edge, False))
+    if counted != 4:
+        raise ValueError(f"modem: {counted} bad alignment words before frame 11, expected 4")
+    edge = case.read(edge, ALIGN_ERRORS, counted)
+    edge = case.read(edge, IRQ_STATUS, 0, mask=1 << 16)
+    edge = frame_edge[11] + 400
+    if not deframed.in_frame(access(edge, False)):
+        raise ValueError("modem: not in frame after frame 11")
+    edge = case.read(edge, STATUS, 1, mask=1)
+
+    # Words once the channels track, from the reset state of every DPLL
+    loops = [(0, "loop", Loop()), (start_fill_edge, "loop", Loop(start_fill=model.clamp_start_fill(4)))]
+    config = [loops for _ in range(CHANNELS)]
+    bytes_15 = 4 * (schedule.frame_start[15] + frames[15].clocks) + 20
+    sweep_end = bytes_15
+    jobs = []
+    by_place = {}
+    for scenario in SCENARIOS:
+        if scenario.place not in by_place:
+            by_place[scenario.place] = model.Schedule(OFFSETS, types, frames, first_modem_edge,
+                                                      scenario).deframe(resets=resets)
+        result = by_place[scenario.place]
+        for channel in range(CHANNELS):
+            placements = [placement[:3] for placement in result.placements[channel]]
+            jobs.append((channel, scenario, config[channel][0][2], config[channel][1:], placements, sweep_end,
+                         result.frame_changes))
+    timelines = [[] for _ in range(CHANNELS)]
+    tracking_from = 0
+    for job, result in zip(jobs, sweep(jobs)):
+        if result[1]:
+            raise ValueError(f"modem: channel {job[0]} slips in scenario {job[1]}: {result[1][:2]}")
+        timelines[job[0]].append(timeline(result[0]))
+        tracking_from = max(tracking_from, result[0][1][0] if len(result[0]) > 1 else sweep_end)
+    edge = max(edge, tracking_from + 100)
+    widths = []
+    for channel in list(range(CHANNELS)) * 2:
+        best = None
+        for start in range(edge, edge + 400, 7):
+            low, high = word_range(timelines[channel], *read_window(start))
+            if best is None or high - low < best[2] - best[1]:
+                best = (start, low, high)
+        start, low, high = best
+        if low <= model.nominal_word(False) <= high and low == high:
+            raise ValueError(f"modem: channel {channel} is not tracking at edge {start}")
+        edge = case.read(start, FREQ + channel, low, high)
+        widths.append(high - low)
+    if edge > bytes_15:
+        raise ValueError("modem: word reads run into frame 15's gap")
+    bytes_counted = sum(desc.clocks for desc in frames[8:16])
+    case.read(bytes_15, MODEM_BYTES, bytes_counted, flags=FLAG_DELTA)
+
+    # Burst at 50 MHz in frame 16's filler. The FIFO holds 16 bytes and at most one pop every third
+    # core cycle frees a place, so the 4B core cycles of a burst of B periods accept at most
+    # 16 + 4B/3 bytes. The core pops every third cycle while bytes wait, and the two pointer
+    # synchronizers hold back a few of those pops, so no more than 8 fewer are accepted.
+    pops = 4 * burst / 3
+    bytes_16 = 4 * (schedule.frame_start[16] + frames[16].clocks) + 20
+    slow = frames[16].clocks - burst
+    case.read(bytes_16, MODEM_BYTES, slow + 16 + int(pops) - 8, slow + 16 + math.ceil(pops), flags=FLAG_DELTA)
+
+    traffic_end = 4 * schedule.last_modem_edge
+    edge = traffic_end - 8 * READ_SLOT
+    edge = case.read(edge, STATUS, 0xFFFF0001, mask=0xFFFF0001)
+    edge = case.read(edge, IRQ_STATUS, 0, mask=0x1FFFF)
+    edge = case.read(edge, ALIGN_ERRORS, 0)
+    edge = case.read(edge, JUST_ERRORS, 0)
+    case.end_edge = max(edge, case.traffic_end) + 100
+    deframed = schedule.deframe(resets=resets, end=case.end_edge)
+    held = Setup.__new__(Setup)
+    held.config = config
+    held.release = model.CORE_RELEASE
+    results = nominal_runs(held, deframed, case.end_edge)
+    for channel, result in enumerate(results):
+        if result[1]:
+            raise ValueError(f"modem: channel {channel} slips in the model: {result[1][:3]}")
+    first_bit_windows(case, schedule, deframed, results)
+    widths.sort()
+    case.note(f"alignment words " + " ".join(f"{desc.align[0]:02x}{desc.align[1]:02x}" for desc in frames[:11])
+              + f", then good; frames 0 and 7 of {short} bytes from the first edge after rst_n and MODEM_RESET")
+    case.note(f"all E1, LOOP at reset, START_FILL 4; {len(widths)} FREQ reads, median width "
+              f"{widths[len(widths) // 2]}, widest {widths[-1]}; burst of {burst} periods at 50 MHz in frame 16")
+    return case
+
+
+CASE_BUILDERS = [workload, ppm_plus, ppm_minus, bist, lof, spi, just, resets, slips, modem]
 
 
 def main():

@@ -26,6 +26,7 @@ module cru_tb;
     localparam int FLAG_BYTES   = 1 << 8;
     localparam int FLAG_BIST    = 1 << 9;
     localparam int FLAG_SAME    = 1 << 10;
+    localparam int FLAG_DELTA   = 1 << 11;
 
     // Actions
     localparam int ACT_RESET    = 1;
@@ -230,7 +231,10 @@ module cru_tb;
     // Modem port
     // ------------------------------------------------------------------------
     // Modem edge m rises at 22 + 40 m ns; its byte is driven at the falling
-    // edge 20 ns before. A stopped clock stays low for whole periods.
+    // edge 20 ns before. A stopped clock stays low for whole periods. The
+    // periods of a burst (header words 13 and 14: frame, first period and
+    // count) carry two filler bytes each, on edges 12 and 32 ns into the
+    // period, which overruns the FIFO at 50 MHz.
     longint valid_clocks;
     bit     modem_done;
 
@@ -243,6 +247,9 @@ module cru_tb;
         int     stop;
         logic [31:0] checksum;
         bit     run;
+        bit     burst;
+        longint burst_first;
+        longint burst_last;
 
         modem_clk = 1'b0;
         modem_sof = 1'b0;
@@ -258,9 +265,12 @@ module cru_tb;
         clocks = 0;
         stop = 0;
         length = 0;
+        burst_first = -1;
+        burst_last = -1;
         forever begin
             modem_clk = 1'b0;
             run = 1'b1;
+            burst = 1'b0;
             modem_sof = 1'b0;
             modem_valid = 1'b0;
             modem_data = 8'h00;
@@ -270,6 +280,13 @@ module cru_tb;
                     clocks = case_words[header(2) + frame * FRAME_WORDS + 1][31:16];
                     stop = case_words[header(2) + frame * FRAME_WORDS + 1][15:0];
                     encode_frame(frame, checksum);
+                    if (header(14) != 0 && frame == int'(header(13))) begin
+                        burst_first = frame_start + header(14)[31:16];
+                        burst_last = burst_first + header(14)[15:0] - 1;
+                        if (header(14)[31:16] < length || burst_last >= frame_start + clocks) begin
+                            fail($sformatf("burst of frame %0d is outside its filler", frame));
+                        end
+                    end
                     if (checksum !== case_words[header(2) + frame * FRAME_WORDS + 7]) begin
                         fail($sformatf("testbench encoder differs from the model in frame %0d", frame));
                     end
@@ -279,6 +296,10 @@ module cru_tb;
                     modem_sof = (period == frame_start);
                     modem_data = (period - frame_start < length) ? frame_bytes[period - frame_start] : 8'h00;
                     valid_clocks++;
+                    if (period >= burst_first && period <= burst_last) begin
+                        burst = 1'b1;
+                        valid_clocks++;
+                    end
                 end else begin
                     run = 1'b0;
                 end
@@ -290,11 +311,21 @@ module cru_tb;
                     end
                 end
             end
-            #20;
-            if (run) begin
+            if (burst) begin
+                #10;
                 modem_clk = 1'b1;
+                #10;
+                modem_clk = 1'b0;
+                #10;
+                modem_clk = 1'b1;
+                #10;
+            end else begin
+                #20;
+                if (run) begin
+                    modem_clk = 1'b1;
+                end
+                #20;
             end
-            #20;
             period++;
         end
     end
@@ -371,8 +402,10 @@ module cru_tb;
         logic [31:0] masked;
         int          hold;
 
+        // spi_cs_n rises 2 ns into the run, while rst_n is low, so that its
+        // asynchronous clear sees an edge from any start state
         spi_sclk = 1'b0;
-        spi_cs_n = 1'b1;
+        spi_cs_n = 1'b0;
         spi_mosi = 1'b0;
         bist_measuring = 0;
         bist_printed = 0;
@@ -382,6 +415,8 @@ module cru_tb;
             last_read[i] = 'x;
         end
         wait (started);
+        #2;
+        spi_cs_n = 1'b1;
         for (int op = 0; op < int'(header(3)); op++) begin
             base = header(4) + op * OP_WORDS;
             start = case_words[base];
@@ -406,7 +441,18 @@ module cru_tb;
                 default: begin
                     spi_transfer(1, address, 0, 48, hold, 0, value);
                     masked = value & data;
-                    if (masked < case_words[base + 3] || masked > case_words[base + 4]) begin
+                    if (flags & FLAG_DELTA) begin
+                        // Counts against the previous read of the same address
+                        if ($isunknown(last_read[address])) begin
+                            fail($sformatf("read 0x%02x at edge %0d: no previous read to count from", address, start));
+                        end
+                        masked = (value - last_read[address]) & data;
+                    end
+                    if ((flags & FLAG_DELTA) && (masked < case_words[base + 3] || masked > case_words[base + 4])) begin
+                        fail($sformatf("read 0x%02x at edge %0d: %0d more than the previous read, expected %0d..%0d",
+                                       address, start, masked, case_words[base + 3], case_words[base + 4]));
+                    end else if (!(flags & FLAG_DELTA)
+                            && (masked < case_words[base + 3] || masked > case_words[base + 4])) begin
                         if (case_words[base + 3] == case_words[base + 4]) begin
                             fail($sformatf("read 0x%02x at edge %0d: 0x%08x, expected 0x%08x (mask 0x%08x)",
                                            address, start, value, case_words[base + 3], data));
@@ -459,11 +505,15 @@ module cru_tb;
         int kind;
         int parameter_value;
 
-        rst_n = 1'b0;
+        // rst_n falls 1 ns into the run, so that asynchronous resets see an
+        // edge from any start state, and still rises at 1,002 ns.
+        rst_n = 1'b1;
         test_mode = 1'b0;
         scan_en = 1'b0;
         wait (started);
-        #1002;
+        #1;
+        rst_n = 1'b0;
+        #1001;
         rst_n = 1'b1;
         for (int a = 0; a < int'(header(7)); a++) begin
             base = header(8) + a * ACTION_WORDS;
