@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile
+# Flow, checks and sign-off targets for frauenfeld-cru
+# ============================================================================
+
+SHELL          := /bin/bash
+FLOW_HOME      ?= /opt/orfs/flow
+PDK_ROOT       ?= /opt/pdk
+NUM_CORES      ?= 8
+VARIANT        ?= base
+export TMPDIR  ?= /tmp
+export FLOW_HOME PDK_ROOT
+
+WORK           := $(CURDIR)/build/flow
+FLOORPLAN_DIR  := $(WORK)/floorplan
+RESULTS        := $(WORK)/results/ihp-sg13g2/cru_chip/$(VARIANT)
+REPORTS        := $(WORK)/reports/ihp-sg13g2/cru_chip/$(VARIANT)
+
+ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+                  FLOORPLAN_DIR=$(FLOORPLAN_DIR) FLOW_VARIANT=$(VARIANT) \
+                  NUM_CORES=$(NUM_CORES) $(ORFS_ARGS)
+
+.PHONY: all floorplan-data synth floorplan place cts grt ci-flow early check-placed \
+        check-floorplan test-floorplan-check placed-report cts-report clean-flow
+
+all: place
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+floorplan-data: $(FLOORPLAN_DIR)/plan.json
+
+$(FLOORPLAN_DIR)/plan.json: flow/floorplan.py flow/floorplan.toml flow/pads.csv
+	python3 flow/floorplan.py --settings flow/floorplan.toml --out $(FLOORPLAN_DIR)
+
+synth: floorplan-data
+	$(ORFS) synth
+
+floorplan: floorplan-data
+	$(ORFS) floorplan
+
+place: floorplan-data
+	$(ORFS) place
+
+cts: floorplan-data
+	$(ORFS) cts
+
+grt: floorplan-data
+	$(ORFS) grt
+
+clean-flow:
+	$(ORFS) clean_all
+
+# ============================================================================
+# Checks on the placed design
+# ============================================================================
+
+PLACED         := $(RESULTS)/3_place.odb
+MODES          := func bist shift
+OPENROAD        = openroad -no_splash -threads $(NUM_CORES)
+
+$(PLACED): floorplan-data
+	$(ORFS) $(PLACED)
+
+# Each mode's constraints against the placed design, macros and supplies
+check-placed:
+	@test -f $(PLACED) || { echo "check-placed: no placed database $(PLACED)"; exit 1; }
+	@for mode in $(MODES); do \
+	    CHECK_ODB=$(PLACED) CHECK_MODE=$$mode CHECK_SDC=flow/cru_chip_$$mode.sdc \
+	        $(OPENROAD) -exit flow/check_placed.tcl > $(REPORTS)/check_placed_$$mode.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|      )|^check_placed" $(REPORTS)/check_placed_$$mode.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+check-floorplan:
+	@test -f $(PLACED) || { echo "check-floorplan: no placed database $(PLACED)"; exit 1; }
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(PLACED)
+
+# The check must fail on settings whose row 2 keeps its pins away from channel 1
+test-floorplan-check:
+	@test -f $(PLACED) || { echo "test-floorplan-check: no placed database $(PLACED)"; exit 1; }
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(PLACED) \
+	        --settings tests/cases/floorplan_wrong_orientation.toml > $(REPORTS)/floorplan_wrong_orientation.log 2>&1; then \
+	    echo "test-floorplan-check: the check passed a wrong orientation"; echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	if grep -q "^FAIL  bank 2 orientation" $(REPORTS)/floorplan_wrong_orientation.log; then \
+	    echo "test-floorplan-check: wrong orientation caught"; echo "1 passed, 0 failed"; \
+	else \
+	    echo "test-floorplan-check: failed for another reason"; tail -5 $(REPORTS)/floorplan_wrong_orientation.log; \
+	    echo "0 passed, 1 failed"; exit 1; \
+	fi
+
+# Through placement, held to the constraints and the floorplan
+ci-flow: $(PLACED)
+	$(MAKE) --no-print-directory check-placed check-floorplan test-floorplan-check
+
+early: $(PLACED)
+	signoff run signoff/cru_chip.toml --early $(PLACED) --out build/signoff_early
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+placed-report:
+	@test -f $(RESULTS)/3_place.odb || { echo "placed-report: run make place first"; exit 1; }
+	@for mode in $(MODES); do \
+	    REPORT_ODB=$(RESULTS)/3_place.odb REPORT_DIR=$(REPORTS)/placed REPORT_MODE=$$mode \
+	        $(OPENROAD) -exit flow/report_placed.tcl > $(REPORTS)/placed_$$mode.log 2>&1 || exit 1; \
+	done
+	@cat $(REPORTS)/placed/summary_func_slow.txt
+	@grep -h "^slow" $(REPORTS)/placed/summary_bist_slow.txt $(REPORTS)/placed/summary_shift_slow.txt
+	$(OPENROAD) -python -exit flow/placed_image.py --odb $(RESULTS)/3_place.odb \
+	    --png $(REPORTS)/placed/cru_chip_placed.png
+
+cts-report:
+	@test -f $(RESULTS)/4_cts.odb || { echo "cts-report: run make cts first"; exit 1; }
+	@for corner in slow fast; do for mode in $(MODES); do \
+	    REPORT_ODB=$(RESULTS)/4_cts.odb REPORT_DIR=$(REPORTS)/cts REPORT_MODE=$$mode \
+	        REPORT_CORNER=$$corner REPORT_TREE=1 \
+	        $(OPENROAD) -exit flow/report_placed.tcl > $(REPORTS)/cts_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	@grep -h "^slow\|^fast" $(REPORTS)/cts/summary_*.txt
+
+# ============================================================================
+# Test cases, testbench and tests (cases, bench, test)
+# ============================================================================
+
+
+cases:
+	python3 model/make_cases.py
+
+cases-check:
+	python3 model/make_cases.py --check
+
+# Sign-off's own checks of the design description, the bench and its mutants
+bench:
+	signoff run signoff/cru_chip.toml --only lock,design,bench,mutants --out build/signoff_bench
+
+# ============================================================================
+# Continuous integration (the README's test command)
+# ============================================================================
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,114 @@
+# ============================================================================
+# config.mk
+# OpenROAD-flow-scripts settings for cru_chip
+# ============================================================================
+
+export PROJECT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOORPLAN_DIR   ?= $(PROJECT_DIR)/build/flow/floorplan
+
+export DESIGN_NAME     = cru_chip
+export DESIGN_NICKNAME = cru_chip
+export PLATFORM        = ihp-sg13g2
+
+SRAM_DIR               = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM                   = RM_IHPSG13_1P_1024x32_c2_bm_bist
+PLATFORM_LIB_DIR       = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(PLATFORM_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(PLATFORM_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(PLATFORM_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+# Synthesis maps against the slow corner, where setup is judged.
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+RTL_FILES             := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES  ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SDC_FILE        = $(PROJECT_DIR)/flow/cru_chip_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+
+export SYNTH_HDL_FRONTEND = slang
+# Keeping the hierarchy stops equal registers of the eight banks and sixteen
+# slices from being merged into one, and keeps the unit names for the regions.
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Pads only where the RTL instantiates them, never as buffers
+export DONT_USE_CELLS  = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA \
+                         sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA sg13g2_IOPadTriOut30mA \
+                         sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA \
+                         sg13g2_IOPadAnalog sg13g2_IOPadIOVdd sg13g2_IOPadIOVss \
+                         sg13g2_IOPadVdd sg13g2_IOPadVss
+
+# ============================================================================
+# Floorplan, pads, macros and grid
+# ============================================================================
+
+include $(FLOORPLAN_DIR)/floorplan.mk
+
+export FOOTPRINT_TCL       = $(FLOORPLAN_DIR)/pads.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MAKE_TRACKS         = $(PROJECT_DIR)/flow/make_tracks.tcl
+export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/fastroute.tcl
+export DONT_BUFFER_PORTS   = 1
+
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 10 5
+export TAPCELL_TCL         = $(FLOORPLAN_DIR)/rows.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY       = 0.60
+# Timing-driven placement strung the reset net through twenty single
+# buffers and, with the slice regions, stopped in the resizer (RSZ-2008).
+# Placement follows wire length, and repair_design buffers after stitching.
+export GPL_TIMING_DRIVEN   = 0
+# Routability mode read the bank pin edges as congested, inflated the cells
+# by 163% and pushed pin registers out of their regions.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+export HOLD_SLACK_MARGIN   = 0.05
+export SETUP_SLACK_MARGIN  = 0.0
+export TNS_END_PERCENT     = 100
+export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE    = 8
+export CTS_BUF_DISTANCE    = 100
+export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(PROJECT_DIR)/flow/post_cts.tcl
+export CRU_FLOW_SDC        = $(SDC_FILE)

@@ -1,0 +1,27 @@
+# ============================================================================
+# cru_chip_flow.sdc
+# Implementation constraints with scan enable left free
+# ============================================================================
+
+# test_mode is static, so the flow times the functional clocks through the
+# test clock muxes, as in func. scan_en has no case analysis, and the
+# crossings keep their hold checks, so that the flow repairs hold on the
+# scan shift and capture paths too.
+set_case_analysis 0 [get_ports test_mode]
+
+# OpenSTA keeps a mux's data arcs whatever its select, so the deselected
+# core_clk input of each test clock mux is disabled.
+set_disable_timing -from A1 -to X [get_cells {*/u_modem_clk_mux/u_mux */u_spi_clk_mux/u_mux}]
+
+source flow/cru_chip_common.sdc
+source flow/cru_chip_scan.sdc
+
+# Scan enable settles over a whole 40 ns shift cycle, four core periods, so
+# at the functional clock it is timed on the fourth edge.
+set_multicycle_path 4 -setup -from [get_ports scan_en]
+set_multicycle_path 3 -hold  -from [get_ports scan_en]
+
+# The modem and SPI registers take core_clk in shift, where scan_en is timed
+# above, and scan_en is static in functional operation, so it has no path to
+# their functional clocks.
+set_false_path -from [get_ports scan_en] -to [get_clocks {modem_clk spi_sclk}]

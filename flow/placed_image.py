@@ -1,0 +1,99 @@
+# ============================================================================
+# placed_image.py
+# Picture of the placed chip, coloured by unit
+# ============================================================================
+#
+# openroad -python -exit flow/placed_image.py --odb PLACED.odb --png OUT.png
+
+import argparse
+import re
+import struct
+import zlib
+
+import odb
+
+UNITS = [
+    (r"u_modem_if|u_modem_clk_mux|u_modem_rst_sync", (230, 120, 40)),
+    (r"u_deframer", (240, 200, 40)),
+    (r"u_es_ctrl", (60, 170, 80)),
+    (r"gen_bank", (200, 60, 60)),
+    (r"u_dpll", (150, 90, 200)),
+    (r"gen_nco", (40, 160, 200)),
+    (r"u_spi|u_regs", (220, 110, 170)),
+    (r"u_bist", (120, 120, 40)),
+    (r"scan_", (255, 255, 255)),
+]
+BACKGROUND = (20, 20, 28)
+CORE = (36, 36, 48)
+OTHER = (150, 150, 150)
+MACRO = (70, 90, 150)
+PAD = (110, 110, 110)
+REGION = (255, 80, 80)
+
+
+def png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--png", required=True)
+    parser.add_argument("--height", type=int, default=900)
+    args = parser.parse_args()
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.odb)
+    block = database.getChip().getBlock()
+    die = block.getDieArea()
+    scale = args.height / die.dy()
+    width = int(die.dx() * scale) + 1
+    height = args.height + 1
+    pixels = bytearray(BACKGROUND * (width * height))
+
+    def fill(box, colour, outline=False):
+        x1 = max(0, int((box.xMin() - die.xMin()) * scale))
+        x2 = min(width - 1, int((box.xMax() - die.xMin()) * scale))
+        y1 = max(0, int((die.yMax() - box.yMax()) * scale))
+        y2 = min(height - 1, int((die.yMax() - box.yMin()) * scale))
+        for y in range(y1, y2 + 1):
+            for x in range(x1, x2 + 1):
+                if outline and x1 < x < x2 and y1 < y < y2:
+                    continue
+                index = 3 * (y * width + x)
+                pixels[index:index + 3] = bytes(colour)
+
+    fill(block.getCoreArea(), CORE)
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = inst.getName()
+        if master.isBlock():
+            fill(inst.getBBox(), MACRO)
+        elif master.isPad() or master.getType().startswith("PAD"):
+            fill(inst.getBBox(), PAD)
+        elif master.isCore():
+            colour = OTHER
+            for pattern, unit_colour in UNITS:
+                if re.search(pattern, name):
+                    colour = unit_colour
+                    break
+            fill(inst.getBBox(), colour)
+    for region in block.getRegions():
+        for box in region.getBoundaries():
+            fill(box, REGION, outline=True)
+    png(args.png, width, height, pixels)
+    print(f"placed_image: {args.png}, {width} x {height}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,453 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py
+# Placed design against the floorplan and scan targets
+# ============================================================================
+#
+# Run inside OpenROAD's Python:
+#   openroad -python -exit scripts/check_floorplan.py --odb PLACED.odb
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+
+import floorplan  # noqa: E402
+import odb  # noqa: E402
+
+TOLERANCE_UM = 2.0
+CHAIN_BALANCE = 0.05
+SIGNAL_LAYERS = ("Metal2", "Metal5")
+
+
+class Check:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def expect(self, condition, name, detail=""):
+        if condition:
+            self.passed += 1
+            print(f"pass  {name}")
+        else:
+            self.failed += 1
+            print(f"FAIL  {name}: {detail}")
+
+
+# ============================================================================
+# Design access
+# ============================================================================
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return [microns(block, box.xMin()), microns(block, box.yMin()),
+            microns(block, box.xMax()), microns(block, box.yMax())]
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def bank_of(name):
+    match = re.search(r"gen_bank\\?\[([0-9]+)\\?\]", name)
+    return int(match.group(1)) if match else None
+
+
+def macro_pin_side(block, inst):
+    """Edge of the placed macro that holds its signal pins."""
+    box = box_um(block, inst.getBBox())
+    sides = set()
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        found, x, y = iterm.getAvgXY()
+        if not found:
+            continue
+        x, y = microns(block, x), microns(block, y)
+        distances = {"south": y - box[1], "north": box[3] - y, "west": x - box[0], "east": box[2] - x}
+        sides.add(min(distances, key=distances.get))
+    return sides
+
+
+def read_make_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def pad_of(block, port):
+    bterm = block.findBTerm(port)
+    if bterm is None or bterm.getNet() is None:
+        return None
+    for iterm in bterm.getNet().getITerms():
+        if iterm.getInst().getMaster().getName().startswith("sg13g2_IOPad"):
+            return iterm.getInst()
+    return None
+
+
+def inner_net(block, port, pin):
+    inst = pad_of(block, port)
+    if inst is None:
+        return None
+    return inst.findITerm(pin).getNet()
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+def check_settings(check, layout, config, fastroute):
+    lower = config.get("MIN_ROUTING_LAYER")
+    upper = config.get("MAX_ROUTING_LAYER")
+    check.expect((lower, upper) == SIGNAL_LAYERS, "routing layers in the flow settings",
+                 f"MIN/MAX_ROUTING_LAYER are {lower}/{upper}, not {SIGNAL_LAYERS[0]}/{SIGNAL_LAYERS[1]}")
+    with open(fastroute) as handle:
+        text = handle.read()
+    match = re.search(r"set_routing_layers\s+-signal\s+(\S+)", text)
+    layers = match.group(1) if match else None
+    check.expect(layers == "-".join(SIGNAL_LAYERS), "signal layers in the global router",
+                 f"set_routing_layers -signal {layers}")
+    channel_ok = all(90.0 <= channel["height"] <= 130.0 for channel in layout["channels"])
+    check.expect(channel_ok, "bank channels in the settings",
+                 ", ".join(f"{channel['height']:.1f}" for channel in layout["channels"]))
+
+
+def check_macros(check, block, layout):
+    master = layout["macro"]["master"]
+    macros = {bank_of(inst.getName()): inst for inst in block.getInsts()
+              if inst.getMaster().getName() == master}
+    check.expect(sorted(macros) == list(range(8)), "eight banks found", f"banks {sorted(macros)}")
+
+    for bank in layout["banks"]:
+        inst = macros.get(bank["bank"])
+        if inst is None:
+            continue
+        name = f"bank {bank['bank']}"
+        box = box_um(block, inst.getBBox())
+        check.expect(abs(box[0] - bank["x"]) <= TOLERANCE_UM and abs(box[1] - bank["y"]) <= TOLERANCE_UM,
+                     f"{name} position", f"at ({box[0]:.2f}, {box[1]:.2f}), planned ({bank['x']}, {bank['y']})")
+        check.expect(inst.getOrient() == bank["orientation"], f"{name} orientation",
+                     f"{inst.getOrient()}, planned {bank['orientation']}")
+        sides = macro_pin_side(block, inst)
+        check.expect(sides == {bank["pins"]}, f"{name} pins face its channel",
+                     f"pins on {sorted(sides)}, planned {bank['pins']}")
+        check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} fixed",
+                     inst.getPlacementStatus())
+
+    # Channels between the rows as placed
+    boxes = {bank: box_um(block, inst.getBBox()) for bank, inst in macros.items()}
+    for pair in range(2):
+        upper = [boxes[b] for b in (4 * pair, 4 * pair + 1) if b in boxes]
+        lower = [boxes[b] for b in (4 * pair + 2, 4 * pair + 3) if b in boxes]
+        if upper and lower:
+            height = min(box[1] for box in upper) - max(box[3] for box in lower)
+            planned = layout["channels"][pair]["height"]
+            check.expect(abs(height - planned) <= TOLERANCE_UM, f"channel {pair + 1} height",
+                         f"{height:.1f} um, planned {planned:.1f} um")
+    return macros
+
+
+def check_keepouts(check, block, layout, macros):
+    halo_x, halo_y = layout["macro"]["halo"]
+    keepouts = []
+    for inst in macros.values():
+        box = box_um(block, inst.getBBox())
+        keepouts.append([box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y])
+    intruders = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isPad() or not inst.isPlaced():
+            continue
+        if master.getName().startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+            continue
+        box = box_um(block, inst.getBBox())
+        if any(overlap(box, keepout) for keepout in keepouts):
+            intruders.append(inst.getName())
+    check.expect(not intruders, "macro keep-outs clear", f"{len(intruders)} cells, e.g. {intruders[:3]}")
+
+
+def check_utilization(check, block, layout):
+    core = box_um(block, block.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isPad() or master.getName().startswith(("sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+            continue
+        if master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    percent = 100.0 * used / core_area
+    low, high = layout["utilization"]
+    check.expect(low <= percent <= high, "core utilization", f"{percent:.1f}%, target {low} to {high}%")
+    print(f"note  utilization {percent:.1f}% of {core_area / 1e6:.3f} mm2")
+
+
+def check_pads(check, block, layout):
+    die = box_um(block, block.getDieArea())
+    misplaced = []
+    for edge, entries in layout["pads"].items():
+        for entry in entries:
+            inst = pad_of(block, entry["name"]) if entry["kind"] == "signal" else block.findInst(entry["name"])
+            if inst is None:
+                misplaced.append(f"{entry['name']} missing")
+                continue
+            box = box_um(block, inst.getBBox())
+            nearest = min({"west": box[0] - die[0], "east": die[2] - box[2],
+                           "south": box[1] - die[1], "north": die[3] - box[3]}.items(), key=lambda item: item[1])[0]
+            start = box[1] if edge in ("east", "west") else box[0]
+            if nearest != edge or abs(start - entry["start"]) > TOLERANCE_UM:
+                misplaced.append(f"{entry['name']} on {nearest} at {start:.1f}")
+    check.expect(not misplaced, "pads on their edges in order", "; ".join(misplaced[:4]))
+
+
+def check_regions(check, block, layout, macros):
+    """Pin registers and read capture by name, so any later stage can be held to it."""
+    limit = layout["region_depth"]
+    registers = "|".join(floorplan.glob_to_regex(pattern) for pattern in layout["region_registers"])
+    pattern = re.compile(r"gen_bank\\?\[([0-9]+)\\?\]\.u_bank[./](" + registers + r")\$_")
+    by_bank = {bank["bank"]: bank for bank in layout["banks"]}
+    far = []
+    members = 0
+    for inst in block.getInsts():
+        match = pattern.search(inst.getName())
+        if not match or int(match.group(1)) not in macros:
+            continue
+        members += 1
+        bank = by_bank[int(match.group(1))]
+        box = box_um(block, macros[bank["bank"]].getBBox())
+        edge = box[1] if bank["pins"] == "south" else box[3]
+        member_box = box_um(block, inst.getBBox())
+        distance = max(abs(member_box[1] - edge), abs(member_box[3] - edge))
+        if distance > limit:
+            far.append(f"{inst.getName()} {distance:.1f} um")
+    check.expect(members > 0, "pin registers found", "no pin register matched")
+    check.expect(not far, f"{members} pin registers within {limit:g} um of the pin edge", f"{len(far)}: {far[:3]}")
+
+
+def output_register(block, port):
+    """The slice flip-flop behind an output pad, through buffers, gates and the scan exit mux."""
+    def search(net, depth):
+        if net is None or depth > 6:
+            return None
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().findMTerm("CLK") is not None:
+                return inst if "gen_nco" in inst.getName() else None
+            for source in inst.getITerms():
+                if source.isInputSignal():
+                    found = search(source.getNet(), depth + 1)
+                    if found is not None:
+                        return found
+        return None
+    return search(inner_net(block, port, "c2p"), 0)
+
+
+def check_slices(check, block, layout):
+    """Each slice's output registers beside its own pair of east pads."""
+    far = []
+    found = 0
+    for entry in layout["slices"]:
+        x1, y1, x2, y2 = entry["region"]
+        for port in (f"trib_clk[{entry['channel']}]", f"trib_data[{entry['channel']}]"):
+            inst = output_register(block, port)
+            if inst is None:
+                continue
+            found += 1
+            box = box_um(block, inst.getBBox())
+            if box[0] < x1 - TOLERANCE_UM or box[1] < y1 - TOLERANCE_UM or box[3] > y2 + TOLERANCE_UM:
+                far.append(f"{port} from {inst.getName()}")
+    check.expect(found == 32, "east output registers found", f"{found} of 32")
+    check.expect(not far, "east output registers beside their pads", f"{len(far)}: {far[:3]}")
+
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate"))
+
+
+def sinks(net, seen=None):
+    """Input pins on the net, looking through the buffers that repair added."""
+    seen = set() if seen is None else seen
+    if net is None or net.getName() in seen:
+        return []
+    seen.add(net.getName())
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_buffer(inst):
+            found += sinks(inst.findITerm("X").getNet(), seen)
+        else:
+            found.append(iterm)
+    return found
+
+
+def root_net(net):
+    """The net ahead of any buffers that repair added."""
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers or not is_buffer(drivers[0].getInst()):
+            return net
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return net
+
+
+def clock_domain(block, net, memo):
+    name = net.getName()
+    if name in memo:
+        return memo[name]
+    memo[name] = "unknown"
+    found = "unknown"
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if "u_modem_clk_mux" in inst.getName():
+            found = "modem"
+        elif "u_spi_clk_mux" in inst.getName():
+            found = "spi"
+        elif master.startswith("sg13g2_IOPad"):
+            found = "core"
+        else:
+            for pin in ("CLK", "A"):
+                source = inst.findITerm(pin)
+                if source is not None and source.getNet() is not None:
+                    found = clock_domain(block, source.getNet(), memo)
+                    break
+    memo[name] = found
+    return found
+
+
+def check_chains(check, block):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None]
+    scan_enable = inner_net(block, "scan_en", "p2c")
+    enable_name = scan_enable.getName() if scan_enable else ""
+    unconnected = [inst.getName() for inst in flops
+                   if root_net(inst.findITerm("SCE").getNet()) is None
+                   or root_net(inst.findITerm("SCE").getNet()).getName() != enable_name]
+    stitched = any(inst.findITerm("SCD").getNet() is not None for inst in flops)
+    check.expect(stitched, "scan chains stitched", "no scan input is connected")
+    if not stitched:
+        return
+    memo = {}
+    lengths = []
+    on_chain = set()
+    for chain in range(4):
+        net = inner_net(block, f"modem_data[{chain}]", "p2c")
+        exit_net = inner_net(block, f"trib_data[{12 - 4 * chain}]", "c2p")
+        length = 0
+        previous = None
+        crossings_without_latch = []
+        stage_feeds = []
+        last = None
+        latch_since = False
+        steps = 0
+        while net is not None and steps < 100000:
+            steps += 1
+            following = None
+            for iterm in sinks(net):
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if pin == "SCD" and inst.getName() not in on_chain:
+                    following = ("flop", inst)
+                    break
+                if pin == "D" and inst.getName().startswith("scan_lockup_"):
+                    following = ("latch", inst)
+                    break
+                if pin == "A1" and inst.getName().startswith("scan_out_mux_"):
+                    following = ("exit", inst)
+                    break
+            if following is None:
+                break
+            kind, inst = following
+            if kind == "exit":
+                reached = inst.findITerm("X").getNet()
+                if reached is not None and exit_net is not None and reached.getName() != exit_net.getName():
+                    pad_pins = [sink for sink in sinks(reached) if sink.getInst().getMaster().isPad()]
+                    if pad_pins and pad_pins[0].getNet().getName() == exit_net.getName():
+                        reached = exit_net
+                check.expect(reached is not None and exit_net is not None and reached.getName() == exit_net.getName(),
+                             f"chain {chain} leaves on trib_data[{12 - 4 * chain}]",
+                             reached.getName() if reached else "open")
+                break
+            if kind == "latch":
+                if last is not None and "stage1_q" in last.getName():
+                    stage_feeds.append(last.getName())
+                latch_since = True
+                net = inst.findITerm("Q").getNet()
+                continue
+            domain = clock_domain(block, inst.findITerm("CLK").getNet(), memo)
+            if previous is not None and domain != previous and not latch_since:
+                crossings_without_latch.append(inst.getName())
+            latch_since = False
+            previous = domain
+            on_chain.add(inst.getName())
+            last = inst
+            length += 1
+            net = inst.findITerm("Q").getNet()
+        lengths.append(length)
+        check.expect(not crossings_without_latch, f"chain {chain} has a lockup latch at each clock change",
+                     f"{len(crossings_without_latch)}, e.g. {crossings_without_latch[:2]}")
+        check.expect(last is not None and "stage1_q" not in last.getName(),
+                     f"chain {chain} does not end on a synchronizer's first stage",
+                     last.getName() if last else "empty")
+        check.expect(not stage_feeds, f"chain {chain} has no synchronizer first stage ahead of a lockup latch",
+                     ", ".join(stage_feeds))
+    check.expect(len(on_chain) == len(flops), "every scan flip-flop on a chain",
+                 f"{len(on_chain)} of {len(flops)}")
+    check.expect(min(lengths) > 0 and (max(lengths) - min(lengths)) <= CHAIN_BALANCE * max(lengths),
+                 "chains balanced within 5%", f"lengths {lengths}")
+    check.expect(not unconnected, "scan enable on every scan flip-flop", f"{len(unconnected)} not on scan_en")
+    print(f"note  chain lengths {lengths}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--settings", default="flow/floorplan.toml")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--fastroute", default="flow/fastroute.tcl")
+    args = parser.parse_args()
+
+    settings = floorplan.read_settings(args.settings)
+    layout = floorplan.plan(settings, floorplan.read_pads(settings["pads"]["order"]))
+
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, args.odb) is None:
+        print(f"FAIL  cannot read {args.odb}")
+        print("0 passed, 1 failed")
+        sys.exit(1)
+    block = database.getChip().getBlock()
+
+    check = Check()
+    check_settings(check, layout, read_make_settings(args.config), args.fastroute)
+    die = box_um(block, block.getDieArea())
+    check.expect(abs(die[2] - layout["die"][2]) <= TOLERANCE_UM and abs(die[3] - layout["die"][3]) <= TOLERANCE_UM,
+                 "die size", f"{die[2]:.1f} x {die[3]:.1f}, planned {layout['die'][2]:.1f} x {layout['die'][3]:.1f}")
+    check_pads(check, block, layout)
+    macros = check_macros(check, block, layout)
+    check_keepouts(check, block, layout, macros)
+    check_utilization(check, block, layout)
+    check_regions(check, block, layout, macros)
+    check_slices(check, block, layout)
+    check_chains(check, block)
+
+    print(f"floorplan: {check.passed} passed, {check.failed} failed")
+    sys.exit(1 if check.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
