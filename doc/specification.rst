@@ -137,11 +137,14 @@ wrapper modules ``clock_gate``, ``clock_mux``, ``synchronizer``,
 ---------------------
 
 The parameter ``ACC_WIDTH`` (written N below) sets the width of the NCO phase,
-the frequency words and the filter's integrator. It is planned at 32 and
-accepted from 28 to 36. It costs about 120 cells per bit over the 16 channels,
-so the accepted range moves the count by about 500 cells either way. The final
-value is chosen after the first synthesis. One count of a frequency word is
-100 MHz / 2^N, which is 0.0233 Hz or 0.011 ppm of E1 at N = 32.
+the frequency words and the filter's integrator. It is accepted from 28 to 36
+and costs about 340 cells per bit (17 in each slice, 64 in the filter). The
+RTL and the testbench's cases are at N = 32. The first synthesis at N = 32
+counted 39,862 cells, above the estimate of 31,000 at every accepted width,
+so N = 28, the width nearest that estimate, is the chosen value and replaces
+32 once the cases are regenerated for it. One count of a frequency word is
+100 MHz / 2^N, which is 0.0233 Hz at N = 32 and 0.373 Hz (0.18 ppm of E1) at
+N = 28.
 
 2 Modem interface
 =================

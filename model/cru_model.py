@@ -762,7 +762,8 @@ class Deframed:
 
 def self_check():
     """Encoder against deframer for E1 and T1 with every stuff code, and the nominal words."""
-    assert nominal_word(False) == 87_960_930 and nominal_word(True) == 66_314_295
+    assert nominal_word(False, 32) == 87_960_930 and nominal_word(True, 32) == 66_314_295
+    assert nominal_word(False, 28) == 5_497_558 and nominal_word(True, 28) == 4_144_643
     types = [channel % 2 for channel in range(CHANNELS)]
     offsets = [1021 * channel for channel in range(CHANNELS)]
     codes = [JUST_NONE, JUST_NEGATIVE, JUST_POSITIVE]
