@@ -37,8 +37,10 @@ The RTL assertions and the port assertion run in every test.
        straddling byte takes a second write, and at most two cycles are lost
        to reads.
      - RTL assertion in ``es_ctrl`` and ``es_bank`` (FIFO output to last
-       write within 7 cycles), with +test=workload and +test=justification
-       for E1, T1 and both kinds of justification
+       write within 7 cycles) in every run, with +test=workload and
+       +test=just for E1, T1 and both kinds of justification. The worst
+       meeting at one bank (a straddling byte behind two reads) has no
+       directed run yet.
    * - R2
      - A word read one word ahead waits about 1,560 cycles (E1) or 2,070
        (T1) before its first bit leaves. The bits in flight swing by 32, so
@@ -48,8 +50,9 @@ The RTL assertions and the port assertion run in every test.
        reads 6 or 5 cycles before it. Words change only at wraps, and reads
        win over writes.
      - RTL assertion in ``nco_slice`` (read at the pins to first bit within 6
-       cycles), with +test=workload for both channels of a bank wrapping in
-       one cycle during a write burst, and +test=ppm_plus and +test=ppm_minus
+       cycles) in every run. In +test=workload both channels of a bank
+       often read in one cycle. No run yet directs that meeting into a write
+       burst.
    * - R3
      - The request toggle flips at the last SPI edge and the core writes.
        Raising ``spi_cs_n`` then resets the toggle, so the core sees a second
@@ -131,8 +134,9 @@ The RTL assertions and the port assertion run in every test.
      - high
      - The filter result is saturated to WMIN = 2^(N-7) before the
        broadcast, and a channel reset sets the slice's word to nominal.
-     - +test=slips, driving the word to WMIN, and +test=resets, resetting a
-       channel from a clamped word
+     - Not yet covered by a committed test. The slice was simulated at WMIN
+       and WMAX on its own while it was written, and +test=resets checks that
+       a channel reset brings the word back to nominal.
    * - R12
      - A 3 ms gap that the store survives lowers the fill by 6,144 bits.
        When the frame returns the DPLL sees -6,144 bits at once, and even at
@@ -161,16 +165,16 @@ The RTL assertions and the port assertion run in every test.
      - high
      - S1 is the first bit of the channel's frame. C1 is in bits 7 to 5, C2
        in bits 4 to 2 and S1 in bit 1 of the control byte.
-     - +test=justification, E1 and T1 with both kinds of justification,
-       recovered bits against the model
+     - +test=just and +test=ppm_plus / +test=ppm_minus, E1 and T1 with both
+       kinds of justification, recovered bits against the model
    * - R15
      - A clamp of 2^(N-2) allowed bits of 4 cycles, shorter than the read
        prediction, so stale words would be sent.
      - high
      - The clamp is 2^(N-4), which gives at least 16 cycles per bit, three
        times the E1 rate.
-     - RTL assertion in ``nco_slice`` with the word at the upper clamp in
-       +test=slips, and +test=ppm_plus
+     - RTL assertion in ``nco_slice`` in every run. No committed run holds
+       the word at the upper clamp yet.
    * - R16
      - Memory BIST never tested the write mask. With A_BIST_BM tied high a
        mask bit stuck at enable passes March C-, and in traffic it corrupts
@@ -178,5 +182,6 @@ The RTL assertions and the port assertion run in every test.
      - medium
      - A_BIST_BM is driven from the collar's registers, and a
        complementary-mask test of 48 operations follows March C-.
-     - +test=bist (per-bank results, injection, cycle count within 12,000)
-       and the netlist BIST simulation on all eight banks
+     - +test=bist (per-bank results, injection, cycle count within 12,000).
+       A stuck mask bit was shown caught in a unit simulation of the collar.
+       The netlist BIST simulation on all eight banks is later work.
