@@ -139,12 +139,10 @@ wrapper modules ``clock_gate``, ``clock_mux``, ``synchronizer``,
 The parameter ``ACC_WIDTH`` (written N below) sets the width of the NCO phase,
 the frequency words and the filter's integrator. It is accepted from 28 to 36
 and costs about 340 cells per bit (17 in each slice, 64 in the filter). The
-RTL and the testbench's cases are at N = 32. The first synthesis at N = 32
-counted 39,862 cells, above the estimate of 31,000 at every accepted width,
-so N = 28, the width nearest that estimate, is the chosen value and replaces
-32 once the cases are regenerated for it. One count of a frequency word is
-100 MHz / 2^N, which is 0.0233 Hz at N = 32 and 0.373 Hz (0.18 ppm of E1) at
-N = 28.
+first synthesis at N = 32 counted 39,862 cells, above the estimate of 31,000
+at every accepted width, so N = 28 is used, the width nearest that estimate.
+One count of a frequency word is then 100 MHz / 2^28 = 0.373 Hz, or 0.18 ppm
+of E1.
 
 2 Modem interface
 =================
@@ -597,23 +595,23 @@ N = 32.
 
    * - Word
      - Value
-     - N = 32
+     - N = 28
      - Rate
    * - E1 nominal
      - round(2^N x 2.048 / 100)
-     - 87,960,930
+     - 5,497,558
      - 2.048 MHz, 48.8 cycles per bit
    * - T1 nominal
      - round(2^N x 1.544 / 100)
-     - 66,314,295
+     - 4,144,643
      - 1.544 MHz, 64.8 cycles per bit
    * - WMIN
      - 2^(N-7)
-     - 33,554,432
+     - 2,097,152
      - 781.25 kHz, 128 cycles per bit
    * - WMAX
      - 2^(N-4)
-     - 268,435,456
+     - 16,777,216
      - 6.25 MHz, 16 cycles per bit
 
 5.2 Justification and leak

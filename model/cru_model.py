@@ -9,7 +9,7 @@ import dataclasses
 # Chip constants
 # ============================================================================
 
-ACC_WIDTH      = 32
+ACC_WIDTH      = 28
 CHANNELS       = 16
 CONTAINER      = 530
 FRAME_CLOCKS   = 3125

@@ -779,7 +779,7 @@ def bist():
     held.release = setup.release
     models = nominal_models(held, deframed, case.end_edge)
     drift = [abs(sent.integ - (sent.nominal << 16)) >> 16 for sent in nominal_models(held, deframed, hold[0]).values()]
-    if min(drift) < 400:
+    if min(drift) < 400 >> max(0, 32 - model.ACC_WIDTH):
         raise ValueError(f"bist: the integrator stays too near nominal to show it is held ({min(drift)})")
     case.note(f"integrator away from nominal at BIST by {min(drift)} to {max(drift)} counts")
     first = deframed.processed[0]

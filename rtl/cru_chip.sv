@@ -4,7 +4,7 @@
 // ============================================================================
 
 module cru_chip #(
-    parameter int ACC_WIDTH = 32
+    parameter int ACC_WIDTH = 28
 ) (
     input  wire         core_clk,
     input  wire         rst_n,

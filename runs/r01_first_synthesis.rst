@@ -34,12 +34,10 @@ the chip by about 340 cells per bit. Every width in the allowed range (28 to
 below the count at 32, with a frequency resolution of 0.37 Hz (0.18 ppm of
 E1).
 
-Decision: ACC_WIDTH = 28. It is not applied in the committed RTL yet. A first
-regeneration of the testbench cases at 28 stopped in the BIST case, whose
-generator requires the held integrator to drift at least 400 counts from
-nominal to show that it is held, a threshold set for 32 bits (the drift at 28
-was 238 counts, 16 times fewer per ppm). The RTL stays at 32 until that
-threshold scales with the width and all cases pass at 28. The excess over the 31,000 estimate comes mainly
+Decision: ACC_WIDTH = 28, set as the default of cru_chip. The testbench cases
+were regenerated at 28 (the BIST case's check that the held integrator has
+drifted from nominal now scales its 400-count threshold with the width, since
+a count is 16 times coarser at 28) and every bench run passed. The excess over the 31,000 estimate comes mainly
 from es_ctrl (about 7,300 cells against 3,000 planned: per-channel pointers
 and flags for 16 channels and the per-bank write data and masks), the DPLL's
 16:1 state read (5,400 against 4,000) and the slices (about 680 each against

@@ -38,8 +38,8 @@ Closed: the specification (`doc/`), the reference model and its generated
 cases, the complete RTL at full size, the self-checking testbench, the
 constraints of the three modes, and the flow through placement with the
 designed floorplan, pad ring, power grid, pin-edge regions and stitched scan
-chains. The RTL is at ACC_WIDTH = 32; 28 is the chosen width and waits for
-the cases to be regenerated at it. Open items are listed in `signoff/pending` with their figures; clock
+chains. ACC_WIDTH is 28, the width nearest the cell estimate; the placement
+figures below are from runs at 32. Open items are listed in `signoff/pending` with their figures; clock
 tree, routing, GDS, sign-off of every mode, coverage and RTL freeze are the
 next work.
 
