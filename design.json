@@ -32,7 +32,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=ppm_plus", "+test=ppm_minus", "+test=bist", "+test=resets",
-                 "+test=lof", "+test=slips", "+test=spi", "+test=just", "+test=modem"]
+                 "+test=lof", "+test=slips", "+test=spi", "+test=just", "+test=modem", "+test=meeting",
+                 "+test=clamp"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cru_model.py",

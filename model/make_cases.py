@@ -78,6 +78,8 @@ FLAG_DELTA   = 1 << 11        # low..high bound the increase since the previous 
 ACT_RESET    = 1              # rst_n low 1 ns after the edge, for param ns
 ACT_IRQ      = 2              # irq_n must equal param
 ACT_BIST_PIN = 3              # {bist_fail, bist_done} must equal param
+ACT_RATE     = 4              # trib_clk rises of the channels in param[15:0], the last `extra` of them,
+                              # spaced param[23:16] to param[31:24] core cycles apart
 
 # Window flags
 WIN_AIS      = 1              # all ones must precede the resumed data
@@ -118,13 +120,18 @@ class Case:
     def note(self, text):
         self.notes.append(text)
 
-    def write(self, start, address, data, flags=0, hold=0):
-        self.ops.append((start, OP_WRITE, address, data, 0, 0, flags, hold))
+    def write(self, start, address, data, flags=0, hold=0, extra=0):
+        """extra: SPI clocks sent after the last edge of the transfer, which the chip must ignore."""
+        self.ops.append((start, OP_WRITE, address, data, 0, 0, flags | extra, hold))
+        if extra:
+            return start + busy_edges(40 + extra, hold or 50) + 20
         return start + (WRITE_SLOT if not hold else busy_edges(40, hold))
 
-    def read(self, start, address, low, high=None, mask=0xFFFFFFFF, flags=0, hold=0):
+    def read(self, start, address, low, high=None, mask=0xFFFFFFFF, flags=0, hold=0, extra=0):
         high = low if high is None else high
-        self.ops.append((start, OP_READ, address, mask, low & mask, high & mask, flags, hold))
+        self.ops.append((start, OP_READ, address, mask, low & mask, high & mask, flags | extra, hold))
+        if extra:
+            return start + busy_edges(48 + extra, hold or 50) + 20
         return start + (READ_SLOT if not hold else busy_edges(48, hold))
 
     def cut(self, start, write, address, data, edges):
@@ -135,13 +142,13 @@ class Case:
     def window(self, channel, first, last, low, high, flags):
         self.windows.append((channel, first, last, low, high, flags))
 
-    def action(self, edge, kind, param=0):
-        self.actions.append((edge, kind, param))
+    def action(self, edge, kind, param=0, extra=0):
+        self.actions.append((edge, kind, param, extra))
 
     def words(self):
         ops = sorted(self.ops, key=lambda op: op[0])
         for before, after in zip(ops, ops[1:]):
-            edges = {OP_WRITE: 40, OP_READ: 48}.get(before[1], before[6] & 0xFF)
+            edges = {OP_WRITE: 40, OP_READ: 48}.get(before[1], 0) + (before[6] & 0xFF)
             if after[0] < before[0] + busy_edges(edges, before[7] or 50):
                 raise ValueError(f"{self.name}: SPI operations overlap at edge {after[0]}")
         if self.end_edge < self.traffic_end:
@@ -187,9 +194,10 @@ class Case:
             window_words += list(window)
         sections.append(("resynchronization windows: channel, first edge, last edge, low, high, flags", window_words))
         action_words = []
-        for edge, kind, param in actions:
-            action_words += [edge, kind, param, 0]
-        sections.append(("actions: edge, kind, parameter, 0", action_words))
+        for edge, kind, param, extra in actions:
+            action_words += [edge, kind, param, extra]
+        last = "count" if any(action[3] for action in actions) else "0"
+        sections.append((f"actions: edge, kind, parameter, {last}", action_words))
         return sections
 
     def text(self):
@@ -1177,7 +1185,7 @@ def slips():
     types = types_of(mask)
     loop = Loop(kp=17, ki=12, leak=40)
     setup = Setup(case, mask, loop, 4, irq_enable=0xFFFF)
-    slow, before, stop, fast, fast_clocks = 10, 4, 15000, 150, 1000
+    slow, before, stop, fast, fast_clocks = 10, 4, 6000, 124, 800
     plan = stuff_plan(types, [50, -50] * 8, slow + fast, [500_000] * CHANNELS)
     frames = plain_frames(plan)
     frames[before - 1].stop = stop
@@ -1198,7 +1206,7 @@ def slips():
     edge = case.write(edge, IRQ_STATUS, 0xFFFF)
     case.action(edge, ACT_IRQ, 1)
 
-    # Full slips: loop gain off, frames every 40 us, so the store fills at about three times its read rate
+    # Full slips: loop gain off, frames every 32 us, so the store fills at about four times its read rate
     open_loop = Loop(kp=0, ki=31, leak=0)
     start = quiet_reads([], edge)
     case.write(start, LOOP, loop_word(open_loop))
@@ -1420,7 +1428,306 @@ def modem():
     return case
 
 
-CASE_BUILDERS = [workload, ppm_plus, ppm_minus, bist, lof, spi, just, resets, slips, modem]
+def held_words(timelines, first, last, word, what):
+    """Fails unless every scenario holds the word from first to last."""
+    low, high = word_range(timelines, first, last)
+    if low != word or high != word:
+        raise ValueError(f"clamp: {what} expects {word} from edge {first} to {last}, the model gives {low}..{high}")
+
+
+def clamp():
+    case = Case("clamp", "frequency words held at WMAX and WMIN: clock rates at the pins, channel reset and disable "
+                "at WMIN")
+    mask = 0xF000
+    types = types_of(mask)
+    wmin, wmax = model.word_limits()
+    loop = Loop(kp=17, ki=12, leak=40)
+    bang = Loop(kp=31, ki=12, leak=40)
+    setup = Setup(case, mask, loop, 4)
+    count, clocks = 21, 700
+    frames = [FrameDesc(just=[0] * CHANNELS, flips=[0] * CHANNELS, clocks=clocks) for _ in range(count)]
+    first_modem_edge = modem_edge_after(setup.done + 200)
+    schedule = traffic(case, mask, frames, first_modem_edge)
+    frame_edge = [4 * start for start in schedule.frame_start]
+    config = [list(events) for events in setup.config]
+    rates = []
+    reads = []
+
+    def configure(edge, loop_value=None, start_fill=None, channels=0, active=False):
+        for channel in range(CHANNELS):
+            if loop_value is not None:
+                config[channel].append((edge, "loop", Loop(loop_value.kp, loop_value.ki, loop_value.leak,
+                                                           start_fill)))
+            if channels >> channel & 1:
+                config[channel].append((edge, "active", active))
+
+    def rate(edge, channels, word, bits):
+        rates.append((edge, list(channels), word, bits))
+
+    def freq(edge, channels, word, extra=0):
+        for channel in channels:
+            reads.append((edge, channel, word, extra))
+            edge += READ_SLOT if not extra else busy_edges(48 + extra, 50) + 20
+        return edge
+
+    # Frames every 28 us carry E1 at 9.1 Mbit/s and T1 at 6.9 Mbit/s, above the upper clamp
+    edge = frame_edge[7]
+    rate(edge, range(CHANNELS), wmax, 64)
+    edge = freq(edge, range(0, CHANNELS, 2), wmax)
+
+    # Largest proportional gain: every fill error beyond one bit overflows the shift
+    start = edge
+    edge = case.write(start, LOOP, loop_word(bang), extra=16)
+    configure(access(start, True), bang, model.clamp_start_fill(4))
+    edge = freq(edge, [3], wmax, extra=16)
+    edge = freq(edge, [12], wmax)
+
+    # START_FILL raised while tracking steps the phase error far below zero
+    start = edge
+    edge = case.write(start, START_FILL, 253)
+    stepped = access(start, True)
+    configure(stepped, bang, model.clamp_start_fill(253))
+    rate(stepped + 200 + 18 * 128, range(CHANNELS), wmin, 16)
+    edge = freq(stepped + 200, range(1, CHANNELS, 2), wmin)
+
+    # Reset or disable twelve channels at WMIN, keep four held there
+    reset_mask, disable_mask = 0x303F, 0x0CC0
+    held = [8, 9, 14, 15]
+    start = max(edge, stepped + 200 + 18 * 128 + 10)
+    edge = case.write(start, CH_RESET, reset_mask)
+    reset_at = access(start, True)
+    configure(reset_at, channels=reset_mask)
+    start = edge
+    edge = case.write(start, CH_ENABLE, 0xFFFF & ~disable_mask)
+    disable_at = access(start, True)
+    configure(disable_at, channels=disable_mask)
+    stopped = [channel for channel in range(CHANNELS) if (reset_mask | disable_mask) >> channel & 1]
+    checked = disable_at + 200 + 18 * 65
+    rate(checked, [channel for channel in stopped if not types[channel]], None, 16)
+    rate(checked + 1, [channel for channel in stopped if types[channel]], None, 16)
+    rate(checked + 2, held, wmin, 16)
+    edge = freq(disable_at + 300, range(CHANNELS), None)
+
+    # Start fill back, moderate gain, then both releases in frame gaps
+    start = edge
+    edge = case.write(start, START_FILL, 4)
+    configure(access(start, True), bang, model.clamp_start_fill(4))
+    start = edge
+    edge = case.write(start, LOOP, loop_word(loop))
+    configure(access(start, True), loop, model.clamp_start_fill(4))
+    releases = []
+    for register, value, channels in ((CH_ENABLE, 0xFFFF, disable_mask), (CH_RESET, 0, reset_mask)):
+        frame = next(number for number in range(count - 1) if gap_edges(schedule, number)[0] > access(edge, True))
+        gap_first, gap_last = gap_edges(schedule, frame)
+        start = gap_first + 20 - (model.spi_request_edge(0, True) + model.ACCESS_NOMINAL)
+        if access(start, True) + model.ACCESS_LATE > gap_last - 20:
+            raise ValueError("clamp: a release does not fit its frame gap")
+        edge = case.write(start, register, value)
+        configure(access(start, True), channels=channels, active=True)
+        releases.append((access(start, True), channels))
+
+    # Every channel tracks again and runs at WMAX to the end
+    traffic_end = 4 * schedule.last_modem_edge
+    rate(traffic_end - 8 * READ_SLOT, range(CHANNELS), wmax, 32)
+    edge = case.read(traffic_end - 8 * READ_SLOT + 10, IRQ_STATUS, 0, mask=0xFFFF)
+    edge = case.read(edge, STATUS, 0xFFFF0001, mask=0xFFFF0001)
+    edge = case.read(edge, JUST_ERRORS, 0)
+    edge = case.read(edge, ALIGN_ERRORS, 0)
+    case.end_edge = max(edge, case.traffic_end) + 100
+
+    # Words of every scenario
+    jobs = channel_jobs(range(CHANNELS), SCENARIOS, config, frames, first_modem_edge, mask, case.end_edge)
+    timelines = [[] for _ in range(CHANNELS)]
+    for job, result in zip(jobs, sweep(jobs)):
+        if result[1]:
+            raise ValueError(f"clamp: channel {job[0]} slips in scenario {job[1]}: {result[1][:2]}")
+        timelines[job[0]].append(timeline(result[0]))
+    for edge, channels, word, bits in rates:
+        if not channels:
+            continue
+        for channel in channels:
+            expected = model.nominal_word(types[channel]) if word is None else word
+            period = -(-(1 << model.ACC_WIDTH) // expected)
+            held_words(timelines[channel], edge - (bits + 2) * period, edge, expected,
+                       f"the clock of channel {channel} at edge {edge}")
+        if word is None:
+            low, high = (64, 65) if types[channels[0]] else (48, 49)
+        else:
+            low = high = (1 << model.ACC_WIDTH) // word
+        case.action(edge, ACT_RATE, high << 24 | low << 16 | sum(1 << channel for channel in channels), bits)
+    for edge, channel, word, extra in reads:
+        expected = model.nominal_word(types[channel]) if word is None else word
+        if word is None and channel in held:
+            expected = wmin
+        held_words(timelines[channel], *read_window(edge), expected, f"the FREQ read of channel {channel}")
+        case.read(edge, FREQ + channel, expected, extra=extra)
+
+    # Resynchronization after the first refill and after each release
+    deframed = schedule.deframe(end=case.end_edge)
+    held_setup = Setup.__new__(Setup)
+    held_setup.config = config
+    held_setup.release = setup.release
+    models = nominal_models(held_setup, deframed, case.end_edge)
+    first = deframed.processed[0]
+    for channel in range(CHANNELS):
+        sent = models[channel]
+        index = schedule.frame_pointer[first][channel] + 32
+        case.window(channel, 0, output_edge(sent, 32) + 6000, index, index, WIN_AIS | WIN_MUST)
+        for released, channels in releases:
+            if channels >> channel & 1:
+                stopped_at = reset_at if reset_mask >> channel & 1 else disable_at
+                written = deframed.written_by(channel, released)
+                resume = 32 * (written // 32 + 1)
+                index = schedule.frame_pointer[first][channel] + resume
+                close = output_edge(sent, resume) + 4000
+                if close > traffic_end - 8 * READ_SLOT:
+                    raise ValueError(f"clamp: channel {channel} resumes too late ({close})")
+                case.window(channel, stopped_at - 20, close, index, index, WIN_AIS | WIN_MUST)
+        case.min_bits[channel] = 200
+    case.note(f"{count} frames of {clocks} modem clocks, CH_TYPE 0x{mask:04x}, START_FILL 4, then 253 while tracking;"
+              f" LOOP 0x{loop_word(loop):08x}, then 0x{loop_word(bang):08x}")
+    case.note(f"CH_RESET 0x{reset_mask:04x} and CH_ENABLE 0x{0xFFFF & ~disable_mask:04x} at WMIN, channels "
+              + " ".join(str(channel) for channel in held) + " held at WMIN")
+    return case
+
+
+def bank_meetings(deframed, reads):
+    """Bytes of each bank whose second write reaches the pins at their edge 6, behind two reads.
+
+    The pins take a read at its edge and the odd channel one edge later when both channels read
+    together; writes of a bank go out in order in the edges left free, from edge 3 of their byte.
+    Returns the meetings per bank and the latest last write seen, both counted from edge 0."""
+    meetings = [[] for _ in range(CHANNELS // 2)]
+    latest = 0
+    for bank in range(CHANNELS // 2):
+        even, odd = 2 * bank, 2 * bank + 1
+        even_reads = set(reads[even])
+        read_edges = even_reads | {edge + 1 if edge in even_reads else edge for edge in reads[odd]}
+        writes = []
+        for channel in (even, odd):
+            written = 0
+            for edge, count, _, _ in deframed.placements[channel]:
+                offset = written % 32
+                written += count
+                if count:
+                    writes.append((edge, channel, 2 if offset + count > 32 else 1))
+        busy = set()
+        for edge, channel, needed in sorted(writes):
+            slots = []
+            at = edge + 1
+            while len(slots) < needed:
+                if at not in read_edges and at not in busy:
+                    slots.append(at)
+                    busy.add(at)
+                at += 1
+            last = slots[-1] - (edge - 2)
+            latest = max(latest, last)
+            behind = sum(1 for at in range(edge + 1, slots[-1]) if at in read_edges)
+            if needed == 2 and last == 6 and behind == 2:
+                meetings[bank].append((edge - 2, channel))
+    return meetings, latest
+
+
+def meeting_job(job):
+    channel, scenario, loop, config, placements, end, frame_changes = job
+    run = model.ChannelRun(channel, False, loop, scenario, model.CORE_RELEASE, placements, config, end, frame_changes)
+    result = run.run()
+    return result.words, result.slips, [edge for edge, _ in result.reads]
+
+
+def meeting():
+    case = Case("meeting", "straddling bytes behind both channels' reads at one bank, over every timing scenario")
+    mask = 0
+    types = types_of(mask)
+
+    # KP 0 and KI 31 move a word by about one count per bit of fill error, which keeps every word
+    # within 0.1% of nominal, so the two channels of a bank, in step since rst_n, read together.
+    loop = Loop(kp=0, ki=31, leak=0)
+    setup = Setup(case, mask, loop, 1)
+
+    # Frames of 550 modem clocks put almost every read inside a container. Random stuff codes move
+    # each channel's bit offset off a multiple of 8, so a quarter of its bytes straddle two words.
+    count, clocks = 28, 550
+    rng = random.Random(1)
+    frames = []
+    for number in range(count):
+        codes = [model.JUST_NONE] * CHANNELS
+        if number:
+            for channel in range(CHANNELS):
+                draw = rng.random()
+                codes[channel] = (model.JUST_NEGATIVE if draw < 0.3 else
+                                  model.JUST_POSITIVE if draw < 0.6 else model.JUST_NONE)
+        frames.append(FrameDesc(just=codes, flips=[0] * CHANNELS, clocks=clocks))
+    first_modem_edge = modem_edge_after(setup.done + 200)
+    schedule = traffic(case, mask, frames, first_modem_edge)
+    traffic_end = 4 * schedule.last_modem_edge
+    end = traffic_end + 4 * READ_SLOT
+
+    jobs = []
+    deframed = {}
+    for scenario in SCENARIOS:
+        if scenario.place not in deframed:
+            deframed[scenario.place] = model.Schedule(OFFSETS, types, frames, first_modem_edge,
+                                                      scenario).deframe(end=end)
+        result = deframed[scenario.place]
+        for channel in range(CHANNELS):
+            placements = [placement[:3] for placement in result.placements[channel]]
+            jobs.append((channel, scenario, setup.config[channel][0][2], setup.config[channel][1:], placements, end,
+                         result.frame_changes))
+    with multiprocessing.Pool() as pool:
+        results = pool.map(meeting_job, jobs, chunksize=4)
+    timelines = [[] for _ in range(CHANNELS)]
+    reads = {}
+    for job, (words, slips, read_edges) in zip(jobs, results):
+        if slips:
+            raise ValueError(f"meeting: channel {job[0]} slips in scenario {job[1]}: {slips[:2]}")
+        timelines[job[0]].append(timeline(words))
+        scenario = job[1]
+        reads.setdefault((scenario.place, scenario.sample, scenario.broadcast), [None] * CHANNELS)[job[0]] = read_edges
+    # Count the meetings in every scenario
+    fewest = None
+    banks = [0] * (CHANNELS // 2)
+    for scenario, scenario_reads in reads.items():
+        meetings, latest = bank_meetings(deframed[scenario[0]], scenario_reads)
+        if latest > 7:
+            raise ValueError(f"meeting: a byte ends at its edge {latest} in scenario {scenario}")
+        total = sum(len(bank) for bank in meetings)
+        fewest = total if fewest is None else min(fewest, total)
+        for bank, found in enumerate(meetings):
+            banks[bank] += bool(found)
+        if scenario == (NOMINAL.place, NOMINAL.sample, NOMINAL.broadcast):
+            nominal = meetings
+    if fewest < 3:
+        raise ValueError(f"meeting: a scenario has only {fewest} straddling bytes behind two reads")
+
+    # Words during the traffic, one read per channel
+    edge = 4 * schedule.frame_start[4]
+    for channel in range(CHANNELS):
+        best = None
+        for start in range(edge, edge + 400, 7):
+            low, high = word_range(timelines[channel], *read_window(start))
+            if best is None or high - low < best[2] - best[1]:
+                best = (start, low, high)
+        start, low, high = best
+        edge = case.read(start, FREQ + channel, low, high) + 1500
+    if edge > traffic_end:
+        raise ValueError("meeting: the word reads run past the traffic")
+    edge = case.read(traffic_end - 2 * READ_SLOT, IRQ_STATUS, 0, mask=0xFFFF)
+    edge = case.read(edge, STATUS, 0xFFFF0001, mask=0xFFFF0001)
+    edge = case.read(edge, JUST_ERRORS, 0)
+    case.end_edge = max(edge, case.traffic_end) + 100
+    final = schedule.deframe(end=case.end_edge)
+    results = nominal_runs(setup, final, case.end_edge)
+    first_bit_windows(case, schedule, final, results)
+    case.note(f"{count} frames of {clocks} modem clocks, all E1, START_FILL 1, LOOP 0x{loop_word(loop):08x},"
+              f" random stuff codes (seed 1)")
+    case.note(f"at least {fewest} such bytes in each of {len(SCENARIOS)} scenarios; nominal scenario: "
+              + ", ".join(f"bank {bank} at edge {found[0][0]}" for bank, found in enumerate(nominal) if found))
+    case.note("scenarios with one at banks 0 to 7: " + " ".join(str(value) for value in banks))
+    return case
+
+
+CASE_BUILDERS = [workload, ppm_plus, ppm_minus, bist, lof, spi, just, resets, slips, modem, meeting, clamp]
 
 
 def main():

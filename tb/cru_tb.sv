@@ -32,12 +32,14 @@ module cru_tb;
     localparam int ACT_RESET    = 1;
     localparam int ACT_IRQ      = 2;
     localparam int ACT_BIST_PIN = 3;
+    localparam int ACT_RATE     = 4;
 
     // Window flags
     localparam int WIN_AIS      = 1;
     localparam int WIN_MUST     = 2;
 
     localparam int BIST_LIMIT   = 12000;
+    localparam int RATE_BITS    = 64;
 
     // ------------------------------------------------------------------------
     // Chip
@@ -334,7 +336,8 @@ module cru_tb;
     // SPI host
     // ------------------------------------------------------------------------
     // Mode 0 with spi_sclk at 10 MHz: MOSI changes on falling edges, MISO is
-    // sampled just before each rising edge.
+    // sampled just before each rising edge. MOSI is held high after the
+    // address of a read and after the data of a write, which the chip ignores.
     logic [31:0] last_read [128];
     longint      bist_start_edge;
     bit          bist_measuring;
@@ -348,13 +351,13 @@ module cru_tb;
         int          total;
 
         total = read ? 48 : 40;
-        command = {read, address, data};
+        command = {read, address, read ? 32'hFFFF_FFFF : data};
         value = '0;
         spi_cs_n = 1'b0;
         spi_mosi = command[39];
         for (int k = 1; k <= edges; k++) begin
             #50;
-            if (read && k >= 17) begin
+            if (read && k >= 17 && k <= 48) begin
                 value = {value[30:0], spi_miso};
             end else if (spi_miso !== 1'b0) begin
                 fail($sformatf("spi_miso is %b outside data at SPI edge %0d of %s 0x%02x", spi_miso, k,
@@ -373,7 +376,7 @@ module cru_tb;
             if (k < 40) begin
                 spi_mosi = command[39 - k];
             end else begin
-                spi_mosi = 1'b0;
+                spi_mosi = 1'b1;
             end
         end
         if (hold < 50) begin
@@ -430,7 +433,7 @@ module cru_tb;
             #2;
             case (kind)
                 OP_WRITE: begin
-                    spi_transfer(0, address, data, 40, hold, (flags & FLAG_BIST) != 0, value);
+                    spi_transfer(0, address, data, 40 + control[23:16], hold, (flags & FLAG_BIST) != 0, value);
                 end
                 OP_WRITE_CUT: begin
                     spi_transfer(0, address, data, control[23:16], hold, 0, value);
@@ -439,7 +442,7 @@ module cru_tb;
                     spi_transfer(1, address, 0, control[23:16], hold, 0, value);
                 end
                 default: begin
-                    spi_transfer(1, address, 0, 48, hold, 0, value);
+                    spi_transfer(1, address, 0, 48 + control[23:16], hold, 0, value);
                     masked = value & data;
                     if (flags & FLAG_DELTA) begin
                         // Counts against the previous read of the same address
@@ -498,6 +501,46 @@ module cru_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Recovered clock rate: spacing of the last rises of each trib_clk
+    // ------------------------------------------------------------------------
+    longint rise_edge    [CHANNELS];
+    int     rise_count   [CHANNELS];
+    int     rise_spacing [CHANNELS][RATE_BITS];
+
+    initial begin
+        for (int c = 0; c < CHANNELS; c++) begin
+            rise_edge[c] = -1;
+            rise_count[c] = 0;
+        end
+    end
+
+    task automatic check_rate(input logic [15:0] channels, input int low, input int high, input int bits);
+        int spacing;
+
+        if (bits < 1 || bits > RATE_BITS) begin
+            fail($sformatf("clock rate check over %0d rises, at most %0d are kept", bits, RATE_BITS));
+            return;
+        end
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (channels[c]) begin
+                if (rise_count[c] < bits || edge_count - rise_edge[c] > high) begin
+                    fail($sformatf("trib_clk[%0d] has %0d spacings, the last rise %0d cycles ago, at edge %0d",
+                                   c, rise_count[c], edge_count - rise_edge[c], edge_count));
+                    continue;
+                end
+                for (int k = 1; k <= bits; k++) begin
+                    spacing = rise_spacing[c][(rise_count[c] - k) % RATE_BITS];
+                    if (spacing < low || spacing > high) begin
+                        fail($sformatf("trib_clk[%0d] rose %0d cycles after the rise before it, expected %0d..%0d",
+                                       c, spacing, low, high));
+                        break;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Actions at set edges
     // ------------------------------------------------------------------------
     initial begin : actions
@@ -537,6 +580,10 @@ module cru_tb;
                         fail($sformatf("bist_fail, bist_done are %b%b at edge %0d, expected %b", bist_fail, bist_done,
                                        edge_count, parameter_value[1:0]));
                     end
+                end
+                ACT_RATE: begin
+                    check_rate(parameter_value[15:0], parameter_value[23:16], parameter_value[31:24],
+                               case_words[base + 3]);
                 end
                 default: begin
                     fail($sformatf("unknown action %0d", kind));
@@ -600,6 +647,8 @@ module cru_tb;
         restart_edge = edge_count + 1;
         for (int c = 0; c < CHANNELS; c++) begin
             first_rise[c] = -1;
+            rise_edge[c] = -1;
+            rise_count[c] = 0;
         end
         while (edge_count < restart_edge + 200 && rst_n) begin
             @(posedge core_clk);
@@ -615,11 +664,17 @@ module cru_tb;
         end
     end
 
+    // The rate history restarts with rst_n, which holds every trib_clk low
     for (genvar c = 0; c < CHANNELS; c++) begin : gen_restart
         always @(posedge trib_clk[c]) begin
             if (rst_n && first_rise[c] < 0) begin
                 first_rise[c] = edge_count;
             end
+            if (rise_edge[c] >= 0) begin
+                rise_spacing[c][rise_count[c] % RATE_BITS] = int'(edge_count - rise_edge[c]);
+                rise_count[c]++;
+            end
+            rise_edge[c] = edge_count;
         end
     end
 
