@@ -873,8 +873,10 @@ The measured lengths are recorded with the runs. A test proceeds as follows.
    test. ``modem_clk`` and ``spi_sclk`` are then not used, ``spi_cs_n`` clears
    nothing, and the SRAMs are idle.
 2. Run ``core_clk`` with a period of at least 40 ns and release ``rst_n``. In
-   test mode ``rst_n`` resets every flop directly, so it stays high during
-   shift and capture.
+   test mode ``rst_n`` resets every flop that has a reset directly, so it
+   stays high during shift and capture. The 144 flops of the modem FIFO's
+   16 entries have no reset and unload unknown values until a pattern has
+   been shifted through them.
 3. Set ``scan_en`` = 1 and shift for as many cycles as the longest chain.
    Inputs change between 2 ns and 18 ns after a rising edge of ``core_clk``,
    and the scan outputs are valid 8 ns before the next rising edge.
