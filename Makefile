@@ -11,6 +11,9 @@ VARIANT        ?= base
 export TMPDIR  ?= /tmp
 export FLOW_HOME PDK_ROOT
 
+# A new checkout beside an old build folder rebuilds only what changed
+SOURCE_DATES   := $(shell python3 scripts/restore_dates.py)
+
 WORK           := $(CURDIR)/build/flow
 FLOORPLAN_DIR  := $(WORK)/floorplan
 RESULTS        := $(WORK)/results/ihp-sg13g2/cru_chip/$(VARIANT)
@@ -21,8 +24,8 @@ ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOORPLAN_DIR=$(FLOORPLAN_DIR) FLOW_VARIANT=$(VARIANT) \
                   NUM_CORES=$(NUM_CORES) $(ORFS_ARGS)
 
-.PHONY: all floorplan-data synth floorplan place cts grt ci-flow early check-placed \
-        check-floorplan test-floorplan-check placed-report cts-report clean-flow
+.PHONY: all floorplan-data synth floorplan place cts grt route finish ci-flow early check-placed \
+        check-floorplan test-floorplan-check placed-report cts-report grt-report clean-flow eco signoff ci bench cases cases-check
 
 all: place
 
@@ -50,8 +53,46 @@ cts: floorplan-data
 grt: floorplan-data
 	$(ORFS) grt
 
+route: floorplan-data
+	$(ORFS) route
+
+finish: floorplan-data
+	$(ORFS) finish
+
 clean-flow:
 	$(ORFS) clean_all
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+ECO_RESULTS    := $(WORK)/results/ihp-sg13g2/cru_chip/eco
+ECO_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+                  FLOORPLAN_DIR=$(FLOORPLAN_DIR) FLOW_VARIANT=eco \
+                  NUM_CORES=$(NUM_CORES) $(ORFS_ARGS)
+
+# The flow's own stages decide what to redo; make only asks it again when
+# one of its inputs is newer than the routed database.
+FLOW_INPUTS    := $(FLOORPLAN_DIR)/plan.json design.json $(wildcard rtl/*.sv) \
+                  $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl flow/*.sdc flow/*.mk flow/*.py))
+
+$(RESULTS)/6_final.odb: $(FLOW_INPUTS)
+	$(ORFS) finish
+	touch $@
+
+# The routed base run goes in as 5_eco_in, the repaired database comes out
+# as the eco variant's 6_1_fill, and the flow's own final steps follow.
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO_ORFS) do-6_report do-gds
+
+$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb ;
+
+eco: $(ECO_RESULTS)/6_final.odb
 
 # ============================================================================
 # Checks on the placed design
@@ -123,6 +164,15 @@ cts-report:
 	done; done
 	@grep -h "^slow\|^fast" $(REPORTS)/cts/summary_*.txt
 
+grt-report:
+	@test -f $(RESULTS)/5_1_grt.odb || { echo "grt-report: run make grt first"; exit 1; }
+	@for corner in slow fast; do for mode in $(MODES); do \
+	    REPORT_ODB=$(RESULTS)/5_1_grt.odb REPORT_DIR=$(REPORTS)/grt REPORT_MODE=$$mode \
+	        REPORT_CORNER=$$corner REPORT_TREE=1 REPORT_ROUTED=1 \
+	        $(OPENROAD) -exit flow/report_placed.tcl > $(REPORTS)/grt_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	@grep -h "^slow\|^fast" $(REPORTS)/grt/summary_*.txt
+
 # ============================================================================
 # Test cases, testbench and tests (cases, bench, test)
 # ============================================================================
@@ -136,7 +186,7 @@ cases-check:
 
 # Sign-off's own checks of the design description, the bench and its mutants
 bench:
-	signoff run signoff/cru_chip.toml --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run signoff/cru_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # ============================================================================
 # Continuous integration (the README's test command)
@@ -144,3 +194,23 @@ bench:
 
 ci:
 	bash scripts/ci.sh
+
+# ============================================================================
+# Sign-off (hours, outside CI)
+# ============================================================================
+
+signoff:
+	bash scripts/signoff.sh
+
+# ============================================================================
+# Project checks kept in their own files
+# ============================================================================
+
+# They judge the database that sign-off reads, the ECO stage's
+FINAL_RESULTS  := $(ECO_RESULTS)
+POST_ODB       ?= $(FINAL_RESULTS)/6_final.odb
+SCAN_RESULTS   ?= $(FINAL_RESULTS)
+FINAL_GDS      ?= $(FINAL_RESULTS)/6_final.gds
+FINAL_ODB      ?= $(FINAL_RESULTS)/6_final.odb
+
+include $(sort $(wildcard mk/*.mk))

@@ -38,9 +38,10 @@ The RTL assertions and the port assertion run in every test.
        to reads.
      - RTL assertion in ``es_ctrl`` and ``es_bank`` (FIFO output to last
        write within 7 cycles) in every run, with +test=workload and
-       +test=just for E1, T1 and both kinds of justification. The worst
-       meeting at one bank (a straddling byte behind two reads) has no
-       directed run yet.
+       +test=just for E1, T1 and both kinds of justification.
+       +test=meeting directs straddling bytes whose last write reaches the
+       pins behind both channels' reads at one bank, in every timing
+       scenario of the model (at least four such bytes each).
    * - R2
      - A word read one word ahead waits about 1,560 cycles (E1) or 2,070
        (T1) before its first bit leaves. The bits in flight swing by 32, so
@@ -50,9 +51,8 @@ The RTL assertions and the port assertion run in every test.
        reads 6 or 5 cycles before it. Words change only at wraps, and reads
        win over writes.
      - RTL assertion in ``nco_slice`` (read at the pins to first bit within 6
-       cycles) in every run. In +test=workload both channels of a bank
-       often read in one cycle. No run yet directs that meeting into a write
-       burst.
+       cycles) in every run. +test=meeting keeps both channels of every bank
+       reading in one cycle and directs write bursts into those reads.
    * - R3
      - The request toggle flips at the last SPI edge and the core writes.
        Raising ``spi_cs_n`` then resets the toggle, so the core sees a second
@@ -134,9 +134,10 @@ The RTL assertions and the port assertion run in every test.
      - high
      - The filter result is saturated to WMIN = 2^(N-7) before the
        broadcast, and a channel reset sets the slice's word to nominal.
-     - Not yet covered by a committed test. The slice was simulated at WMIN
-       and WMAX on its own while it was written, and +test=resets checks that
-       a channel reset brings the word back to nominal.
+     - +test=clamp holds every word at WMIN, checks exactly 128 cycles per
+       tributary clock and FREQ = 2^21 at the pins, and shows that channel
+       resets and disables at WMIN restart the slices at nominal.
+       +test=resets checks the reset to nominal in normal operation.
    * - R12
      - A 3 ms gap that the store survives lowers the fill by 6,144 bits.
        When the frame returns the DPLL sees -6,144 bits at once, and even at
@@ -173,8 +174,9 @@ The RTL assertions and the port assertion run in every test.
      - high
      - The clamp is 2^(N-4), which gives at least 16 cycles per bit, three
        times the E1 rate.
-     - RTL assertion in ``nco_slice`` in every run. No committed run holds
-       the word at the upper clamp yet.
+     - RTL assertion in ``nco_slice`` in every run. +test=clamp holds every
+       word at WMAX (trib_clk every 16 cycles, FREQ = 2^24), also at the
+       largest gain.
    * - R16
      - Memory BIST never tested the write mask. With A_BIST_BM tied high a
        mask bit stuck at enable passes March C-, and in traffic it corrupts

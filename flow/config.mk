@@ -97,7 +97,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 # ============================================================================
 
 export HOLD_SLACK_MARGIN   = 0.05
-export SETUP_SLACK_MARGIN  = 0.0
+# Extraction at sign-off adds 12 % to the capacitance at the slow corner, and
+# routed long nets carry more than the estimates before routing, so setup,
+# slew and capacitance are repaired with margin.
+export SETUP_SLACK_MARGIN  = 0.2
+export SLEW_MARGIN         = 20
+export CAP_MARGIN          = 20
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1
 
@@ -112,3 +117,28 @@ export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(PROJECT_DIR)/flow/post_cts.tcl
 export CRU_FLOW_SDC        = $(SDC_FILE)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl
+# The stock repair after global routing has no margin; post_grt.tcl repairs
+# with one in its place.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# One gcell at the east edge of bank 2, where the macro leaves a single
+# Metal3 track that the adjustment takes away, ended with an overflow of 1
+# (run r05). The detailed router has the track, so global routing may end
+# with such an overflow.
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export OR_SEED             = 1
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Decap cells break the kit's Metal1 spacing rule M1.b, so the rows are
+# filled with plain filler cells only.
+export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2

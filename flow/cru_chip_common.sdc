@@ -3,8 +3,6 @@
 # Clocks, ports and crossings of functional and BIST operation
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-
 # ============================================================================
 # Clocks
 # ============================================================================
@@ -25,6 +23,9 @@ set_timing_derate -late  1.05 -net_delay
 # Board
 # ============================================================================
 
+# Every signal port has a pad, so port budgets count from the clock's edge
+# at its own pin, as the board sees it.
+
 # Capacitance is in pF, the unit of the kit's Liberty.
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 10.0 [all_outputs]
@@ -34,29 +35,26 @@ set_load 10.0 [all_outputs]
 # ============================================================================
 
 set modem_inputs [get_ports {modem_data[*] modem_sof modem_valid}]
-set modem_outside [at_mean_arrival modem_clk]
-set_input_delay {*}$modem_outside -max 18.0 $modem_inputs
-set_input_delay {*}$modem_outside -min 2.0  $modem_inputs
+set_input_delay -clock modem_clk -max 18.0 $modem_inputs
+set_input_delay -clock modem_clk -min 2.0  $modem_inputs
 
 # ============================================================================
 # spi_sclk: north SPI pins
 # ============================================================================
 
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set spi_outside [at_mean_arrival spi_sclk]
-set_input_delay  {*}$spi_outside -max 40.0 $spi_inputs
-set_input_delay  {*}$spi_outside -min 0.0  $spi_inputs
-set_output_delay {*}$spi_outside -max 45.0 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0  [get_ports spi_miso]
+set_input_delay  -clock spi_sclk -max 40.0 $spi_inputs
+set_input_delay  -clock spi_sclk -min 0.0  $spi_inputs
+set_output_delay -clock spi_sclk -max 45.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
 
 # ============================================================================
 # core_clk: east tributary outputs
 # ============================================================================
 
 set tributaries [get_ports {trib_clk[*] trib_data[*]}]
-set core_outside [at_mean_arrival core_clk]
-set_output_delay {*}$core_outside -max 8.0 $tributaries
-set_output_delay {*}$core_outside -min 0.0 $tributaries
+set_output_delay -clock core_clk -max 8.0 $tributaries
+set_output_delay -clock core_clk -min 0.0 $tributaries
 
 # An east output changes at most once in two core cycles (NCO clamp, and
 # reset, AIS and enable changes only at a phase wrap), which the testbench

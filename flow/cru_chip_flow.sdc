@@ -25,3 +25,15 @@ set_multicycle_path 3 -hold  -from [get_ports scan_en]
 # above, and scan_en is static in functional operation, so it has no path to
 # their functional clocks.
 set_false_path -from [get_ports scan_en] -to [get_clocks {modem_clk spi_sclk}]
+
+# In shift, rst_n is an input timed against core_clk, and it reaches the
+# reset synchronizers' own flops directly. Their removal checks are kept
+# here, so that the flow delays rst_n to them as shift needs.
+unset_path_exceptions -hold -from [get_ports rst_n]
+set_input_delay -clock core_clk -min 2.0 [get_ports rst_n]
+
+# In shift and capture the modem and SPI registers take core_clk through the
+# test clock muxes, about 2 ns later than their own clocks. The flow times
+# only the functional clocks, so their inputs get a minimum delay that holds
+# against that later edge too (3.0 ns beyond the functional capture clock).
+set_min_delay 3.0 -from [get_ports {modem_data[*] modem_sof modem_valid spi_mosi spi_cs_n}]

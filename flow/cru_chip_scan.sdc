@@ -4,6 +4,5 @@
 # ============================================================================
 
 set scan_ports [get_ports {test_mode scan_en}]
-set scan_outside [at_mean_arrival core_clk]
-set_input_delay {*}$scan_outside -max 18.0 $scan_ports
-set_input_delay {*}$scan_outside -min 2.0  $scan_ports
+set_input_delay -clock core_clk -max 18.0 $scan_ports
+set_input_delay -clock core_clk -min 2.0  $scan_ports

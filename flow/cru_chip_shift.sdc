@@ -11,8 +11,6 @@ set_case_analysis 1 [get_ports test_mode]
 # modem_clk and spi_sclk inputs of the test clock muxes are disabled.
 set_disable_timing -from A0 -to X [get_cells {*/u_modem_clk_mux/u_mux */u_spi_clk_mux/u_mux}]
 
-source /opt/signoff/sdc.tcl
-
 # ============================================================================
 # Clock
 # ============================================================================
@@ -39,10 +37,9 @@ set_load 10.0 [all_outputs]
 # ============================================================================
 
 set shift_inputs [get_ports -filter "direction == input" {rst_n modem_* spi_* }]
-set shift_outside [at_mean_arrival core_clk]
-set_input_delay  {*}$shift_outside -max 18.0 $shift_inputs
-set_input_delay  {*}$shift_outside -min 2.0  $shift_inputs
-set_output_delay {*}$shift_outside -max 8.0  [all_outputs]
-set_output_delay {*}$shift_outside -min 0.0  [all_outputs]
+set_input_delay  -clock core_clk -max 18.0 $shift_inputs
+set_input_delay  -clock core_clk -min 2.0  $shift_inputs
+set_output_delay -clock core_clk -max 8.0  [all_outputs]
+set_output_delay -clock core_clk -min 0.0  [all_outputs]
 
 source flow/cru_chip_scan.sdc

@@ -4,7 +4,8 @@
 # ============================================================================
 #
 # openroad -exit flow/report_placed.tcl with REPORT_ODB, REPORT_DIR and
-# REPORT_MODE, one session a mode
+# REPORT_MODE, one session a mode; REPORT_CORNER, REPORT_TREE and
+# REPORT_ROUTED are optional
 
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -67,12 +68,18 @@ dict for {kind count} $counts {
 # ----------------------------------------------------------------------------
 # Timing per mode, ideal clocks, placement parasitics
 # ----------------------------------------------------------------------------
-# After the tree, clocks are propagated and port delays follow the mean arrival
-if {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)} {
-    set ::clock_tree_built 1
-}
+# Clocks are propagated once the tree is built
+set ::clock_tree_built [expr {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)}]
 read_sdc flow/cru_chip_$mode.sdc
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+# Global route parasitics once the routes exist
+if {[info exists ::env(REPORT_ROUTED)] && $::env(REPORT_ROUTED)} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
 set hold [sta::worst_slack_cmd min]

@@ -6,10 +6,14 @@
 include = "signoff/cru_chip.limits.toml"
 design  = "design.json"
 
+# The ECO stage repairs the routed base run in a variant of its own.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/cru_chip/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/cru_chip/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/cru_chip/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/cru_chip/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/cru_chip/$variant/6_final.gds"
 
 # ============================================================================
 # Modes

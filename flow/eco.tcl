@@ -1,0 +1,91 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed database
+# ============================================================================
+#
+# Run through the flow's make run target in the eco variant, whose results
+# folder holds 5_eco_in.odb and 5_eco_in.sdc copied from the routed base run.
+# Writes 6_1_fill.odb and 6_1_fill.sdc there for the flow's final report.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+
+set ::clock_tree_built 1
+source $::env(CRU_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules are nominal only. Setup is repaired against
+# 1.12 times the extracted capacitance at the slow corner and hold against
+# 0.88 times it at the fast corner, the spread that sign-off applies.
+proc eco_extract {stem} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $::env(RESULTS_DIR)/${stem}_slow.spef
+    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    write_spef $::env(RESULTS_DIR)/${stem}_fast.spef
+    read_spef -corner slow $::env(RESULTS_DIR)/${stem}_slow.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/${stem}_fast.spef
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+define_process_corner -ext_model_index 0 X
+eco_extract 5_eco_in
+
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Long nets that placement estimates left on single-drive cells miss their
+# slew and capacitance limits once extracted, and carry the worst paths.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Routing, fill and supplies
+# ----------------------------------------------------------------------------
+
+# The router cannot take up its own wires again around the moved cells and
+# the off-grid macro and pad pins (DRT-1010, slanted segments), so every
+# signal net is routed afresh from its global routes, with the same antenna
+# margin as the flow.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rules again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract 6_eco_out
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
