@@ -77,16 +77,16 @@ ECO_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_INPUTS    := $(FLOORPLAN_DIR)/plan.json design.json $(wildcard rtl/*.sv) \
                   $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl flow/*.sdc flow/*.mk flow/*.py))
 
-$(RESULTS)/6_final.odb: $(FLOW_INPUTS)
-	$(ORFS) finish
+$(RESULTS)/5_route.odb: $(FLOW_INPUTS)
+	$(ORFS) route
 	touch $@
 
 # The routed base run goes in as 5_eco_in, the repaired database comes out
 # as the eco variant's 6_1_fill, and the flow's own final steps follow.
-$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ORFS) do-6_report do-gds
 

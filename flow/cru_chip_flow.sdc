@@ -36,4 +36,5 @@ set_input_delay -clock core_clk -min 2.0 [get_ports rst_n]
 # test clock muxes, about 2 ns later than their own clocks. The flow times
 # only the functional clocks, so their inputs get a minimum delay that holds
 # against that later edge too (3.0 ns beyond the functional capture clock).
-set_min_delay 3.0 -from [get_ports {modem_data[*] modem_sof modem_valid spi_mosi spi_cs_n}]
+set_min_delay 3.0 -from [get_ports {modem_data[*] modem_sof modem_valid spi_mosi spi_cs_n}] \
+    -to [get_pins -hierarchical */D]
