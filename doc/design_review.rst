@@ -90,8 +90,11 @@ The RTL assertions and the port assertion run in every test.
      - medium
      - In test mode each domain's reset comes from the test reset through a
        mux after its synchronizer, with the ``spi_cs_n`` term masked.
-     - scan shift simulation through every chain on the routed netlist and
-       shift-mode timing of the bypass, both run once scan is inserted
+     - ``make scan-shift`` flushes patterns through every chain with the
+       bypass in use (placed netlist of r05; a netlist with the test reset
+       mux tied off fails it), ``make four-state`` shows every control
+       output known after reset, and shift-mode timing of the bypass in
+       sign-off (r05)
    * - R7
      - The clamp limits only NCO edges. A channel reset, AIS or disable in
        the cycle after an NCO edge changes the output register again one
@@ -123,8 +126,9 @@ The RTL assertions and the port assertion run in every test.
        tributary pin, and chain 3 the reverse, so the chains cross.
      - medium
      - Chain i leaves on ``trib_data[12-4i]``.
-     - chain check (ports, lengths within 5%) on the stitched netlist and the
-       scan shift simulation, both run once scan is inserted
+     - ``make scan-chains`` on the r05 ECO netlist (chain i from
+       ``modem_data[i]`` to ``trib_data[12-4i]``, 1,760 to 1,761 flops,
+       0.06 % spread) and ``make scan-shift``
    * - R11
      - E1 at N = 32 with the fill 6,144 bits below start fill and KP = 14
        gives a proportional term of -100,663,296 against a nominal word of

@@ -6,12 +6,12 @@
 Runs
 ====
 
-Each row is one run of the flow from synthesis, with the flow scripts of
-commit bc99f18 or their working copies just before it. Timing is at the slow corner
-(1.08 V, 125 C) with 5 % derates and 0.3 ns setup uncertainty, from the
-flow's estimated parasitics (ideal clocks before the tree). Hold is the worst
-of slow and fast. Area is the standard-cell area. No run has reached detailed
-routing, so the DRC column is empty. All runs used 8 threads.
+Each row is one run of the flow. Before detailed routing, timing is at the
+slow corner (1.08 V, 125 C) with 5 % derates and 0.3 ns setup uncertainty,
+from the flow's estimated parasitics (ideal clocks before the tree), and hold
+is the worst of slow and fast. After routing it is the sign-off command's,
+on parasitics extracted from the layout. Area is the standard-cell area.
+All runs used 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +60,26 @@ routing, so the DRC column is empty. All runs used 8 threads.
      - 
      - 
      - r02_placement.rst
+   * - r04
+     - RTL 08a70f2, flow 5448a69 before its port budget change
+     - 28
+     - detailed route
+     - sign-off -2.74 / -2.74 / met (flow: tree +0.10, route +0.23)
+     - -19.6
+     - fast +0.05 after the tree, -0.05 at global route
+     - 0
+     - router 0
+     - 
+     - r04_first_route.rst
+
+   * - r05
+     - RTL 08a70f2, flow 320fa9a (two differences in the record)
+     - 28
+     - detailed route and ECO stage
+     - sign-off after the ECO +0.109 / +0.109 / +12.17 (the ECO's own extraction read -1.66, before the ECO -1.47)
+     - 0 at sign-off
+     - sign-off +0.047 (fast), removal +0.40 (shift)
+     - 1 (allowed)
+     - router 0
+     - 873,236 (utilization 54.13 %)
+     - r05_route_and_eco.rst

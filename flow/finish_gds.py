@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+# ============================================================================
+# finish_gds.py
+# Seal ring and density fill for the streamed chip
+# ============================================================================
+#
+# Run with a Python that has the klayout module:
+#   $PYTHON_EXE flow/finish_gds.py --input 6_final.gds --output 6_final_sealed.gds --work DIR
+
+import argparse
+import collections
+import os
+import subprocess
+import sys
+import time
+
+import klayout.db as db
+
+KIT             = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2")
+KIT_KLAYOUT     = os.path.join(KIT, "libs.tech", "klayout")
+SEALRING        = os.path.join(KIT_KLAYOUT, "tech", "scripts", "sealring.py")
+
+FILL_DATATYPE   = 22
+NOFILL_DATATYPE = 23
+TEXT_DATATYPE   = 25
+EDGESEAL        = (39, 0)
+DIE_OUTLINE     = (189, 4)
+NO_METAL_FILL   = (160, 0)
+TRANS           = (26, 0)
+
+# Fill stops this far inside the seal ring's inner edge, beyond the 4.9 um
+# that Seal.b asks of drawn Activ.
+SEAL_MARGIN   = 6.0
+
+# Fill is placed one pass at a time over tiles of this size, and each pass
+# keeps clear of the fill that earlier passes left.
+TILE          = 252.0
+
+# No fill over the pad ring, nor over the macros on the layers below
+PAD_MASTERS   = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
+MACRO_MASTERS = ("RM_IHPSG13_",)
+PAD_SPACE     = 3.0
+
+# ============================================================================
+# Fill patterns
+# ============================================================================
+
+# Metal fill keeps 1.0 um from drawn metal, beyond MFil.c (0.42), to hold
+# down coupling that the extracted parasitics do not see, and 0.6 um from
+# other fill (MFil.b asks 0.42). Metal1 is filled with bars between the rails
+# of each cell row, 0.5 um from them, since filler cells hold nothing else
+# and squares on a free grid rarely fit there. Metal2 holds no grid straps,
+# so it takes denser squares. The top metals take 6 um squares, 3 um from
+# drawn metal and from each other (TM1Fil, TM2Fil). A pass is its grid
+# (the die's, or the rows'), its box at the grid origin, its pitch in x and
+# y, and its space to drawn metal.
+ROW_HEIGHT    = 3.78
+METAL_LAYERS  = {
+    # layer       GDS  fill gap  passes
+    "Metal1":    (8,   0.6,  [("rows", (0.0, 0.72, 4.0, 3.06), 4.6, 3.78, 0.5),
+                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
+    "Metal2":    (10,  1.0,  [("die",  (0.0, 0.0, 3.5, 3.5),   4.5, 4.5,  1.0),
+                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
+    "Metal3":    (30,  1.2,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  1.0),
+                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
+    "Metal4":    (50,  1.2,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  1.0),
+                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
+    "Metal5":    (67,  1.2,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  1.0),
+                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
+    "TopMetal1": (126, 3.0,  [("die",  (0.0, 0.0, 6.0, 6.0),   9.0, 9.0,  3.0)]),
+    "TopMetal2": (134, 3.0,  [("die",  (0.0, 0.0, 6.0, 6.0),   9.0, 9.0,  3.0)]),
+}
+# The macros obstruct these layers.
+MACRO_LAYERS  = ("Metal1", "Metal2", "Metal3", "Metal4")
+
+# Activ and GatPoly fill after the kit's Magic fill style, a GatPoly bar
+# across each Activ square with 0.2 um end caps (GFil.j asks 0.18), but at
+# a closer pitch and with a wider bar, since the pad ring and the filler
+# rows leave little room for it. Units keep 1.1 um from every cell outline
+# (GFil.d, GFil.e, AFil.c) and from drawn Activ and GatPoly outside cells.
+FRONT_SPACE   = 1.1
+FRONT_PASSES  = [
+    # pitch  Activ box               GatPoly box
+    (6.3,    (0.2, 0.0, 4.8, 5.0),   (0.0, 0.5, 5.0, 4.5)),
+    (3.6,    (0.2, 0.0, 2.2, 2.4),   (0.0, 0.3, 2.4, 2.1)),
+]
+ACTIV         = 1
+GATPOLY       = 5
+
+
+# ============================================================================
+# Layout access
+# ============================================================================
+
+def um(value):
+    return int(round(value * 1000))
+
+
+def layer_index(layout, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        index = layout.layer(layer, datatype)
+    return index
+
+
+def drawn_indices(layout, layer):
+    """Every datatype of a layer except fill, no-fill and text."""
+    return [index for index in layout.layer_indexes()
+            if layout.get_info(index).layer == layer
+            and layout.get_info(index).datatype not in (FILL_DATATYPE, NOFILL_DATATYPE, TEXT_DATATYPE)]
+
+
+def shapes_near(layout, cell, indices, box):
+    region = db.Region()
+    for index in indices:
+        region.insert(cell.begin_shapes_rec_overlapping(index, box))
+    return region
+
+
+def instance_outlines(cell, box, prefixes=None):
+    region = db.Region()
+    for instance in cell.each_overlapping_inst(box):
+        name = instance.cell.name
+        if name.startswith("VIA_"):
+            continue
+        if prefixes is None or name.startswith(prefixes):
+            region.insert(instance.bbox())
+    return region
+
+
+def fail(message):
+    print(f"finish_gds: ERROR {message}")
+    sys.exit(1)
+
+
+# ============================================================================
+# Seal ring
+# ============================================================================
+
+def make_seal_ring(die, work):
+    """The kit's seal ring PCell, sized to the die, written to its own GDS."""
+    output = os.path.join(work, "sealring.gds")
+    if os.path.exists(output):
+        os.remove(output)
+    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=KIT_KLAYOUT)
+    # sealring.py hands its width to the PCell's w, which runs along y, and
+    # its height to l, along x, so the die height goes in as the width.
+    command = ["klayout", "-n", "sg13g2", "-zz", "-r", SEALRING,
+               "-rd", f"width={die.height() / 1000:.3f}",
+               "-rd", f"height={die.width() / 1000:.3f}",
+               "-rd", f"output={output}"]
+    result = subprocess.run(command, env=environment, capture_output=True, text=True)
+    with open(os.path.join(work, "sealring.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0 or not os.path.exists(output):
+        fail(f"sealring.py stopped with status {result.returncode}, see {work}/sealring.log")
+
+    seal = db.Layout()
+    seal.read(output)
+    if len(seal.top_cells()) != 1:
+        fail("the seal ring GDS has more than one top cell")
+    if seal.top_cell().bbox() != die:
+        fail(f"seal ring spans {seal.top_cell().bbox()}, the die is {die}")
+    return seal
+
+
+def merge_flat(target, top, source):
+    """Every shape of the source's top cell, flattened into the target's top."""
+    source_top = source.top_cell()
+    count = 0
+    for index in source.layer_indexes():
+        info = source.get_info(index)
+        destination = top.shapes(layer_index(target, info.layer, info.datatype))
+        iterator = source_top.begin_shapes_rec(index)
+        while not iterator.at_end():
+            shape = iterator.shape()
+            if shape.is_text():
+                destination.insert(shape.text.transformed(iterator.trans()))
+            else:
+                destination.insert(shape.polygon.transformed(iterator.trans()))
+            count += 1
+            iterator.next()
+    return count
+
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+def grid_sites(tile, origin, box, pitch_x, pitch_y):
+    """Boxes of a grid from origin whose own origin lies in this tile."""
+    step_x, step_y = um(pitch_x), um(pitch_y)
+    first_x = origin.x + -(-(tile.left - origin.x) // step_x) * step_x
+    first_y = origin.y + -(-(tile.bottom - origin.y) // step_y) * step_y
+    sites = []
+    for x in range(first_x, tile.right, step_x):
+        for y in range(first_y, tile.top, step_y):
+            sites.append(box.moved(x, y))
+    return sites
+
+
+def tiles(area):
+    size = um(TILE)
+    for x in range(area.left, area.right, size):
+        for y in range(area.bottom, area.top, size):
+            yield db.Box(x, y, min(x + size, area.right), min(y + size, area.top))
+
+
+def row_origin(top):
+    """Origin of the cell rows, from the most common phase of the cells."""
+    phases = collections.Counter()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("sg13g2_") and not name.startswith(PAD_MASTERS):
+            phases[instance.trans.disp.y % um(ROW_HEIGHT)] += 1
+    if not phases:
+        return db.Point(0, 0)
+    return db.Point(0, phases.most_common(1)[0][0])
+
+
+def fill_metal(layout, top, zone, pads, macros, rows, name):
+    layer, gap, passes = METAL_LAYERS[name]
+    indices = drawn_indices(layout, layer)
+    blocking = [index for index in (layout.find_layer(layer, NOFILL_DATATYPE),
+                                    layout.find_layer(*NO_METAL_FILL),
+                                    layout.find_layer(*TRANS)) if index is not None]
+    fill_index = layer_index(layout, layer, FILL_DATATYPE)
+    target = top.shapes(fill_index)
+    placed = 0
+    for grid, box, pitch_x, pitch_y, space in passes:
+        origin = rows if grid == "rows" else db.Point(0, 0)
+        footprint = db.Box(*[um(value) for value in box])
+        reach = um(space + max(box[2] - box[0], box[3] - box[1]))
+        for tile in tiles(zone.bbox()):
+            window = tile.enlarged(reach, reach)
+            # Sizing one unit short of each space lets fill stand exactly at
+            # it, since a touching site counts as blocked. Merging ahead of
+            # sizing and selection is several times faster.
+            blocked = shapes_near(layout, top, indices, window).merged().sized(um(space) - 1)
+            blocked += shapes_near(layout, top, [fill_index], window).sized(um(gap) - 1)
+            blocked += shapes_near(layout, top, blocking, window)
+            blocked += db.Region(window) - zone
+            blocked += pads & db.Region(window)
+            if name in MACRO_LAYERS:
+                blocked += macros & db.Region(window)
+            blocked.merge()
+            sites = db.Region(grid_sites(tile, origin, footprint, pitch_x, pitch_y))
+            fill = sites.not_interacting(blocked)
+            target.insert(fill)
+            placed += fill.count()
+    return placed
+
+
+def fill_front(layout, top, zone, pads):
+    """Activ and GatPoly fill away from every cell."""
+    activ_index = layer_index(layout, ACTIV, FILL_DATATYPE)
+    poly_index = layer_index(layout, GATPOLY, FILL_DATATYPE)
+    drawn = [index for index in (layout.find_layer(ACTIV, 0), layout.find_layer(GATPOLY, 0))
+             if index is not None]
+    blocking = [index for index in (layout.find_layer(ACTIV, NOFILL_DATATYPE),
+                                    layout.find_layer(GATPOLY, NOFILL_DATATYPE),
+                                    layout.find_layer(*TRANS)) if index is not None]
+    placed = 0
+    for pitch, activ_box, poly_box in FRONT_PASSES:
+        activ = db.Box(*[um(value) for value in activ_box])
+        poly = db.Box(*[um(value) for value in poly_box])
+        footprint = activ + poly
+        reach = um(FRONT_SPACE) + max(footprint.width(), footprint.height())
+        for tile in tiles(zone.bbox()):
+            window = tile.enlarged(reach, reach)
+            blocked = instance_outlines(top, window).merged().sized(um(FRONT_SPACE))
+            for index in drawn + [activ_index, poly_index]:
+                near = db.Region([shape.polygon for shape in top.shapes(index).each_overlapping(window)])
+                blocked += near.sized(um(FRONT_SPACE))
+            blocked += shapes_near(layout, top, blocking, window)
+            blocked += db.Region(window) - zone
+            blocked += pads & db.Region(window)
+            blocked.merge()
+            sites = db.Region(grid_sites(tile, db.Point(0, 0), footprint, pitch, pitch))
+            units = sites.not_interacting(blocked)
+            for unit in units.each():
+                origin = unit.bbox().p1 - footprint.p1
+                top.shapes(activ_index).insert(activ.moved(origin))
+                top.shapes(poly_index).insert(poly.moved(origin))
+            placed += units.count()
+    return placed
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Add the seal ring and density fill to a chip GDS")
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--top", default="cru_chip")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    start = time.time()
+
+    layout = db.Layout()
+    layout.read(args.input)
+    if layout.dbu != 0.001:
+        fail(f"database unit {layout.dbu}, expected 0.001")
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [args.top]:
+        fail(f"top cells {tops}, expected only {args.top}")
+    top = layout.cell(args.top)
+    for layer in [ACTIV, GATPOLY] + [layer for layer, _, _ in METAL_LAYERS.values()]:
+        index = layout.find_layer(layer, FILL_DATATYPE)
+        if index is not None and not top.shapes(index).is_empty():
+            fail(f"layer {layer}/{FILL_DATATYPE} of {args.top} already holds fill")
+    if layout.find_layer(*EDGESEAL) is not None:
+        fail("the input already holds an EdgeSeal layer")
+
+    # The stream writes the DEF's die area as the top cell's outline
+    outline = layout.find_layer(*DIE_OUTLINE)
+    if outline is None or top.shapes(outline).size() != 1:
+        fail(f"{args.top} has no single die outline on {DIE_OUTLINE[0]}/{DIE_OUTLINE[1]}")
+    die = next(top.shapes(outline).each()).bbox()
+    if top.bbox() != die:
+        fail(f"shapes reach {top.bbox().to_dtype(layout.dbu)}, outside the die {die.to_dtype(layout.dbu)}")
+    print(f"finish_gds: {args.input}, top {args.top}, die {die.to_dtype(layout.dbu)}")
+
+    # Seal ring
+    seal = make_seal_ring(die, args.work)
+    shapes = merge_flat(layout, top, seal)
+    inner = db.Region(seal.top_cell().begin_shapes_rec(seal.find_layer(*EDGESEAL))).holes()
+    if inner.count() != 1:
+        fail(f"the seal ring has {inner.count()} inner outlines, expected one")
+    zone = inner.sized(-um(SEAL_MARGIN))
+    print(f"finish_gds: seal ring of {shapes} shapes, fill inside {zone.bbox().to_dtype(layout.dbu)}"
+          f" ({time.time() - start:.0f} s)")
+
+    # Pad ring and macro keep-outs
+    pads = instance_outlines(top, die, PAD_MASTERS).sized(um(PAD_SPACE))
+    macros = instance_outlines(top, die, MACRO_MASTERS).sized(um(PAD_SPACE))
+    pads.merge()
+    macros.merge()
+
+    # Metal fill
+    rows = row_origin(top)
+    print(f"finish_gds: cell rows start at y = {rows.y * layout.dbu:.3f} um plus multiples of {ROW_HEIGHT} um")
+    for name in METAL_LAYERS:
+        count = fill_metal(layout, top, zone, pads, macros, rows, name)
+        print(f"finish_gds: {name:9s} {count:9d} fill shapes ({time.time() - start:.0f} s)")
+
+    # Activ and GatPoly fill
+    count = fill_front(layout, top, zone, pads)
+    print(f"finish_gds: Activ and GatPoly {count} fill units ({time.time() - start:.0f} s)")
+
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(args.output, options)
+    print(f"finish_gds: wrote {args.output} ({time.time() - start:.0f} s)")
+
+
+if __name__ == "__main__":
+    main()

@@ -11,37 +11,96 @@ reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 
 ![Placed cru_chip](runs/cru_chip_placed.png)
 
+## Status
+
+The chip is not signed off. It has been routed and repaired (run r05 and its
+ECO stage), and sign-off timing is met in every mode at the slow, typical and
+fast corners. The remaining misses are listed in `signoff/pending` with their
+figures: slew and capacitance on the unbuffered test nets, the bond-pad ports
+on TopMetal2, DRC of a GDS without its seal ring and fill, and the record of
+a whole run.
+
+RTL freeze: the RTL has been frozen at commit 08a70f2 (ACC_WIDTH = 28). The
+routed runs r04 and r05 asked for no RTL change, since their misses are met
+by the flow (buffering of long nets, repair margins), and every later change
+is in the flow, the constraints and the checks.
+
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/runs.rst`);
-bench figures are from `signoff run --only design,bench,mutants` at commit
-e4c489f. Placement timing is under the flow's estimated parasitics. Nothing
-has been routed in detail yet, so the chip is not signed off.
+Figures come from the runs named in the last column (see `runs/runs.rst`).
+Bench figures are from `signoff run --only lock,design,bench,mutants,coverage`
+(CI at commit 320fa9a). Sign-off figures are from partial runs
+(`signoff run --only ...`) on the r05 databases; no whole run has been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | bench, +test=workload |
 | BIST cycles, all eight banks | at most 12,000 | 10,309 | bench, +test=bist |
-| Bench runs passing | all | 10 of 10 | bench |
+| Bench runs passing | all | 12 of 12 | bench |
+| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 98.9 % | bench coverage |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | bench mutants |
-| Setup WNS at placement, slow, func and bist | no worse than -0.5 ns | +0.34 ns, TNS 0 | r03 |
-| Setup at placement, slow, shift (40 ns) | met | +12.2 ns | r03 |
-| Core utilization | 50 to 56 % | 51.6 % placed, 54.3 % after the trial tree (provisional 1.3 mm core) | r03 |
-| Cells at first synthesis, ACC_WIDTH 32 | about 31,000 | 39,862 (37,034 logic without buffers) | r01 |
-| Scan chains | 4, within 5 % | 1,829 to 1,830 flops each, 5 lockup latches | r03 |
-| Setup and hold after routing, every mode and corner | met | not run | |
-| Static IR drop, DRC, LVS, seal ring, fill | kit rules, 3 % | not run | |
+| Setup after routing, every mode and corner | met | met: +0.109 ns (func and bist, slow), +12.17 ns (shift, slow) | r05 ECO, sign-off timing |
+| Hold, recovery and removal, every mode and corner | met | met: hold +0.047 ns (fast), recovery +0.99 ns, removal +0.40 ns (shift, slow) | r05 ECO, sign-off timing |
+| Slew and capacitance | Liberty limits | not met: 553 pins over slew (the test_mode and scan_en nets, up to 7.1 ns against 2.5 ns), 13 over capacitance (361 fF against 300 fF) | r05 ECO, sign-off electrical |
+| Core utilization | 50 to 56 % | 54.13 % (core 1,299.84 x 2,835 um) | r05 ECO |
+| Scan chains | 4, within 5 % | 1,760 to 1,761 flops, 0.06 % spread, 5 lockup latches | r05 ECO, `make scan-chains` |
+| Control outputs known after reset (four-state) | all | all, netlist and RTL | r05 ECO, `make four-state` |
+| Read capture within 50 um of the pin edge | all banks | 26.4 to 42.7 um | r05 ECO, `make check-read-capture` |
+| LVS | clean | clean (routed GDS without seal ring and fill) | r05 base |
+| DRC | clean | DRC_RESULT | r05 base |
+| Static IR drop | at most 3 % | IR_RESULT | r05 ECO |
+| Cells at first synthesis | about 31,000 | 39,265 | r05 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and its generated
-cases, the complete RTL at full size, the self-checking testbench, the
-constraints of the three modes, and the flow through placement with the
-designed floorplan, pad ring, power grid, pin-edge regions and stitched scan
-chains. ACC_WIDTH is 28, the width nearest the cell estimate; the placement
-figures below are from runs at 32. Open items are listed in `signoff/pending` with their figures; clock
-tree, routing, GDS, sign-off of every mode, coverage and RTL freeze are the
-next work.
+cases, the complete RTL at full size, the self-checking testbench with its
+twelve runs, the constraints of the three modes, and the flow from synthesis
+through detailed routing and an ECO stage, with the designed floorplan, pad
+ring, power grid, pin-edge regions and stitched scan chains. The project's
+own checks are written, each with a failing case.
+
+Open, with figures in `signoff/pending`: slew and capacitance after routing,
+the seal ring and metal fill in the GDS (the scripts exist, but fill took too long to
+finish in this run), DRC of the finished GDS, a whole sign-off run and its
+record, and the hand-off views of the final database. `make signoff` has not
+yet been run end to end from a clean checkout.
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It runs `signoff run signoff/cru_chip.toml --only lock,design,bench,mutants,coverage`,
+checks that `tests/cases` are current (`python3 model/make_cases.py --check`),
+takes the flow through placement with its checks (`make ci-flow`: every mode's
+constraints on the placed design, the floorplan and scan check
+`scripts/check_floorplan.py` and that check's own failing case) and runs
+`signoff run --early` on the placed database. It took 26.5 minutes on a
+loaded machine.
+
+`make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
+for the seal ring and fill), runs `signoff run signoff/cru_chip.toml` with
+every check, and then the project's own checks and their failing cases:
+
+| Target | Check |
+|---|---|
+| `make check-utilization` | core utilization within 50 to 56 % |
+| `make scan-chains` | chain ports, order, lengths within 5 %, lockups, synchronizer ends |
+| `make scan-shift` | patterns flushed through every chain of the netlist (Icarus) |
+| `make four-state` | no control output unknown after reset (Icarus, netlist and RTL) |
+| `make check-pair-skew` | tributary data to clock skew into 10 pF, slow and fast |
+| `make check-read-capture` | capture distance and nothing but flow buffers at the macro pins |
+| `make check-em-dc` | DC electromigration of the grid from the sign-off currents |
+| `make check-ir-bist` | static IR drop with every bank accessed each cycle |
+| `make test-post-route`, `make test-scan-*`, `make test-finish` | each check fails on its bad input |
+
+Other targets: `make cases` (regenerate the cases), `make bench`, `make place`,
+`make route`, `make eco`, `make placed-report`, `make cts-report`,
+`make grt-report`, `make views` (LEF, Liberty per corner, netlist, SPEF, SDC).
+Stages are redone when their inputs' content changes: `scripts/restore_dates.py`
+gives unchanged sources their recorded dates in a new checkout.
 
 ## Use
 
@@ -65,5 +124,6 @@ The project needs the installed sign-off command `signoff` (its configuration
 is `signoff/cru_chip.toml`, which includes the locked
 `signoff/cru_chip.limits.toml`), OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, Yosys with `read_slang`, Verilator, Python 3.11, KLayout and the IHP
-SG13G2 kit (`$PDK_ROOT`). Only `SIGNOFF PASS` from `signoff` counts as signed
-off.
+SG13G2 kit (`$PDK_ROOT`), and Icarus Verilog for the scan and four-state
+simulations. Only `SIGNOFF PASS` from `signoff` counts as signed off. The
+chip is one flat level, so the sign-off run of `cru_chip` is its flat timing.
