@@ -85,7 +85,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract 6_eco_out
-
+# Extraction drops the router's patches from the wires, so the database is
+# written first (r05 lost them and read 9,490 minimum-area markers).
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_extract 6_eco_out

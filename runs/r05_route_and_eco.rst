@@ -163,6 +163,17 @@ test_mode and scan_en are held by case analysis in the flow's constraints,
 so no repair buffered them, and they reach every clock gate, test mux and
 scan flop from their pads.
 
+The routing check found 9,490 markers in the ECO database (7,695 Metal2,
+1,352 Metal3 and 440 Metal4 minimum-area, 3 Metal2 spacing), with the note
+that no wire had a patch. flow/eco.tcl ran its last extraction before writing
+the database, and extraction drops the router's patches. The script now
+writes the database first; the stage was not run again. The first, failed
+ECO runs also extracted before the router took up the wires, which may be
+the cause of their slanted segments too; that was not tested.
+
+Static IR drop at the workload's 52.1 mW was 0.27 % (3.2 mV), fed at the
+supply pads.
+
 Open
 ----
 

@@ -9,16 +9,19 @@ The core runs at 100 MHz. Configuration, counters and the memory BIST are
 reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 (76 pads), so the sign-off run of `cru_chip` is its flat timing.
 
-![Placed cru_chip](runs/cru_chip_placed.png)
+![Routed cru_chip, r05 after the ECO stage (flow/layout_image.py)](runs/cru_chip_routed.png)
 
 ## Status
 
 The chip is not signed off. It has been routed and repaired (run r05 and its
 ECO stage), and sign-off timing is met in every mode at the slow, typical and
 fast corners. The remaining misses are listed in `signoff/pending` with their
-figures: slew and capacitance on the unbuffered test nets, the bond-pad ports
-on TopMetal2, DRC of a GDS without its seal ring and fill, and the record of
-a whole run.
+figures: slew and capacitance on the unbuffered test nets, router markers
+from patches that the ECO stage dropped, the bond-pad ports on TopMetal2, DRC
+of a GDS without its seal ring and fill, and the record of a whole run.
+Gate-level simulation, equivalence, the RTL match, structure, crossings and
+LVS passed on the r05 base database before the ECO stage, and were not
+repeated on the ECO database.
 
 RTL freeze: the RTL has been frozen at commit 08a70f2 (ACC_WIDTH = 28). The
 routed runs r04 and r05 asked for no RTL change, since their misses are met
@@ -46,9 +49,12 @@ Bench figures are from `signoff run --only lock,design,bench,mutants,coverage`
 | Scan chains | 4, within 5 % | 1,760 to 1,761 flops, 0.06 % spread, 5 lockup latches | r05 ECO, `make scan-chains` |
 | Control outputs known after reset (four-state) | all | all, netlist and RTL | r05 ECO, `make four-state` |
 | Read capture within 50 um of the pin edge | all banks | 26.4 to 42.7 um | r05 ECO, `make check-read-capture` |
+| Tributary data to clock skew into 10 pF | at most 2 ns | 1.484 ns slow (tributary 8), 0.779 ns fast (tributary 12) | r05 ECO, `make check-pair-skew` on sign-off's parasitics |
+| Scan shift through every chain | unchanged pattern out | 11 of 11 checks, alternating and random patterns | r05 ECO netlist, `make scan-shift` |
 | LVS | clean | clean (routed GDS without seal ring and fill) | r05 base |
-| DRC | clean | DRC_RESULT | r05 base |
-| Static IR drop | at most 3 % | IR_RESULT | r05 ECO |
+| Router markers after routing | none | 9,490 minimum-area and 3 spacing markers in the ECO database (patches dropped by extraction before the write, fixed in flow/eco.tcl, not rerun) | r05 ECO, sign-off routing |
+| DRC | clean | not finished (kit deck with extra rules on the r05 base GDS, over an hour) | r05 base |
+| Static IR drop, workload | at most 3 % | 0.27 % (3.2 mV) at 52.1 mW | r05 ECO, sign-off ir and power |
 | Cells at first synthesis | about 31,000 | 39,265 | r05 |
 
 ## What is closed and what is open
