@@ -13,6 +13,8 @@ is the worst of slow and fast. After routing it is the sign-off command's,
 on parasitics extracted from the layout. Area is the standard-cell area.
 All runs used 8 threads.
 
+The RTL is frozen at commit 08a70f2: r04 and r05 asked for no RTL change.
+
 .. list-table::
    :header-rows: 1
 

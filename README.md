@@ -28,6 +28,11 @@ routed runs r04 and r05 asked for no RTL change, since their misses are met
 by the flow (buffering of long nets, repair margins), and every later change
 is in the flow, the constraints and the checks.
 
+From the cell area of r05 after the ECO stage (873,236 um2 of standard cells
+and 1,121,462 um2 of macros), a core 2,835 um high lies in the 50 to 56 %
+window for widths from 1,256.5 to 1,407.2 um. The present core of 1,299.84 um
+gives 54.13 %, so the die outline stays 2,020 x 3,560 um (7,191,200 um2).
+
 ## Targets and results
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
@@ -55,6 +60,8 @@ Bench figures are from `signoff run --only lock,design,bench,mutants,coverage`
 | Router markers after routing | none | 9,490 minimum-area and 3 spacing markers in the ECO database (patches dropped by extraction before the write, fixed in flow/eco.tcl, not rerun) | r05 ECO, sign-off routing |
 | DRC | clean | not finished (kit deck with extra rules on the r05 base GDS, over an hour) | r05 base |
 | Static IR drop, workload | at most 3 % | 0.27 % (3.2 mV) at 52.1 mW | r05 ECO, sign-off ir and power |
+| DC electromigration of the grid, workload currents | at most the LEF's limits | worst 0.203 of the limit | r05 ECO, `make check-em-dc` |
+| Static IR drop during BIST, every bank written each cycle | at most 3 % | 1.30 % (15.5 mV) at 130.3 mW; logic activity 0.10 assumed, typical corner, an estimate | r05 ECO, `make check-ir-bist` |
 | Cells at first synthesis | about 31,000 | 39,265 | r05 |
 
 ## What is closed and what is open
