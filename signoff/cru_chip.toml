@@ -13,7 +13,8 @@ variant = "eco"
 [files]
 synth = "build/flow/results/ihp-sg13g2/cru_chip/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/cru_chip/$variant/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/cru_chip/$variant/6_final.gds"
+# The flow's GDS with the seal ring and fill of make finish-gds
+gds   = "build/finish/6_final_sealed.gds"
 
 # ============================================================================
 # Modes

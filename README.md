@@ -74,10 +74,15 @@ ring, power grid, pin-edge regions and stitched scan chains. The project's
 own checks are written, each with a failing case.
 
 Open, with figures in `signoff/pending`: slew and capacitance after routing,
-the seal ring and metal fill in the GDS (the scripts exist, but fill took too long to
-finish in this run), DRC of the finished GDS, a whole sign-off run and its
-record, and the hand-off views of the final database. `make signoff` has not
-yet been run end to end from a clean checkout.
+router markers, the seal ring and metal fill in the GDS, DRC of the finished
+GDS, a whole sign-off run and its record, and the hand-off views of the final
+database. `make signoff` has not yet been run end to end from a clean
+checkout. The seal ring and fill (`make finish-gds`, about 20 minutes on one
+thread) passed the kit's density rules only on a GDS streamed from the placed
+database (Activ 35.8 % against a 35 % minimum, GatPoly 16.6 %, Metal1 to
+Metal5 38 to 53 %), and were not run on the routed chip in this session.
+No supply pad abuts another pad in the present pad ring: every gap holds an
+I/O filler.
 
 ## Use
 
