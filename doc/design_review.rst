@@ -190,4 +190,5 @@ The RTL assertions and the port assertion run in every test.
        complementary-mask test of 48 operations follows March C-.
      - +test=bist (per-bank results, injection, cycle count within 12,000).
        A stuck mask bit was shown caught in a unit simulation of the collar.
-       The netlist BIST simulation on all eight banks is later work.
+       Sign-off's gate-level simulation ran +test=bist on the synthesized
+       and the routed netlist of r05 (before its ECO stage) and passed.
