@@ -95,8 +95,8 @@ checks that `tests/cases` are current (`python3 model/make_cases.py --check`),
 takes the flow through placement with its checks (`make ci-flow`: every mode's
 constraints on the placed design, the floorplan and scan check
 `scripts/check_floorplan.py` and that check's own failing case) and runs
-`signoff run --early` on the placed database. It took 26.5 minutes on a
-loaded machine.
+`signoff run --early` on the placed database. It took 18 to 33 minutes,
+depending on the machine's load.
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), runs `signoff run signoff/cru_chip.toml` with
