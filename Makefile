@@ -73,9 +73,13 @@ ECO_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   NUM_CORES=$(NUM_CORES) $(ORFS_ARGS)
 
 # The flow's own stages decide what to redo; make only asks it again when
-# one of its inputs is newer than the routed database.
-FLOW_INPUTS    := $(FLOORPLAN_DIR)/plan.json design.json $(wildcard rtl/*.sv) \
-                  $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl flow/*.sdc flow/*.mk flow/*.py))
+# one of its inputs is newer than the routed database. These are the files
+# that the flow reads: its settings, the flow SDC with what it sources, and
+# the hooks that flow/config.mk names. Reports, pictures, views, the GDS
+# finishing and the ECO stage have their own targets.
+FLOW_SCRIPTS   := flow/config.mk flow/cru_chip_flow.sdc flow/cru_chip_common.sdc flow/cru_chip_scan.sdc \
+                  $(sort $(shell grep -o 'flow/[A-Za-z_]*\.tcl' flow/config.mk))
+FLOW_INPUTS    := $(FLOORPLAN_DIR)/plan.json design.json $(wildcard rtl/*.sv) $(FLOW_SCRIPTS)
 
 $(RESULTS)/5_route.odb: $(FLOW_INPUTS)
 	$(ORFS) route
@@ -122,16 +126,31 @@ check-floorplan:
 # The check must fail on settings whose row 2 keeps its pins away from channel 1
 test-floorplan-check:
 	@test -f $(PLACED) || { echo "test-floorplan-check: no placed database $(PLACED)"; exit 1; }
-	@if $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(PLACED) \
+	@passed=0; failed=0; \
+	if $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(PLACED) \
 	        --settings tests/cases/floorplan_wrong_orientation.toml > $(REPORTS)/floorplan_wrong_orientation.log 2>&1; then \
-	    echo "test-floorplan-check: the check passed a wrong orientation"; echo "0 passed, 1 failed"; exit 1; \
-	fi; \
-	if grep -q "^FAIL  bank 2 orientation" $(REPORTS)/floorplan_wrong_orientation.log; then \
-	    echo "test-floorplan-check: wrong orientation caught"; echo "1 passed, 0 failed"; \
+	    echo "test-floorplan-check: the check passed a wrong orientation"; failed=$$((failed + 1)); \
+	elif grep -q "^FAIL  bank 2 orientation" $(REPORTS)/floorplan_wrong_orientation.log; then \
+	    echo "test-floorplan-check: wrong orientation caught"; passed=$$((passed + 1)); \
 	else \
-	    echo "test-floorplan-check: failed for another reason"; tail -5 $(REPORTS)/floorplan_wrong_orientation.log; \
-	    echo "0 passed, 1 failed"; exit 1; \
-	fi
+	    echo "test-floorplan-check: wrong orientation failed for another reason"; \
+	    tail -5 $(REPORTS)/floorplan_wrong_orientation.log; failed=$$((failed + 1)); \
+	fi; \
+	if ! $(OPENROAD) -python -exit tests/floorplan/abut_supply.py --odb $(PLACED) \
+	        --out $(RESULTS)/abut_supply.odb > $(REPORTS)/floorplan_abut_supply.log 2>&1; then \
+	    echo "test-floorplan-check: cannot write the abutting pad case"; cat $(REPORTS)/floorplan_abut_supply.log; \
+	    failed=$$((failed + 1)); \
+	elif $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(RESULTS)/abut_supply.odb \
+	        >> $(REPORTS)/floorplan_abut_supply.log 2>&1; then \
+	    echo "test-floorplan-check: the check passed a pad against a supply pad"; failed=$$((failed + 1)); \
+	elif grep -q "^FAIL  supply pads apart from their neighbours" $(REPORTS)/floorplan_abut_supply.log; then \
+	    echo "test-floorplan-check: pad against a supply pad caught"; passed=$$((passed + 1)); \
+	else \
+	    echo "test-floorplan-check: abutting pad case failed for another reason"; \
+	    tail -5 $(REPORTS)/floorplan_abut_supply.log; failed=$$((failed + 1)); \
+	fi; \
+	rm -f $(RESULTS)/abut_supply.odb; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Through placement, held to the constraints and the floorplan
 ci-flow: $(PLACED)

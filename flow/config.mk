@@ -90,6 +90,8 @@ export GPL_TIMING_DRIVEN   = 0
 # by 163% and pushed pin registers out of their regions.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# A buffer tree for test_mode, which the flow's case analysis hides from repair
+export POST_RESIZE_TCL     = $(PROJECT_DIR)/flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 
 # ============================================================================

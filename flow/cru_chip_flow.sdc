@@ -38,3 +38,13 @@ set_input_delay -clock core_clk -min 2.0 [get_ports rst_n]
 # against that later edge too (3.0 ns beyond the functional capture clock).
 set_min_delay 3.0 -from [get_ports {modem_data[*] modem_sof modem_valid spi_mosi spi_cs_n}] \
     -to [get_pins -hierarchical */D]
+
+# Each input port's wire also ends on its bond pad's pin, a black box that
+# OpenSTA takes as a path endpoint, and the minimum delay above then reads
+# as a hold miss at the bond pad (r05's ECO stage: -2.921 ns at
+# IO_BOND_u_pad_spi_cs_n/pad). A bond pad has no check of its own, so hold
+# is not checked there. The bond pads exist from the floorplan on.
+set bond_pad_pins [get_pins -quiet IO_BOND_*/pad]
+if {[llength $bond_pad_pins] > 0} {
+    set_false_path -hold -to $bond_pad_pins
+}

@@ -34,6 +34,8 @@ proc eco_extract {stem} {
     report_worst_slack -min -digits 3
     report_tns -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -group_path_count 3 -digits 3
 }
 
 define_process_corner -ext_model_index 0 X
@@ -45,10 +47,32 @@ remove_fillers
 # Repair
 # ----------------------------------------------------------------------------
 
+global_route -start_incremental
+
+# test_mode is held at 0 by case analysis in the flow, and the resizer leaves
+# a constant net alone, so in the base run its net stayed one net from the
+# pad to every test mux, and antenna repair hung hundreds of diodes on it
+# (r05: 541 pins, 7.07 ns of slew against 2.51). Its diodes are removed, and
+# the net is repaired with its case analysis lifted, which gives it a buffer
+# tree; the rerouted branches get new diodes where they need them.
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+set removed 0
+foreach iterm [$test_mode_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "eco: removed $removed antenna diodes from [$test_mode_net getName]"
+unset_case_analysis [get_ports test_mode]
+
 # Long nets that placement estimates left on single-drive cells miss their
 # slew and capacitance limits once extracted, and carry the worst paths.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# The margins allow for the longer wires of the reroute below and its new
+# diodes (r05 repaired at 10% and read up to 361 fF against 300 at sign-off).
+repair_design -slew_margin 25 -cap_margin 25 -verbose
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

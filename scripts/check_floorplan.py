@@ -18,6 +18,8 @@ import floorplan  # noqa: E402
 import odb  # noqa: E402
 
 TOLERANCE_UM = 2.0
+MIN_SUPPLY_GAP_UM = 1.0
+SUPPLY_PADS = ("sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss")
 CHAIN_BALANCE = 0.05
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 
@@ -208,6 +210,35 @@ def check_pads(check, block, layout):
             if nearest != edge or abs(start - entry["start"]) > TOLERANCE_UM:
                 misplaced.append(f"{entry['name']} on {nearest} at {start:.1f}")
     check.expect(not misplaced, "pads on their edges in order", "; ".join(misplaced[:4]))
+
+
+def check_supply_gaps(check, block):
+    """An I/O filler between each supply pad and its neighbours on the ring."""
+    die = box_um(block, block.getDieArea())
+    edges = {"west": [], "east": [], "south": [], "north": []}
+    fillers = {"west": [], "east": [], "south": [], "north": []}
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if not name.startswith(("sg13g2_IOPad", "sg13g2_Filler")):
+            continue
+        box = box_um(block, inst.getBBox())
+        edge = min({"west": box[0] - die[0], "east": die[2] - box[2],
+                    "south": box[1] - die[1], "north": die[3] - box[3]}.items(), key=lambda item: item[1])[0]
+        span = (box[1], box[3]) if edge in ("east", "west") else (box[0], box[2])
+        (edges if name.startswith("sg13g2_IOPad") else fillers)[edge].append((span, inst.getName(), name))
+
+    # The kit's supply pads break Cnt.b and TV2.b where they abut another pad.
+    close = []
+    for edge, pads in edges.items():
+        pads.sort()
+        for (first, first_name, first_master), (second, second_name, second_master) in zip(pads, pads[1:]):
+            if first_master not in SUPPLY_PADS and second_master not in SUPPLY_PADS:
+                continue
+            gap = second[0] - first[1]
+            filled = any(span[0] >= first[1] - 1e-3 and span[1] <= second[0] + 1e-3 for span, _, _ in fillers[edge])
+            if gap < MIN_SUPPLY_GAP_UM - 1e-3 or not filled:
+                close.append(f"{first_name} and {second_name} {gap:.2f} um apart on the {edge}")
+    check.expect(not close, "supply pads apart from their neighbours", "; ".join(close[:4]))
 
 
 def check_regions(check, block, layout, macros):
@@ -438,6 +469,7 @@ def main():
     check.expect(abs(die[2] - layout["die"][2]) <= TOLERANCE_UM and abs(die[3] - layout["die"][3]) <= TOLERANCE_UM,
                  "die size", f"{die[2]:.1f} x {die[3]:.1f}, planned {layout['die'][2]:.1f} x {layout['die'][3]:.1f}")
     check_pads(check, block, layout)
+    check_supply_gaps(check, block)
     macros = check_macros(check, block, layout)
     check_keepouts(check, block, layout, macros)
     check_utilization(check, block, layout)

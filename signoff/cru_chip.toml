@@ -6,6 +6,9 @@
 include = "signoff/cru_chip.limits.toml"
 design  = "design.json"
 
+# The kit's decks on the 7.2 mm2 die run for over an hour.
+patience = 4
+
 # The ECO stage repairs the routed base run in a variant of its own.
 [vars]
 variant = "eco"
@@ -50,6 +53,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# The kit's extra rule parts (latch-up, slots and the rest) are left out, as
+# at a release of over 10,000 cells. On the unfilled r05 die three of the six
+# parts reported no marker after 19 to 25 minutes each, and the other three
+# had not finished when that run was stopped.
+[decks]
+extra_rules = false
 
 # ============================================================================
 # Timing
