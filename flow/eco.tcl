@@ -13,6 +13,14 @@ load_design 5_eco_in.odb 5_eco_in.sdc
 set ::clock_tree_built 1
 source $::env(CRU_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# The flow SDC's minimum delay from the modem and SPI inputs reaches only the
+# data pins. Each scan chain enters on a modem_data pin through the first
+# flop's scan data pin, which shift mode clocks from core_clk as late as the
+# rest, so the ECO stage holds those pins to the same bound (r06 at sign-off:
+# -0.474 ns of hold at modem_data[3] to u_modem_if/data_q[6]/SCD).
+set_min_delay 3.0 -from [get_ports {modem_data[*] modem_sof modem_valid spi_mosi spi_cs_n}] \
+    -to [get_pins -hierarchical */SCD]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -73,8 +81,20 @@ unset_case_analysis [get_ports test_mode]
 # diodes (r05 repaired at 10% and read up to 361 fF against 300 at sign-off).
 repair_design -slew_margin 25 -cap_margin 25 -verbose
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+
+# The routed wires move a little in the reroute below, which took r06's worst
+# setup path from its repaired margin to -0.035 ns at sign-off.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# The nets that repair adds have no extracted parasitics, and the resizer
+# sees them without wires (EST-0027): r06's new test_mode tree and fanout
+# buffers ended at up to 3.3 ns of slew and 377 fF. Placement estimates for
+# every net give them a second repair.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 
@@ -110,7 +130,9 @@ global_connect
 check_placement -verbose
 
 # Extraction drops the router's patches from the wires, so the database is
-# written first (r05 lost them and read 9,490 minimum-area markers).
+# written first (r05 lost them and read 9,490 minimum-area markers). There is
+# no second extraction here: adjust_rc's factors compound within a session,
+# and r06's second one read 1.4255 and 1.0 times the nominal capacitance at
+# slow and fast (-1.650 ns, where a fresh session reads the routed result).
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-eco_extract 6_eco_out

@@ -48,12 +48,13 @@ post_expect       = if $(2) > $(POST_WORK)/$(1).log 2>&1; then \
                     grep '^FAIL' $(POST_WORK)/$(1).log | head -3; echo "$(1): caught"; echo "1 passed, 0 failed"
 
 .PHONY: post-route post-route-placed check-utilization check-pair-skew check-read-capture \
-        check-em-dc check-em-dc-bist check-ir-bist test-post-route test-utilization \
-        test-pair-skew test-read-capture test-em-dc test-ir-bist
+        check-em-dc check-em-dc-bist check-ir-bist check-signal-layers test-post-route test-utilization \
+        test-pair-skew test-read-capture test-em-dc test-ir-bist test-signal-layers
 
-post-route: check-utilization check-pair-skew check-read-capture check-em-dc check-ir-bist check-em-dc-bist
+post-route: check-utilization check-pair-skew check-read-capture check-em-dc check-ir-bist check-em-dc-bist \
+            check-signal-layers
 
-test-post-route: test-utilization test-pair-skew test-read-capture test-em-dc test-ir-bist
+test-post-route: test-utilization test-pair-skew test-read-capture test-em-dc test-ir-bist test-signal-layers
 
 # The placed design has no sign-off currents, so its grid is judged on the
 # BIST case alone.
@@ -80,6 +81,11 @@ check-pair-skew:
 
 check-read-capture:
 	@$(call post_run,read_capture,$(POST_PYTHON) scripts/check_read_capture.py --odb $(POST_ODB))
+
+# Signal wires on Metal5 and below, and ports above it only on bond pads,
+# which sign-off's routing check counts as signal nets on TopMetal2
+check-signal-layers:
+	@$(call post_run,signal_layers,$(POST_PYTHON) scripts/check_signal_layers.py --odb $(POST_ODB))
 
 # Grid currents of the sign-off run, one file for each supply net
 check-em-dc:
@@ -139,3 +145,12 @@ test-ir-bist:
 	@$(call post_expect,test_ir_bist,IR_ODB=$(POST_ODB) IR_SPEF=$(call post_spef,typ) IR_TREE=$(POST_TREE) \
 	    IR_OUT=$(POST_WORK)/tests/ir_bist_one_pad IR_LIMITS=$(POST_LIMITS) IR_ACTIVITY=$(POST_ACTIVITY) \
 	    IR_PADS=u_pad_south_vdd_0 $(POST_OPENROAD) -exit scripts/check_ir_bist.tcl,"^FAIL  ir bist: drop [0-9.]+ % above")
+
+# irq_n's inner net rerouted on TopMetal1, and a bist_done pin in the core
+test-signal-layers:
+	@mkdir -p $(POST_WORK)/tests
+	@$(POST_PYTHON) tests/post_route/raise_signal.py --odb $(POST_ODB) --out $(POST_WORK)/tests/raised_signal.odb \
+	    > $(POST_WORK)/test_signal_layers_copy.log 2>&1 || { cat $(POST_WORK)/test_signal_layers_copy.log; exit 1; }
+	@$(call post_expect,test_signal_layers,$(POST_PYTHON) scripts/check_signal_layers.py \
+	    --odb $(POST_WORK)/tests/raised_signal.odb,"^FAIL  signal wires on Metal5 and below: 1 nets: irq_n_out" \
+	    "^FAIL  ports above Metal5 only on bond pads: 1: bist_done")

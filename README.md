@@ -120,22 +120,6 @@ Other targets: `make cases` (regenerate the cases), `make bench`, `make place`,
 Stages are redone when their inputs' content changes: `scripts/restore_dates.py`
 gives unchanged sources their recorded dates in a new checkout.
 
-## Use
-
-The test command, which CI runs:
-
-    make ci
-
-It runs `signoff run signoff/cru_chip.toml --only lock,design,bench,mutants`,
-checks that `tests/cases` are current (`python3 model/make_cases.py --check`),
-takes the flow through placement with its checks (`make ci-flow`: every mode's
-constraints on the placed design, the floorplan and scan check
-`scripts/check_floorplan.py` and that check's own failing case) and runs
-`signoff run --early` on the placed database.
-
-Other targets: `make cases` (regenerate the cases), `make bench`, `make place`,
-`make placed-report`.
-
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its configuration
