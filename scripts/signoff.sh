@@ -15,8 +15,9 @@ source scripts/steps.sh
 step flow        make --no-print-directory eco
 step gds         make --no-print-directory finish-gds
 
-# The sign-off command's verdict is its last line; OPEN exits 0 too
-step command     signoff run signoff/cru_chip.toml
+# The sign-off command's verdict is its last line; OPEN exits 0 too.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+step command     signoff run signoff/cru_chip.toml ${SIGNOFF_ARGS:-}
 grep -E "^SIGNOFF " build/signoff_steps/command.log || echo "signoff: no verdict line"
 
 # Project checks on the routed design, each with its failing case
