@@ -49,33 +49,21 @@ proc eco_extract {stem} {
 define_process_corner -ext_model_index 0 X
 eco_extract 5_eco_in
 
-# test_mode is held at 0 by case analysis in the flow, and the resizer leaves
-# a constant net alone, so in the base run its net stayed one net from the
-# pad to every test mux, and antenna repair hung hundreds of diodes on it
-# (r05: 541 pins, 7.07 ns of slew against 2.51). Its diodes are removed, and
-# the net is repaired with its case analysis lifted, which gives it a buffer
-# tree; the rerouted branches get new diodes where they need them. The
-# diodes go before global routing starts again, since the router keeps the
-# instances that it has seen and crashed on a removed one when it placed new
-# diodes (r07's first ECO run, SIGSEGV in RepairAntennas::setDiodeLoc).
-set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
-set removed 0
-foreach iterm [$test_mode_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-        odb::dbInst_destroy $inst
-        incr removed
-    }
-}
-puts "eco: removed $removed antenna diodes from [$test_mode_net getName]"
 remove_fillers
 global_route -start_incremental
-
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
+# test_mode is held at 0 by case analysis in the flow, and the resizer leaves
+# a constant net alone. The base flow now buffers it after placement (flow/
+# post_resize.tcl), and the stage repairs it with its case analysis lifted,
+# which gives a base without that tree (r05: 541 pins, 7.07 ns of slew
+# against 2.51) a tree here. Its old diodes stay: removing an instance made
+# the router crash when it placed new diodes (r07's first ECO runs, SIGSEGV
+# in RepairAntennas::setDiodeLoc, also with the removal ahead of global
+# routing; the same run without the removal passed).
 unset_case_analysis [get_ports test_mode]
 
 # Long nets that placement estimates left on single-drive cells miss their
