@@ -45,28 +45,33 @@ PAD_SPACE     = 3.0
 # Fill patterns
 # ============================================================================
 
-# Metal fill keeps 1.0 um from drawn metal, beyond MFil.c (0.42), to hold
-# down coupling that the extracted parasitics do not see, and 0.6 um from
-# other fill (MFil.b asks 0.42). Metal1 is filled with bars between the rails
+# Metal fill keeps 0.5 um from drawn metal and from other fill (MFil.c and
+# MFil.b ask 0.42). r06's routed die read 29.0 % of Metal2 against the 35 %
+# minimum with a 1.0 um space, since the routes leave little room for
+# squares that far from them, and each metal now ends on 1.0 um squares at
+# the width limit (MFil.a1). Metal1 is filled with bars between the rails
 # of each cell row, 0.5 um from them, since filler cells hold nothing else
-# and squares on a free grid rarely fit there. Metal2 holds no grid straps,
-# so it takes denser squares. The top metals take 6 um squares, 3 um from
-# drawn metal and from each other (TM1Fil, TM2Fil). A pass is its grid
-# (the die's, or the rows'), its box at the grid origin, its pitch in x and
-# y, and its space to drawn metal.
+# and squares on a free grid rarely fit there. The top metals take 6 um
+# squares, 3 um from drawn metal and from each other (TM1Fil, TM2Fil). A
+# pass is its grid (the die's, or the rows'), its box at the grid origin, its
+# pitch in x and y, and its space to drawn metal.
 ROW_HEIGHT    = 3.78
 METAL_LAYERS  = {
     # layer       GDS  fill gap  passes
     "Metal1":    (8,   0.6,  [("rows", (0.0, 0.72, 4.0, 3.06), 4.6, 3.78, 0.5),
                               ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
-    "Metal2":    (10,  1.0,  [("die",  (0.0, 0.0, 3.5, 3.5),   4.5, 4.5,  1.0),
-                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
-    "Metal3":    (30,  1.2,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  1.0),
-                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
-    "Metal4":    (50,  1.2,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  1.0),
-                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
-    "Metal5":    (67,  1.2,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  1.0),
-                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
+    "Metal2":    (10,  0.5,  [("die",  (0.0, 0.0, 3.5, 3.5),   4.5, 4.5,  0.5),
+                              ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
+                              ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
+    "Metal3":    (30,  0.5,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  0.5),
+                              ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
+                              ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
+    "Metal4":    (50,  0.5,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  0.5),
+                              ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
+                              ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
+    "Metal5":    (67,  0.5,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  0.5),
+                              ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
+                              ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
     "TopMetal1": (126, 3.0,  [("die",  (0.0, 0.0, 6.0, 6.0),   9.0, 9.0,  3.0)]),
     "TopMetal2": (134, 3.0,  [("die",  (0.0, 0.0, 6.0, 6.0),   9.0, 9.0,  3.0)]),
 }
