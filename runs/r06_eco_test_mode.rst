@@ -82,3 +82,37 @@ Three faults of the ECO stage remained, each fixed in flow/eco.tcl for r07:
   slow and 1.0 at fast, where the first extraction held 1.12 and 0.88 and
   matched sign-off on the base exactly (-1.470 ns both). That extraction is
   gone. The same fault explains r05's unexplained -1.66 ns.
+
+Whole sign-off run
+------------------
+
+`signoff run signoff/cru_chip.toml` on r06 took 63 minutes and gave SIGNOFF
+FAIL: slack failed, and routing, drc, electrical and record were open. It
+was the first run with the seal ring and fill in the GDS.
+
+.. list-table:: r06 whole run, checks that did not pass
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -0.035 ns (func, bist, slow), hold -0.474 ns (shift, slow)
+   * - electrical
+     - slew 7 pins, capacitance 5 pins (above)
+   * - routing
+     - top_layer only: the 54 bond-pad ports on TopMetal2; no router marker
+   * - drc
+     - density only: Metal2 29.04 % of the die against 35 % (M2.j), and
+       800 um windows under 25 % (M2Fil.h 13, M3Fil.h 4, M4Fil.h 4,
+       M5Fil.h 2); front end, back end and wells clean apart from the kit's
+       Pad.fR markers where a bond pad meets its I/O cell (991, not counted)
+   * - record
+     - no runs/signoff.csv yet
+
+Every other check passed, LVS (24 of 24 items) on the sealed and filled GDS
+and gate-level simulation (24 of 24) on the ECO netlist among them. The
+project's checks on r06 all passed: utilization 54.06 %, pair skew 1.297 ns
+(slow, tributary 8) and 0.708 ns (fast), read capture 26.4 to 42.7 um, EM
+0.203 of the limit at the workload and 0.653 during BIST, BIST IR drop
+1.29 % (15.5 mV at 130.3 mW, an estimate), signal layers, scan chains
+(1,760 and 1,761 flops), scan shift 11 of 11 and four-state 9 of 9.

@@ -94,13 +94,15 @@ It runs `signoff run signoff/cru_chip.toml --only lock,design,bench,mutants,cove
 checks that `tests/cases` are current (`python3 model/make_cases.py --check`),
 takes the flow through placement with its checks (`make ci-flow`: every mode's
 constraints on the placed design, the floorplan and scan check
-`scripts/check_floorplan.py` and that check's own failing case) and runs
-`signoff run --early` on the placed database. It took 18 to 33 minutes,
-depending on the machine's load.
+`scripts/check_floorplan.py`, which also holds every supply pad 1 um clear of
+its neighbours with an I/O filler between, and that check's failing cases)
+and runs `signoff run --early` on the placed database. It took 18 to 33
+minutes, depending on the machine's load.
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), runs `signoff run signoff/cru_chip.toml` with
-every check, and then the project's own checks and their failing cases:
+every check, and then the project's own checks and their failing cases.
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
 |---|---|
@@ -112,6 +114,7 @@ every check, and then the project's own checks and their failing cases:
 | `make check-read-capture` | capture distance and nothing but flow buffers at the macro pins |
 | `make check-em-dc` | DC electromigration of the grid from the sign-off currents |
 | `make check-ir-bist` | static IR drop with every bank accessed each cycle |
+| `make check-signal-layers` | signal wires on Metal5 and below, ports above it only on bond pads |
 | `make test-post-route`, `make test-scan-*`, `make test-finish` | each check fails on its bad input |
 
 Other targets: `make cases` (regenerate the cases), `make bench`, `make place`,
@@ -127,5 +130,9 @@ is `signoff/cru_chip.toml`, which includes the locked
 `signoff/cru_chip.limits.toml`), OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, Yosys with `read_slang`, Verilator, Python 3.11, KLayout and the IHP
 SG13G2 kit (`$PDK_ROOT`), and Icarus Verilog for the scan and four-state
-simulations. Only `SIGNOFF PASS` from `signoff` counts as signed off. The
+simulations. Only `SIGNOFF PASS` from `signoff` counts as signed off. Its
+routing check counts the 54 signal ports, which lie on the kit's bond pads
+on TopMetal2, as signal nets above Metal5. That item stays open as a fault
+of the command (a `tool:` row in `signoff/pending`), and
+`make check-signal-layers` stands in for it. The
 chip is one flat level, so the sign-off run of `cru_chip` is its flat timing.
