@@ -13,7 +13,7 @@ is the worst of slow and fast. After routing it is the sign-off command's,
 on parasitics extracted from the layout. Area is the standard-cell area.
 All runs used 8 threads.
 
-The RTL is frozen at commit 08a70f2: r04 and r05 asked for no RTL change.
+The RTL is frozen at commit 08a70f2: r04 to r07 asked for no RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +85,26 @@ The RTL is frozen at commit 08a70f2: r04 and r05 asked for no RTL change.
      - router 0
      - 873,236 (utilization 54.13 %)
      - r05_route_and_eco.rst
+   * - r06
+     - RTL 08a70f2, ECO stage of bf671cc on the r05 base
+     - 28
+     - ECO stage, seal ring and fill, whole sign-off run
+     - -0.035 / -0.035 / +11.52
+     - -0.035
+     - fast +0.046, shift slow -0.474
+     - 1 (r05 base)
+     - router 0; DRC density only (Metal2 29.04 %)
+     - 870,848 (utilization 54.06 %)
+     - r06_eco_test_mode.rst
+   * - r07
+     - RTL 08a70f2, make signoff from a clean checkout (flow bf671cc, ECO 2a9700f, fill aad097d)
+     - 28
+     - every stage to the sealed GDS, whole sign-off run with --record
+     - +0.202 / +0.202 / +11.42
+     - 0
+     - +0.056 (fast), removal +0.071 (fast)
+     - 0
+     - router 0; DRC density only (Metal2 32.68 %); LVS clean
+     - 871,932 (utilization 54.09 %)
+     - r07_clean_rebuild.rst
+

@@ -9,80 +9,81 @@ The core runs at 100 MHz. Configuration, counters and the memory BIST are
 reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 (76 pads), so the sign-off run of `cru_chip` is its flat timing.
 
-![Routed cru_chip, r05 after the ECO stage (flow/layout_image.py)](runs/cru_chip_routed.png)
+![Routed cru_chip, r07 (flow/layout_image.py)](runs/cru_chip_routed.png)
 
 ## Status
 
-The chip is not signed off. It has been routed and repaired (run r05 and its
-ECO stage), and sign-off timing is met in every mode at the slow, typical and
-fast corners. The remaining misses are listed in `signoff/pending` with their
-figures: slew and capacitance on the unbuffered test nets, router markers
-from patches that the ECO stage dropped, the bond-pad ports on TopMetal2, DRC
-of a GDS without its seal ring and fill, and the record of a whole run.
-Gate-level simulation, equivalence, the RTL match, structure, crossings and
-LVS passed on the r05 base database before the ECO stage, and were not
-repeated on the ECO database.
+The chip is not signed off. Run r07 rebuilt it with `make signoff` from a
+clean checkout to the sealed and filled GDS, and its whole sign-off run gave
+SIGNOFF FAIL. Setup, hold, recovery and removal are met in every mode at the
+slow, typical and fast corners, LVS is clean and the project's own checks
+pass. The misses, listed in `signoff/pending` with their figures, are the
+Metal2 density (32.68 % of the die against 35 %, and two 800 um windows
+under 25 %), two pins over 300 fF, one clock pin at 150.12 ps against 150 ps
+at typical (the `clocks` check failed, as it had no pending row), and the
+routing check's count of the bond-pad ports, which is a fault of the
+command (see Tools). The run's record is `runs/signoff.csv`.
 
 RTL freeze: the RTL has been frozen at commit 08a70f2 (ACC_WIDTH = 28). The
-routed runs r04 and r05 asked for no RTL change, since their misses are met
-by the flow (buffering of long nets, repair margins), and every later change
-is in the flow, the constraints and the checks.
+routed runs r04 to r07 asked for no RTL change, since their misses are met
+by the flow (buffering, repair margins, fill), and every later change is in
+the flow, the constraints and the checks.
 
-From the cell area of r05 after the ECO stage (873,236 um2 of standard cells
-and 1,121,462 um2 of macros), a core 2,835 um high lies in the 50 to 56 %
-window for widths from 1,256.5 to 1,407.2 um. The present core of 1,299.84 um
-gives 54.13 %, so the die outline stays 2,020 x 3,560 um (7,191,200 um2).
+From the cell area of r07 (871,932 um2 of standard cells and 1,121,462 um2 of
+macros), a core 2,835 um high lies in the 50 to 56 % window for widths from
+1,255.6 to 1,406.3 um. The present core of 1,299.84 um gives 54.09 %, so the
+die outline stays 2,020 x 3,560 um (die_area_um2 = 7,191,200).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/runs.rst`).
-Bench figures are from `signoff run --only lock,design,bench,mutants,coverage`
-(CI at commit 320fa9a). Sign-off figures are from partial runs
-(`signoff run --only ...`) on the r05 databases; no whole run has been made.
+Figures come from r07, `make signoff` from a clean checkout (see
+`runs/runs.rst` and `runs/r07_clean_rebuild.rst`), unless the last column
+names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | bench, +test=workload |
-| BIST cycles, all eight banks | at most 12,000 | 10,309 | bench, +test=bist |
-| Bench runs passing | all | 12 of 12 | bench |
-| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 98.9 % | bench coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | bench mutants |
-| Setup after routing, every mode and corner | met | met: +0.109 ns (func and bist, slow), +12.17 ns (shift, slow) | r05 ECO, sign-off timing |
-| Hold, recovery and removal, every mode and corner | met | met: hold +0.047 ns (fast), recovery +0.99 ns, removal +0.40 ns (shift, slow) | r05 ECO, sign-off timing |
-| Slew and capacitance | Liberty limits | not met: 553 pins over slew (the test_mode and scan_en nets, up to 7.1 ns against 2.5 ns), 13 over capacitance (361 fF against 300 fF) | r05 ECO, sign-off electrical |
-| Core utilization | 50 to 56 % | 54.13 % (core 1,299.84 x 2,835 um) | r05 ECO |
-| Scan chains | 4, within 5 % | 1,760 to 1,761 flops, 0.06 % spread, 5 lockup latches | r05 ECO, `make scan-chains` |
-| Control outputs known after reset (four-state) | all | all, netlist and RTL | r05 ECO, `make four-state` |
-| Read capture within 50 um of the pin edge | all banks | 26.4 to 42.7 um | r05 ECO, `make check-read-capture` |
-| Tributary data to clock skew into 10 pF | at most 2 ns | 1.484 ns slow (tributary 8), 0.779 ns fast (tributary 12) | r05 ECO, `make check-pair-skew` on sign-off's parasitics |
-| Scan shift through every chain | unchanged pattern out | 11 of 11 checks, alternating and random patterns | r05 ECO netlist, `make scan-shift` |
-| LVS | clean | clean (routed GDS without seal ring and fill) | r05 base |
-| Router markers after routing | none | 9,490 minimum-area and 3 spacing markers in the ECO database (patches dropped by extraction before the write, fixed in flow/eco.tcl, not rerun) | r05 ECO, sign-off routing |
-| DRC | clean | not finished (kit deck with extra rules on the r05 base GDS, over an hour) | r05 base |
-| Static IR drop, workload | at most 3 % | 0.27 % (3.2 mV) at 52.1 mW | r05 ECO, sign-off ir and power |
-| DC electromigration of the grid, workload currents | at most the LEF's limits | worst 0.203 of the limit | r05 ECO, `make check-em-dc` |
-| Static IR drop during BIST, every bank written each cycle | at most 3 % | 1.30 % (15.5 mV) at 130.3 mW; logic activity 0.10 assumed, typical corner, an estimate | r05 ECO, `make check-ir-bist` |
-| Cells at first synthesis | about 31,000 | 39,265 | r05 |
+| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | r07 bench, +test=workload |
+| BIST cycles, all eight banks | at most 12,000 | 10,309 | r07 bench, +test=bist |
+| Bench runs passing | all | 12 of 12, and 24 of 24 at gate level on the ECO netlist | r07 bench, gatesim |
+| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 97.7 % | r07 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (86.7 % / 100 %) | r07 mutants |
+| Setup, every mode and corner | met | met: +0.202 ns (func and bist, slow), +11.42 ns (shift, slow) | r07 sign-off slack |
+| Hold, recovery and removal, every mode and corner | met | met: hold +0.056 ns (fast), removal +0.071 ns (fast) | r07 sign-off slack |
+| Slew and capacitance | Liberty limits | slew met; 2 pins over capacitance (348.8 fF and 307.6 fF against 300 fF) | r07 sign-off electrical |
+| Clock pin slew at typical | at most 150 ps | 150.12 ps on one of 7,047 pins | r07 sign-off clocks |
+| Core utilization | 50 to 56 % | 54.09 % (core 1,299.84 x 2,835 um) | r07, `make check-utilization` |
+| Scan chains | 4, within 5 % | 1,760 to 1,761 flops, 0.06 % spread, 5 lockup latches | r07, `make scan-chains` |
+| Control outputs known after reset (four-state) | all | all, netlist and RTL | r07, `make four-state` |
+| Read capture within 50 um of the pin edge | all banks | 26.4 to 42.4 um | r07, `make check-read-capture` |
+| Tributary data to clock skew into 10 pF | at most 2 ns | 1.376 ns slow, 0.715 ns fast (tributary 12) | r07, `make check-pair-skew` |
+| Scan shift through every chain | unchanged pattern out | 11 of 11 checks | r07, `make scan-shift` |
+| Router markers | none | none | r07 sign-off routing |
+| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5; the 54 ports on the kit's TopMetal2 bond pads | r07, `make check-signal-layers` |
+| LVS | clean | clean (sealed and filled GDS) | r07 sign-off lvs |
+| DRC | clean | Metal2 density only: 32.68 % against 35 % (M2.j), 2 windows under 25 % (M2Fil.h) | r07 sign-off drc |
+| Static IR drop, workload | at most 3 % | 0.26 % (3.17 mV) at 52.1 mW | r07 sign-off ir and power |
+| DC electromigration of the grid | at most the LEF's limits | worst 0.195 of the limit (workload), 0.653 (BIST) | r07, `make check-em-dc` |
+| Static IR drop during BIST, every bank written each cycle | at most 3 % | 1.33 % (15.9 mV) at 130.3 mW; logic activity 0.10 assumed, typical corner, an estimate | r07, `make check-ir-bist` |
+| Cells at first synthesis | about 31,000 | 39,265 | r07 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and its generated
 cases, the complete RTL at full size, the self-checking testbench with its
 twelve runs, the constraints of the three modes, and the flow from synthesis
-through detailed routing and an ECO stage, with the designed floorplan, pad
-ring, power grid, pin-edge regions and stitched scan chains. The project's
-own checks are written, each with a failing case.
+through detailed routing, an ECO stage, the seal ring and metal fill to the
+GDS, with the designed floorplan, pad ring, power grid, pin-edge regions and
+stitched scan chains. The project's own checks are written, each with a
+failing case, and pass on r07. No supply pad abuts another pad, and the
+floorplan check now fails a ring in which one would.
 
-Open, with figures in `signoff/pending`: slew and capacitance after routing,
-router markers, the seal ring and metal fill in the GDS, DRC of the finished
-GDS, a whole sign-off run and its record, and the hand-off views of the final
-database. `make signoff` has not yet been run end to end from a clean
-checkout. The seal ring and fill (`make finish-gds`, about 20 minutes on one
-thread) passed the kit's density rules only on a GDS streamed from the placed
-database (Activ 35.8 % against a 35 % minimum, GatPoly 16.6 %, Metal1 to
-Metal5 38 to 53 %), and were not run on the routed chip in this session.
-No supply pad abuts another pad in the present pad ring: every gap holds an
-I/O filler.
+Open, with figures in `signoff/pending`: Metal2 density, two pins over the
+capacitance limit, one clock pin 0.12 ps over at typical, and the bond-pad
+ports in the routing check. r07's `make signoff` was not one uninterrupted
+invocation: its ECO stage crashed in the router's antenna repair, and the
+run was started again on the same routed base once the stage was fixed
+(`runs/r07_clean_rebuild.rst`). The bench takes 59 to 65 s of CPU time,
+over the 40 s past which sign-off notes that gatesim and mutants slow down.
 
 ## Use
 
@@ -97,7 +98,7 @@ constraints on the placed design, the floorplan and scan check
 `scripts/check_floorplan.py`, which also holds every supply pad 1 um clear of
 its neighbours with an I/O filler between, and that check's failing cases)
 and runs `signoff run --early` on the placed database. It took 18 to 33
-minutes, depending on the machine's load.
+minutes, depending on the machine's load (19.5 minutes at commit 053d623).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), runs `signoff run signoff/cru_chip.toml` with
