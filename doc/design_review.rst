@@ -91,10 +91,10 @@ The RTL assertions and the port assertion run in every test.
      - In test mode each domain's reset comes from the test reset through a
        mux after its synchronizer, with the ``spi_cs_n`` term masked.
      - ``make scan-shift`` flushes patterns through every chain with the
-       bypass in use (placed netlist of r05; a netlist with the test reset
+       bypass in use (routed netlist of r07; a netlist with the test reset
        mux tied off fails it), ``make four-state`` shows every control
        output known after reset, and shift-mode timing of the bypass in
-       sign-off (r05)
+       sign-off (r07)
    * - R7
      - The clamp limits only NCO edges. A channel reset, AIS or disable in
        the cycle after an NCO edge changes the output register again one
@@ -126,7 +126,7 @@ The RTL assertions and the port assertion run in every test.
        tributary pin, and chain 3 the reverse, so the chains cross.
      - medium
      - Chain i leaves on ``trib_data[12-4i]``.
-     - ``make scan-chains`` on the r05 ECO netlist (chain i from
+     - ``make scan-chains`` on the r07 ECO netlist (chain i from
        ``modem_data[i]`` to ``trib_data[12-4i]``, 1,760 to 1,761 flops,
        0.06 % spread) and ``make scan-shift``
    * - R11
@@ -191,4 +191,4 @@ The RTL assertions and the port assertion run in every test.
      - +test=bist (per-bank results, injection, cycle count within 12,000).
        A stuck mask bit was shown caught in a unit simulation of the collar.
        Sign-off's gate-level simulation ran +test=bist on the synthesized
-       and the routed netlist of r05 (before its ECO stage) and passed.
+       netlist and the routed ECO netlist of r07 and passed.
