@@ -71,3 +71,6 @@ min = 1.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+[[goal]]
+figure = "die_area_um2"
+max = 7191200
