@@ -77,6 +77,9 @@ export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 
+# Layer and wire RC measured on routed nets, with sign-off's corner factors
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
+
 # ============================================================================
 # Placement
 # ============================================================================

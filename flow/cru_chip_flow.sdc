@@ -36,8 +36,19 @@ set_input_delay -clock core_clk -min 2.0 [get_ports rst_n]
 # test clock muxes, about 2 ns later than their own clocks. The flow times
 # only the functional clocks, so their inputs get a minimum delay that holds
 # against that later edge too (3.0 ns beyond the functional capture clock).
-set_min_delay 3.0 -from [get_ports {modem_data[*] modem_sof modem_valid spi_mosi spi_cs_n}] \
-    -to [get_pins -hierarchical */D]
+set late_inputs [get_ports {modem_data[*] modem_sof modem_valid spi_mosi spi_cs_n}]
+set_min_delay 3.0 -from $late_inputs -to [get_pins -hierarchical */D]
+
+# Each scan chain enters on a modem_data pin through its first flop's scan
+# data pin, which shift clocks from core_clk as late as the rest, so those
+# pins take the same bound (r06 at sign-off: -0.474 ns of hold at
+# modem_data[3] to u_modem_if/data_q[6]/SCD). The scan flops exist once the
+# floorplan's scan replacement has run, and the tree step reads this file
+# again, so the bound holds from the tree on.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins] > 0} {
+    set_min_delay 3.0 -from $late_inputs -to $scan_data_pins
+}
 
 # Each input port's wire also ends on its bond pad's pin, a black box that
 # OpenSTA takes as a path endpoint, and the minimum delay above then reads
