@@ -108,19 +108,19 @@ are recorded with the runs and in the README.
      - SPI shift register and request handshake
      - spi_sclk, core_clk
      - 400
-     - north band
+     - central band
    * - ``reg_file``
      - ``u_regs``
      - configuration, counters, status, interrupt
      - core_clk
      - 5,500
-     - north and central band
+     - central band
    * - ``bist_ctrl``
      - ``u_bist``
      - March C- and mask test sequencer, result collection
      - core_clk
      - 700
-     - north band
+     - central band
    * - wrappers
      - ``u_modem_clk_mux``, ``u_spi_clk_mux``, ``u_core_rst_sync``,
        ``u_modem_rst_sync`` and others
@@ -1350,10 +1350,10 @@ The units are placed in the regions below.
        at the west end and read buses leave at the east end.
    * - central band
      - between rows 2 and 3
-     - ``es_ctrl``, ``dpll``, the part of ``reg_file`` that does not fit north
+     - ``es_ctrl``, ``dpll``, ``reg_file``, ``spi_slave``, ``bist_ctrl``
    * - north band
      - north of row 1
-     - ``spi_slave``, ``reg_file``, ``bist_ctrl``
+     - nets from the north pads and buffering, and holds no unit
    * - east strip
      - east of the macro field
      - the 16 ``nco_slice`` units, each beside its pads. The one-cycle
@@ -1361,6 +1361,16 @@ The units are placed in the regions below.
    * - south band
      - south of row 4
      - nets from the south pads and buffering, and holds no unit
+
+Only the bank, slice and strip registers are held to regions. The
+floorplan first planned ``spi_slave``, ``reg_file`` and ``bist_ctrl`` in the
+north band, but no region is drawn there, and the placer puts them in the
+central band beside ``es_ctrl`` and ``dpll``, with which they exchange
+configuration, status and the BIST bus (runs r02 to r07). The central band
+is 854 um high and has the room, so they stay there. The SPI nets then cross
+row 1 and row 2 to the north pads, a few hundred micrometres of wire on a
+100 ns interface. The north band (208 um) and the south band (204 um) therefore
+carry only the nets from their pads, buffers and fill.
 
 12.4 Power grid
 ---------------

@@ -18,6 +18,7 @@ cases_pid=$!
 step bench     make --no-print-directory bench
 step flow      make --no-print-directory ci-flow
 step early     make --no-print-directory early
+step triage    make --no-print-directory test-timing-triage
 
 start=$SECONDS
 if wait "$cases_pid"; then
