@@ -87,11 +87,14 @@ $(RESULTS)/5_route.odb: $(FLOW_INPUTS)
 
 # The routed base run goes in as 5_eco_in, the repaired database comes out
 # as the eco variant's 6_1_fill, and the flow's own final steps follow.
-$(ECO_RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+ECO_SCRIPTS    := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
+	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	bash flow/eco.sh $(ECO_RESULTS) $(ECO_ORFS)
 	$(ECO_ORFS) do-6_report do-gds
 
 $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb ;

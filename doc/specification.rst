@@ -1469,9 +1469,45 @@ kit's Liberty figures.
 
 Only ``capture_q`` and the BIST compare register load A_DOUT, to keep this
 spare. The macro inputs need 0.85 to 0.91 ns of hold at slow (0.34 to 0.36 ns
-at fast). They get it from an earlier tap of the clock tree for the macros'
-clock pins, about 0.5 ns of useful skew that also adds to the read path above,
-and from delay cells for the rest.
+at fast). They get it from an earlier clock at the macros' clock pins, which
+also adds to the read path above, and from delay cells for the rest.
+
+The flow builds no tap of its own for this. The tree builder puts the eight
+macro clock pins on a tree of their own, shorter than the register tree that
+spreads over 6,794 flops, and that shorter tree gives the skew. It is
+measured by make clock-report on the extracted run r07 (late arrival in ns)
+and grows with the corner, as the insertion delay does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Corner
+     - Macro clock pins
+     - Pin registers, mean
+     - Macro ahead of pin registers
+     - Macro ahead of capture registers
+   * - slow
+     - 2.00 to 2.16
+     - 3.28 to 3.38
+     - 1.20 to 1.32
+     - 0.93 to 1.09
+   * - typical
+     - 1.32 to 1.48
+     - 2.14 to 2.21
+     - 0.71 to 0.85
+     - 0.57 to 0.69
+   * - fast
+     - 0.92 to 1.07
+     - 1.49 to 1.55
+     - 0.47 to 0.60
+     - 0.38 to 0.47
+
+The lead is about 0.5 ns at fast, where hold binds, and more at slow, where
+every register to macro path keeps at least 1.6 ns of setup slack (make
+timing-triage on r07). Of r07's 1,192 hold buffers, 77
+are at macro inputs (BIST inputs included), 115 at ports, 304 at crossings
+and 696 elsewhere, so a tap built by hand would save few of them.
 
 13.4 SPI output
 ---------------

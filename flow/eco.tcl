@@ -1,129 +1,238 @@
 # ============================================================================
 # eco.tcl
-# Timing repair on the routed database
+# One repair round on the routed database
 # ============================================================================
 #
-# Run through the flow's make run target in the eco variant, whose results
-# folder holds 5_eco_in.odb and 5_eco_in.sdc copied from the routed base run.
-# Writes 6_1_fill.odb and 6_1_fill.sdc there for the flow's final report.
+# Run through the flow's make run target in the eco variant by flow/eco.sh.
+# ECO_IN names the round's input database in the results folder, whose
+# SPEF flow/eco_extract.tcl wrote in a session of its own, and ECO_OUT the
+# database that the round writes. Only the nets that the round changes are
+# routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_in.odb 5_eco_in.sdc
+load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 
 set ::clock_tree_built 1
 source $::env(CRU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The flow SDC's minimum delay from the modem and SPI inputs reaches only the
-# data pins. Each scan chain enters on a modem_data pin through the first
-# flop's scan data pin, which shift mode clocks from core_clk as late as the
-# rest, so the ECO stage holds those pins to the same bound (r06 at sign-off:
-# -0.474 ns of hold at modem_data[3] to u_modem_if/data_q[6]/SCD).
-set_min_delay 3.0 -from [get_ports {modem_data[*] modem_sof modem_valid spi_mosi spi_cs_n}] \
-    -to [get_pins -hierarchical */SCD]
+# Extraction rewrites the wires that it reads and drops the router's
+# patches, so this session never extracts: it reads the round's SPEF.
+set stem $::env(RESULTS_DIR)/$::env(ECO_IN)
+read_spef -corner slow ${stem}_slow.spef
+read_spef -corner fast ${stem}_fast.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Parasitics of the routed wires
+# Placement and connections before repair
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules are nominal only. Setup is repaired against
-# 1.12 times the extracted capacitance at the slow corner and hold against
-# 0.88 times it at the fast corner, the spread that sign-off applies.
-proc eco_extract {stem} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $::env(RESULTS_DIR)/${stem}_slow.spef
-    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-    write_spef $::env(RESULTS_DIR)/${stem}_fast.spef
-    read_spef -corner slow $::env(RESULTS_DIR)/${stem}_slow.spef
-    read_spef -corner fast $::env(RESULTS_DIR)/${stem}_fast.spef
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
-    report_checks -path_delay min -group_path_count 3 -digits 3
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-define_process_corner -ext_model_index 0 X
-eco_extract 5_eco_in
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
 
 remove_fillers
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner,
+# which the flow's corners do not load. flow/eco_clock_slew.tcl lists the
+# leaf drivers whose sinks pass 140 ps there, and each goes one size up.
+set clock_drivers_file ${stem}_clock_drivers.txt
+if {[file exists $clock_drivers_file]} {
+    set handle [open $clock_drivers_file]
+    set clock_drivers [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach name $clock_drivers {
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sg13g2_[a-z]+)_([0-9]+)$} $master -> family size]} {
+            puts "eco: clock driver $name ($master) has no larger size"
+            continue
+        }
+        set larger ""
+        foreach step {2 4 8 16} {
+            if {$step > $size && [[ord::get_db] findMaster ${family}_$step] ne "NULL"} {
+                set larger ${family}_$step
+                break
+            }
+        }
+        if {$larger eq ""} {
+            puts "eco: clock driver $name ($master) has no larger size"
+            continue
+        }
+        puts "eco: clock driver $name $master -> $larger"
+        replace_cell $name $larger
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 # test_mode is held at 0 by case analysis in the flow, and the resizer leaves
-# a constant net alone. The base flow now buffers it after placement (flow/
-# post_resize.tcl), and the stage repairs it with its case analysis lifted,
-# which gives a base without that tree (r05: 541 pins, 7.07 ns of slew
-# against 2.51) a tree here. Its old diodes stay: removing an instance made
-# the router crash when it placed new diodes (r07's first ECO runs, SIGSEGV
-# in RepairAntennas::setDiodeLoc, also with the removal ahead of global
-# routing; the same run without the removal passed).
+# a constant net alone, so its tree is repaired with the case lifted. Old
+# antenna diodes stay: removing an instance made the router crash when it
+# placed new diodes (r07's first ECO runs, SIGSEGV in
+# RepairAntennas::setDiodeLoc).
 unset_case_analysis [get_ports test_mode]
-
-# Long nets that placement estimates left on single-drive cells miss their
-# slew and capacitance limits once extracted, and carry the worst paths.
-# The margins allow for the longer wires of the reroute below and its new
-# diodes (r05 repaired at 10% and read up to 361 fF against 300 at sign-off).
 repair_design -slew_margin 25 -cap_margin 25 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
-# The routed wires move a little in the reroute below, which took r06's worst
-# setup path from its repaired margin to -0.035 ns at sign-off.
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # The nets that repair adds have no extracted parasitics, and the resizer
 # sees them without wires (EST-0027): r06's new test_mode tree and fanout
-# buffers ended at up to 3.3 ns of slew and 377 fF. Placement estimates for
-# every net give them a second repair.
+# buffers ended at up to 3.3 ns of slew and 377 fF. Placement estimates give
+# them a second repair.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Legalization of the new and resized cells
+# ----------------------------------------------------------------------------
+
+# Cells that the round left alone are locked, so that only new and resized
+# cells move and the rest of the routing stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]} continue
+    if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUT).rpt
+
+# The diodes that antenna repair adds are legalized with the rest still
+# locked, and count as new cells below.
+repair_antennas -iterations 5 -ratio_margin 30
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+        dict set changed_insts $name 1
+    }
+}
+
+# A cell beside a new or moved one can lose the access point that its
+# routed pins use, and the router then stops (DRT-1231, r07's base in the
+# first incremental round, beside new antenna diodes). The nets of those neighbours are routed again
+# too: cells in the same row within 2 um.
+set neighbour_gap [ord::microns_to_dbu 2.0]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+    dict lappend row_cells [[$inst getBBox] yMin] $inst
+}
+set neighbours [dict create]
+foreach name [dict keys $changed_insts] {
+    set box [[$block findInst $name] getBBox]
+    if {![dict exists $row_cells [$box yMin]]} continue
+    foreach other [dict get $row_cells [$box yMin]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] + $neighbour_gap < [$box xMin] || [$other_box xMin] - $neighbour_gap > [$box xMax]} continue
+        dict set neighbours [$other getName] 1
+    }
+}
+
+proc destroy_wires {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {[dict exists $changed_insts $inst_name] || [dict exists $neighbours $inst_name]} { set touched 1; break }
+        }
+    }
+    if {!$touched} continue
+    destroy_wires $net
+    incr rerouted
+}
+puts "eco: [dict size $changed_insts] cells new, resized or moved, [dict size $neighbours] beside them,\
+    $rerouted nets to route again"
 
 # ----------------------------------------------------------------------------
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
 
-# The router cannot take up its own wires again around the moved cells and
-# the off-grid macro and pad pins (DRT-1010, slanted segments), so every
-# signal net is routed afresh from its global routes, with the same antenna
-# margin as the flow.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
-detailed_route {*}$route_args
+# Should a pin still lack an access point, the router names it only in the
+# log. Its cell's nets are then routed again as well, up to three times.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} break
+    after 2000
+    set handle [open $log_file]
+    set log [read $handle]
+    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+        error $message
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [file dirname $pin]]
+    puts "eco: no access point at $pin, routing the nets of [$inst getName] again"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { destroy_wires $net }
+    }
+}
 
 # Rerouted long nets can break the antenna rules again.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Extraction drops the router's patches from the wires, so the database is
-# written first (r05 lost them and read 9,490 minimum-area markers). There is
-# no second extraction here: adjust_rc's factors compound within a session,
-# and r06's second one read 1.4255 and 1.0 times the nominal capacitance at
-# slow and fast (-1.650 ns, where a fresh session reads the routed result).
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
