@@ -13,7 +13,7 @@ is the worst of slow and fast. After routing it is the sign-off command's,
 on parasitics extracted from the layout. Area is the standard-cell area.
 All runs used 8 threads.
 
-The RTL is frozen at commit 08a70f2: r04 to r07 asked for no RTL change.
+The RTL is frozen at commit 08a70f2: r04 to r08 asked for no RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +108,14 @@ The RTL is frozen at commit 08a70f2: r04 to r07 asked for no RTL change.
      - 871,932 (utilization 54.09 %)
      - r07_clean_rebuild.rst
 
+   * - r08
+     - RTL 08a70f2, flow 3e56002, ECO 9bb61e9
+     - 28
+     - routed base; ECO stage round 1 (its own extraction, func slow and fast, not sign-off)
+     - base -0.116, after ECO round 1 +0.370 (flow SDC)
+     - 
+     - +0.043 (fast, flow SDC)
+     - 0
+     - router 0; no GDS
+     - 
+     - r08_layer_rc_and_eco.rst

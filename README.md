@@ -24,8 +24,17 @@ at typical (the `clocks` check failed, as it had no pending row), and the
 routing check's count of the bond-pad ports, which is a fault of the
 command (see Tools). The run's record is `runs/signoff.csv`.
 
+Since r07 the flow estimates with layer RC measured on r07's routed nets
+(`flow/set_rc.tcl`), which brought setup at global route to within 0.33 ns
+of the extraction of the routed base (1.42 ns in r07), and the ECO stage
+routes only the nets that it changes, in rounds that repeat until no miss
+remains. Run r08 reached the routed base and the ECO stage's first round
+with these changes (setup +0.370 ns, hold +0.043 ns in the stage's own
+extraction); its GDS and a sign-off run were not made, so every figure in
+the table below is still r07's (`runs/r08_layer_rc_and_eco.rst`).
+
 RTL freeze: the RTL has been frozen at commit 08a70f2 (ACC_WIDTH = 28). The
-routed runs r04 to r07 asked for no RTL change, since their misses are met
+routed runs r04 to r08 asked for no RTL change, since their misses are met
 by the flow (buffering, repair margins, fill), and every later change is in
 the flow, the constraints and the checks.
 
@@ -97,7 +106,8 @@ takes the flow through placement with its checks (`make ci-flow`: every mode's
 constraints on the placed design, the floorplan and scan check
 `scripts/check_floorplan.py`, which also holds every supply pad 1 um clear of
 its neighbours with an I/O filler between, and that check's failing cases)
-and runs `signoff run --early` on the placed database. It took 18 to 33
+runs `signoff run --early` on the placed database, and shows that the timing
+triage fails on its bad inputs (`make test-timing-triage`). It took 18 to 33
 minutes, depending on the machine's load (19.5 minutes at commit 053d623).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
@@ -116,7 +126,12 @@ every check, and then the project's own checks and their failing cases.
 | `make check-em-dc` | DC electromigration of the grid from the sign-off currents |
 | `make check-ir-bist` | static IR drop with every bank accessed each cycle |
 | `make check-signal-layers` | signal wires on Metal5 and below, ports above it only on bond pads |
-| `make test-post-route`, `make test-scan-*`, `make test-finish` | each check fails on its bad input |
+| `make test-post-route`, `make test-scan-*`, `make test-finish`, `make test-timing-triage` | each check fails on its bad input |
+
+Reports: `make timing-triage` (a sign-off run's endpoints by unit, clock pair
+and path kind, per mode and corner) and `make clock-report` (clock arrival at
+the macros against their pin and capture registers, insertion and skew per
+clock and corner, hold buffers by endpoint class).
 
 Other targets: `make cases` (regenerate the cases), `make bench`, `make place`,
 `make route`, `make eco`, `make placed-report`, `make cts-report`,
