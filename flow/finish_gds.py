@@ -36,8 +36,11 @@ SEAL_MARGIN   = 6.0
 # keeps clear of the fill that earlier passes left.
 TILE          = 252.0
 
-# No fill over the pad ring, nor over the macros on the layers below
+# No fill over the pad ring, nor over the macros on the layers below. The
+# I/O fillers and corners are opened on a layer whose masters hold no shape
+# of it at all, and the macros keep only the fill space around them.
 PAD_MASTERS   = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
+RING_MASTERS  = ("sg13g2_Filler", "sg13g2_Corner")
 MACRO_MASTERS = ("RM_IHPSG13_",)
 PAD_SPACE     = 3.0
 
@@ -46,34 +49,43 @@ PAD_SPACE     = 3.0
 # ============================================================================
 
 # Metal fill keeps 0.5 um from drawn metal and from other fill (MFil.c and
-# MFil.b ask 0.42). r06's routed die read 29.0 % of Metal2 against the 35 %
-# minimum with a 1.0 um space, since the routes leave little room for
-# squares that far from them, and each metal now ends on 1.0 um squares at
-# the width limit (MFil.a1). Metal1 is filled with bars between the rails
-# of each cell row, 0.5 um from them, since filler cells hold nothing else
-# and squares on a free grid rarely fit there. The top metals take 6 um
-# squares, 3 um from drawn metal and from each other (TM1Fil, TM2Fil). A
-# pass is its grid (the die's, or the rows'), its box at the grid origin, its
-# pitch in x and y, and its space to drawn metal.
+# MFil.b ask 0.42), and 1.0 um from TRANS (MFil.d). Metal1 is filled with
+# bars between the rails of each cell row, 0.5 um from them, since filler
+# cells hold nothing else and squares on a free grid rarely fit there. The
+# top metals take 6 um squares, 3 um from drawn metal and from each other,
+# and 4.9 um from TRANS (TM1Fil, TM2Fil).
+#
+# A pass is its placement, its box at the pattern origin, its pitch in x and
+# y, and its space to drawn metal. A "die" or "rows" pass puts its boxes on
+# one grid from the die's or the rows' origin. A "fit" pass lets the kit's
+# fill engine align the pattern to each free polygon on its own, so that
+# slots between routes take a full column of bars. r07 read 32.7 % of Metal2
+# on the die grid, and a 100 um square of its core logic had 30 % of its
+# area free for 1 um fill but only 6 % filled. Metal2 fits 4 um squares at
+# 69 %, under the 75 % window limit even over open ground, then bars along
+# and across the routes, then squares at the width limit (MFil.a1). A die
+# that is mostly open ground comes near the 60 % global maximum (M2.k): the
+# unfilled test die reads 59.3 %.
 ROW_HEIGHT    = 3.78
 METAL_LAYERS  = {
-    # layer       GDS  fill gap  passes
-    "Metal1":    (8,   0.6,  [("rows", (0.0, 0.72, 4.0, 3.06), 4.6, 3.78, 0.5),
-                              ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
-    "Metal2":    (10,  0.5,  [("die",  (0.0, 0.0, 3.5, 3.5),   4.5, 4.5,  0.5),
-                              ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
-                              ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
-    "Metal3":    (30,  0.5,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  0.5),
-                              ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
-                              ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
-    "Metal4":    (50,  0.5,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  0.5),
-                              ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
-                              ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
-    "Metal5":    (67,  0.5,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  0.5),
-                              ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
-                              ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
-    "TopMetal1": (126, 3.0,  [("die",  (0.0, 0.0, 6.0, 6.0),   9.0, 9.0,  3.0)]),
-    "TopMetal2": (134, 3.0,  [("die",  (0.0, 0.0, 6.0, 6.0),   9.0, 9.0,  3.0)]),
+    # layer       GDS  gap  TRANS  passes
+    "Metal1":    (8,   0.6, 1.0,  [("rows", (0.0, 0.72, 4.0, 3.06), 4.6, 3.78, 0.5),
+                                   ("die",  (0.0, 0.0, 1.2, 1.2),   2.4, 2.4,  1.0)]),
+    "Metal2":    (10,  0.5, 1.0,  [("fit",  (0.0, 0.0, 4.0, 4.0),   4.8, 4.8,  0.5),
+                                   ("fit",  (0.0, 0.0, 1.0, 4.0),   1.5, 4.5,  0.5),
+                                   ("fit",  (0.0, 0.0, 4.0, 1.0),   4.5, 1.5,  0.5),
+                                   ("fit",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
+    "Metal3":    (30,  0.5, 1.0,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  0.5),
+                                   ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
+                                   ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
+    "Metal4":    (50,  0.5, 1.0,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  0.5),
+                                   ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
+                                   ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
+    "Metal5":    (67,  0.5, 1.0,  [("die",  (0.0, 0.0, 3.0, 3.0),   4.2, 4.2,  0.5),
+                                   ("die",  (0.0, 0.0, 1.2, 1.2),   1.8, 1.8,  0.5),
+                                   ("die",  (0.0, 0.0, 1.0, 1.0),   1.5, 1.5,  0.5)]),
+    "TopMetal1": (126, 3.0, 4.9,  [("die",  (0.0, 0.0, 6.0, 6.0),   9.0, 9.0,  3.0)]),
+    "TopMetal2": (134, 3.0, 4.9,  [("die",  (0.0, 0.0, 6.0, 6.0),   9.0, 9.0,  3.0)]),
 }
 # The macros obstruct these layers.
 MACRO_LAYERS  = ("Metal1", "Metal2", "Metal3", "Metal4")
@@ -223,36 +235,104 @@ def row_origin(top):
     return db.Point(0, phases.most_common(1)[0][0])
 
 
-def fill_metal(layout, top, zone, pads, macros, rows, name):
-    layer, gap, passes = METAL_LAYERS[name]
+def open_ring_masters(layout, top, layer):
+    """I/O filler and corner masters without a single shape on the layer."""
+    indices = [index for index in layout.layer_indexes() if layout.get_info(index).layer == layer]
+    masters = {instance.cell for instance in top.each_inst() if instance.cell.name.startswith(RING_MASTERS)}
+    return sorted(cell.name for cell in masters
+                  if all(cell.begin_shapes_rec(index).at_end() for index in indices))
+
+
+def metal_keepout(layout, top, die, name):
+    """Pad ring and macro area closed to fill on one metal."""
+    layer, _, _, passes = METAL_LAYERS[name]
+    space = min(pass_[4] for pass_ in passes)
+    open_masters = tuple(open_ring_masters(layout, top, layer))
+    closed = db.Region()
+    opened = db.Region()
+    for instance in top.each_overlapping_inst(die):
+        cell_name = instance.cell.name
+        if cell_name in open_masters:
+            opened.insert(instance.bbox())
+        elif cell_name.startswith(PAD_MASTERS):
+            closed.insert(instance.bbox())
+    closed.merge()
+    opened.merge()
+
+    # Within an open filler the pads next to it keep only the fill space,
+    # so that a 10 um filler between two pads is not lost to the 3 um margin.
+    keepout = closed.sized(um(PAD_SPACE)) - (opened - closed.sized(um(space)))
+    if name in MACRO_LAYERS:
+        keepout += instance_outlines(top, die, MACRO_MASTERS).merged().sized(um(space))
+    return keepout.merged(), open_masters
+
+
+def fill_pattern(layout, layer, box):
+    cell = layout.create_cell(f"fill_{layer}_{box.width()}x{box.height()}")
+    cell.shapes(layer_index(layout, layer, FILL_DATATYPE)).insert(box)
+    return cell
+
+
+def fill_metal(layout, top, zone, keepout, rows, name):
+    layer, gap, trans_space, passes = METAL_LAYERS[name]
     indices = drawn_indices(layout, layer)
     blocking = [index for index in (layout.find_layer(layer, NOFILL_DATATYPE),
-                                    layout.find_layer(*NO_METAL_FILL),
-                                    layout.find_layer(*TRANS)) if index is not None]
+                                    layout.find_layer(*NO_METAL_FILL)) if index is not None]
+    trans = [index for index in (layout.find_layer(*TRANS),) if index is not None]
     fill_index = layer_index(layout, layer, FILL_DATATYPE)
     target = top.shapes(fill_index)
+    scratch = layout.create_cell(f"fill_{layer}_scratch")
     placed = 0
     for grid, box, pitch_x, pitch_y, space in passes:
         origin = rows if grid == "rows" else db.Point(0, 0)
         footprint = db.Box(*[um(value) for value in box])
-        reach = um(space + max(box[2] - box[0], box[3] - box[1]))
+        pattern = fill_pattern(layout, layer, footprint) if grid == "fit" else None
+        reach = um(max(space, gap, trans_space) + max(box[2] - box[0], box[3] - box[1]))
         for tile in tiles(zone.bbox()):
             window = tile.enlarged(reach, reach)
-            # Sizing one unit short of each space lets fill stand exactly at
-            # it, since a touching site counts as blocked. Merging ahead of
-            # sizing and selection is several times faster.
-            blocked = shapes_near(layout, top, indices, window).merged().sized(um(space) - 1)
-            blocked += shapes_near(layout, top, [fill_index], window).sized(um(gap) - 1)
-            blocked += shapes_near(layout, top, blocking, window)
-            blocked += db.Region(window) - zone
-            blocked += pads & db.Region(window)
-            if name in MACRO_LAYERS:
-                blocked += macros & db.Region(window)
-            blocked.merge()
-            sites = db.Region(grid_sites(tile, origin, footprint, pitch_x, pitch_y))
-            fill = sites.not_interacting(blocked)
+            drawn = shapes_near(layout, top, indices, window).merged()
+            fill_near = shapes_near(layout, top, [fill_index], window)
+            if grid == "fit":
+                # A fitted box only has to lie inside the free area, so it
+                # may stand exactly at each space.
+                free = (zone & db.Region(tile)) - keepout
+                free -= drawn.sized(um(space))
+                free -= fill_near.sized(um(gap))
+                free -= shapes_near(layout, top, trans, window).sized(um(trans_space))
+                free -= shapes_near(layout, top, blocking, window)
+                if free.is_empty():
+                    continue
+                scratch.fill_region(free, pattern.cell_index(), footprint,
+                                    db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)), None)
+                fill = db.Region(scratch.begin_shapes_rec(fill_index))
+
+                # Each free polygon gets its own alignment, so boxes of two
+                # polygons that meet at a corner may stand closer than the
+                # gap. One box of each such pair is dropped.
+                close = fill.space_check(um(gap))
+                if not close.is_empty():
+                    fill -= fill.interacting(close.first_edges())
+            else:
+                # Sizing one unit short of each space lets fill stand exactly
+                # at it, since a touching site counts as blocked. Merging
+                # ahead of sizing and selection is several times faster.
+                blocked = drawn.sized(um(space) - 1)
+                blocked += fill_near.sized(um(gap) - 1)
+                blocked += shapes_near(layout, top, trans, window).sized(um(trans_space) - 1)
+                blocked += shapes_near(layout, top, blocking, window)
+                blocked += db.Region(window) - zone
+                blocked += keepout & db.Region(window)
+                blocked.merge()
+                sites = db.Region(grid_sites(tile, origin, footprint, pitch_x, pitch_y))
+                fill = sites.not_interacting(blocked)
             target.insert(fill)
             placed += fill.count()
+            # The region reads the scratch cell lazily, so it is cleared
+            # only once the fill has been copied.
+            scratch.clear_insts()
+        if pattern is not None:
+            layout.delete_cell(pattern.cell_index())
+    layout.delete_cell(scratch.cell_index())
     return placed
 
 
@@ -301,6 +381,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--top", default="cru_chip")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--crop", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="fill only inside this box (um), for trials of the patterns")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -314,7 +396,7 @@ def main():
     if tops != [args.top]:
         fail(f"top cells {tops}, expected only {args.top}")
     top = layout.cell(args.top)
-    for layer in [ACTIV, GATPOLY] + [layer for layer, _, _ in METAL_LAYERS.values()]:
+    for layer in [ACTIV, GATPOLY] + [layer for layer, *_ in METAL_LAYERS.values()]:
         index = layout.find_layer(layer, FILL_DATATYPE)
         if index is not None and not top.shapes(index).is_empty():
             fail(f"layer {layer}/{FILL_DATATYPE} of {args.top} already holds fill")
@@ -337,20 +419,23 @@ def main():
     if inner.count() != 1:
         fail(f"the seal ring has {inner.count()} inner outlines, expected one")
     zone = inner.sized(-um(SEAL_MARGIN))
+    if args.crop:
+        zone &= db.Region(db.DBox(*args.crop).to_itype(layout.dbu))
     print(f"finish_gds: seal ring of {shapes} shapes, fill inside {zone.bbox().to_dtype(layout.dbu)}"
           f" ({time.time() - start:.0f} s)")
 
-    # Pad ring and macro keep-outs
+    # Pad ring keep-out of the front end
     pads = instance_outlines(top, die, PAD_MASTERS).sized(um(PAD_SPACE))
-    macros = instance_outlines(top, die, MACRO_MASTERS).sized(um(PAD_SPACE))
     pads.merge()
-    macros.merge()
 
     # Metal fill
     rows = row_origin(top)
     print(f"finish_gds: cell rows start at y = {rows.y * layout.dbu:.3f} um plus multiples of {ROW_HEIGHT} um")
     for name in METAL_LAYERS:
-        count = fill_metal(layout, top, zone, pads, macros, rows, name)
+        keepout, open_masters = metal_keepout(layout, top, die, name)
+        if open_masters:
+            print(f"finish_gds: {name:9s} open over {', '.join(open_masters)}")
+        count = fill_metal(layout, top, zone, keepout, rows, name)
         print(f"finish_gds: {name:9s} {count:9d} fill shapes ({time.time() - start:.0f} s)")
 
     # Activ and GatPoly fill
