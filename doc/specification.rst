@@ -1609,3 +1609,151 @@ which about 6 mW per bank at typical comes from the macros, all accessed every
 cycle. BIST therefore sets the grid's current, about 75 mA at 1.2 V. The east
 edge has one IOVDD and IOVSS pair, so the 32 east outputs also draw on the
 I/O supply through the pad ring from the other edges.
+
+14 Verification
+===============
+
+14.1 Testbench runs
+-------------------
+
+The testbench ``cru_tb`` plays one case from ``tests/cases`` per run. Each case
+is generated from the reference model by ``model/make_cases.py`` and holds the
+frames that the modem port sends, the SPI operations with the value or range
+that the model allows for each read, the windows in which each channel must
+resynchronize to its pattern, and actions at set core edges. A read of
+``FREQ`` expects the range of words over 504 timing scenarios (write path
+place 8 to 15, fill sample -4 to 4, broadcast 2 to 8 cycles) and the read's
+access window. The RTL assertions and the east-output check run in every
+run. The twelve runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Run
+     - Checks
+     - Core cycles
+   * - ``workload``
+     - all channels, mixed E1 and T1, ``modem_valid`` held high for 24
+       frames; prints ``FIGURE modem_bytes_per_clock``
+     - 311,700
+   * - ``ppm_plus``, ``ppm_minus``
+     - all channels at +50 and -50 ppm, 112 and 111 ``FREQ`` reads, one
+       stuff event and its leak ramp in every channel
+     - 258,100
+   * - ``bist``
+     - BIST with no fault, INJECT 0x55, 0xAA and each bank alone, a START
+       in mid-run, then BIST during traffic; prints ``FIGURE bist_cycles``
+     - 341,438
+   * - ``resets``
+     - ``rst_n``, ``MODEM_RESET`` and ``CH_RESET`` alone and together, at
+       minimum length, in mid-traffic and in each cycle of the crossings
+     - 394,134
+   * - ``lof``
+     - ``modem_clk`` stopped past the loss-of-frame timeout, words held and
+       traffic recovered
+     - 265,530
+   * - ``slips``
+     - empty slips with frames withheld, full slips with frames sent faster
+       than read
+     - 398,430
+   * - ``spi``
+     - reset values, read-back, clear on read, cut transfers, ``spi_cs_n``
+       timing, and a read of ``ID`` in test mode
+     - 228,414
+   * - ``just``
+     - majority vote of the stuff control and ``JUST_ERRORS``
+     - 202,610
+   * - ``modem``
+     - first bytes after ``rst_n`` and ``MODEM_RESET``, entry into frame,
+       FIFO overrun, and a sof that leaves a backlogged FIFO 3 cycles before
+       its alignment byte
+     - 139,054
+   * - ``meeting``
+     - straddling bytes behind both channels' reads of one bank
+     - 63,440
+   * - ``clamp``
+     - words held at WMAX and WMIN, clock rates at the pins
+     - 61,410
+
+The ``ppm`` runs set ``LOOP`` (KP 17, KI 12, LEAK 40) and ``START_FILL`` (10)
+over SPI, so the channels track from frame 5. At 50 ppm an E1 channel stuffs
+once in 78 frames and a T1 channel once in 104, so each channel's stuff phase
+is set to place its one event in frames 7 to 10, and the leak ramp of 8.4
+frames ends within the 20 frames of the run. The generator requires lock in
+the model: from frame 6 on, the fill seen by the last visit before each sof
+spans at most 3 bits in every channel.
+
+The ``spi`` run ends with the scan protocol's entry into test mode, but with
+``core_clk`` at 10 ns. ``rst_n`` is held low for 1 us, then a read of ``ID``
+is shifted on ``spi_mosi`` at one bit per ``core_clk`` cycle from the first
+edge after ``rst_n`` rises, and ``spi_miso`` must return the register after
+edges 16 to 47. The run then returns to functional mode through ``rst_n``.
+
+The twelve runs take 2.92 million core cycles. In the bench check of
+``signoff run signoff/cru_chip.toml --only lock,design,bench,mutants,coverage``
+they took 33.5 s of Verilator CPU time, on a machine with a load average of
+13 to 16. Before the ``ppm`` runs were cut from 80 frames to 20, the ``lof``
+run's frames after the stop from 10 to 7 and the ``slips`` run's fast frames
+from 800 modem clocks to 560, the runs took 4.61 million cycles, and 59 s and
+65 s in the sign-off runs of r06 and r07.
+
+14.2 Mutants
+------------
+
+Sign-off's mutant check, in the same run, caught the mutants below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Draw
+     - Caught
+     - Bar
+   * - all modules
+     - 28 of 30
+     - 26 of 30
+   * - control logic
+     - 20 of 20
+     - 14 of 20
+
+Two mutants were caught by runs added for them. The test-mode arm of the SPI
+domain's reset mux in ``cru_core`` stuck at 1 leaves the SPI domain running
+while ``rst_n`` is low in test mode, so its bit counter has reached its end
+when ``rst_n`` rises and the ``spi`` run's test-mode read returns 0. An
+inverted ``first_good_q`` in ``deframer`` (its hold path and its use in the
+alignment check) judges the alignment word correctly only when it comes an
+even number of cycles after the sof, so the ``modem`` run's backlogged sof,
+3 cycles ahead of its alignment byte, counts an alignment error.
+
+No behaviour at the ports shows the two mutants below, which stay survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``modem_if``: ``holdoff_q`` loaded with 1 instead of 0 while
+       ``MODEM_RESET`` is set
+     - ``holdoff_q`` only delays a pop, and its value matters only in the
+       first cycle after ``MODEM_RESET`` ends. The FIFO is empty then: the
+       write side has been held in reset since ``MODEM_RESET`` rose and stays
+       there until two ``modem_clk`` edges after it ends, and the write
+       pointer's synchronizer has shown 0 for the whole reset, which lasts at
+       least one SPI write (4 us). In test mode ``MODEM_RESET`` does not reset
+       the write side, but ``test_mode`` changes only while ``rst_n`` is low
+       and the SPI bit counter is then cleared by ``rst_n`` alone, so
+       ``MODEM_RESET`` can be set once and cleared only by ``rst_n``, which
+       also clears ``holdoff_q``.
+   * - ``es_ctrl``: in the mask rotation, the lowest of the ten bits kept
+       after the first stage stuck at 1
+     - The byte's write also enables the bit 8 or 9 places after its first
+       bit, with data 0. That place is at or after the channel's write
+       pointer once the byte is placed, so the channel's next byte with bits
+       writes it again before its word is complete. A word is read only once
+       the write pointer has passed it, and every restart of reading (refill,
+       empty slip, resync after a full slip) begins after the write pointer's
+       word or on words written in full since. When a channel reset stops the
+       writes, reading resumes after the word in which the reset ended. The
+       extra 0 is therefore never read.

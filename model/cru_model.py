@@ -105,7 +105,11 @@ class FrameDesc:
     length: int = CONTAINER          # container bytes sent before the filler
     clocks: int = FRAME_CLOCKS       # modem clocks from this sof to the next
     stop: int = 0                    # modem clock periods stopped after the frame
-    burst: int = 0                   # periods after the container that carry two filler bytes (50 MHz)
+    burst: int = 0                   # filler periods that carry two bytes each (50 MHz)
+    burst_first: int = None          # first period of the burst, by default the one after the container
+
+    def burst_start(self):
+        return self.length if self.burst_first is None else self.burst_first
 
 
 def checksum(data):
@@ -598,10 +602,17 @@ def word_at(words, edge):
 CORE_RELEASE   = 101
 RESET_RELEASE  = 1002
 
-# A burst's second bytes are ignored filler and are not modelled. The 25 MHz
-# filler after it must run long enough for the FIFO to drain (16 bytes at one
-# every 3 core cycles against one every 4 offered) before the next sof.
+# A burst's bytes are ignored filler, but they hold back the pops after them.
+# The FIFO pops at most one byte every 3 core cycles. A long burst overruns
+# it, and the 25 MHz filler after it must then run long enough for the FIFO
+# to drain (16 bytes at one every 3 core cycles against one every 4 offered)
+# before the next sof. A burst of at most SHORT_BURST periods leaves no more
+# than 8 bytes waiting, so it may end just before a sof, whose first bytes
+# then leave the FIFO 3 cycles apart.
 BURST_DRAIN    = 60
+SHORT_BURST    = 12
+FIFO_DEPTH     = 16
+POP_SPACING    = 3
 
 
 def edge_after(time_ns):
@@ -656,8 +667,11 @@ class Schedule:
             self.frame_bytes.append(data)
             self.frame_start.append(modem)
             self.frame_pointer.append(start)
-            if desc.burst and desc.length + desc.burst + BURST_DRAIN > desc.clocks:
-                raise ValueError("a burst must end within the filler, with time for the FIFO to drain")
+            first = desc.burst_start()
+            if desc.burst and (first < desc.length or first + desc.burst > desc.clocks):
+                raise ValueError("a burst must lie within the filler")
+            if desc.burst > SHORT_BURST and first + desc.burst + BURST_DRAIN > desc.clocks:
+                raise ValueError("a long burst must leave time for the FIFO to drain")
             self.valid_clocks += desc.clocks + desc.burst
             modem += desc.clocks + desc.stop
         self.last_modem_edge = modem
@@ -667,13 +681,34 @@ class Schedule:
         return [checksum(data) for data in self.frame_bytes]
 
     def pops(self):
+        """Bytes at the FIFO output, each ready a fixed lead after its modem edge and popped at least
+        POP_SPACING cycles after the byte before. A burst period's two edges fall one core cycle
+        before and after the usual one, and each byte is written at the edge after the one that
+        samples it."""
         lead = self.scenario.place - 2
+        last_pop = None
+        waiting = []
         for number, desc in enumerate(self.frames):
             data = self.frame_bytes[number]
             start = self.frame_start[number]
+            first = desc.burst_start() if desc.burst else desc.clocks + 1
+            last = first + desc.burst - 1
             for index in range(desc.clocks):
                 value = data[index] if index < len(data) else 0
-                yield Pop(4 * (start + index) + lead, start + index, int(index == 0), value, number, index)
+                ready = 4 * (start + index) + lead
+                if first <= index <= last:
+                    entries = [(ready - 3, False), (ready - 1 if index < last else ready, True)]
+                else:
+                    entries = [(ready - 1 if index + 1 == first else ready, True)]
+                for time, kept in entries:
+                    waiting = [pop for pop in waiting if pop > time]
+                    if len(waiting) >= FIFO_DEPTH:
+                        continue
+                    edge = time if last_pop is None else max(time, last_pop + POP_SPACING)
+                    last_pop = edge
+                    waiting.append(edge)
+                    if kept:
+                        yield Pop(edge, start + index, int(index == 0), value, number, index)
 
     def deframe(self, resets=(), end=None):
         """Run the deframer; resets are (first edge, last edge) of core-side resets of the deframer."""

@@ -54,12 +54,11 @@ LOOP_RESET   = 0x0005140A
 # Header words: 0 magic, 1 frames, 2 frame table, 3 SPI operations, 4 their table,
 # 5 windows, 6 their table, 7 actions, 8 their table, 9 modem edge of the first
 # sof, 10 last core edge, 11 channel types of the frames, 12 modem clocks with
-# modem_valid high, 13 frame with a burst, 14 its {first period, periods},
-# 16..31 pattern offset per channel, 32..47 bits each channel must have checked
-# by the end.
+# modem_valid high, 16..31 pattern offset per channel, 32..47 bits each channel
+# must have checked by the end.
 MAGIC        = 0x43525501
 HEADER_WORDS = 64
-FRAME_WORDS  = 8
+FRAME_WORDS  = 9
 OP_WORDS     = 6
 WINDOW_WORDS = 6
 ACTION_WORDS = 4
@@ -80,6 +79,8 @@ ACT_IRQ      = 2              # irq_n must equal param
 ACT_BIST_PIN = 3              # {bist_fail, bist_done} must equal param
 ACT_RATE     = 4              # trib_clk rises of the channels in param[15:0], the last `extra` of them,
                               # spaced param[23:16] to param[31:24] core cycles apart
+ACT_TEST     = 5              # read of address param in test mode, which must return extra
+TEST_EDGES   = 150            # core edges from that action to rst_n rising in functional mode
 
 # Window flags
 WIN_AIS      = 1              # all ones must precede the resumed data
@@ -168,11 +169,6 @@ class Case:
         header[0:13] = [MAGIC, len(self.frames), frame_base, len(ops), op_base, len(windows), window_base,
                         len(actions), action_base, self.first_modem_edge, self.end_edge, self.types,
                         self.valid_clocks]
-        bursts = [number for number, desc in enumerate(self.frames) if desc.burst]
-        if len(bursts) > 1:
-            raise ValueError(f"{self.name}: the testbench plays one burst per case")
-        for number in bursts:
-            header[13:15] = [number, self.frames[number].length << 16 | self.frames[number].burst]
         header[16:32] = self.offsets
         header[32:48] = self.min_bits
         sections = [("header", header)]
@@ -182,9 +178,11 @@ class Case:
             for channel in range(CHANNELS):
                 flips[channel // 4] |= (desc.flips[channel] & 0x3F) << (8 * (channel % 4))
             just = sum(code << (2 * channel) for channel, code in enumerate(desc.just))
+            burst = desc.burst_start() << 16 | desc.burst if desc.burst else 0
             frames += [desc.align[0] << 24 | desc.align[1] << 16 | desc.length, desc.clocks << 16 | desc.stop,
-                       just] + flips + [check]
-        sections.append(("frames: {align, length}, {clocks, stop}, stuff codes, control flips, checksum", frames))
+                       just] + flips + [check, burst]
+        sections.append(("frames: {align, length}, {clocks, stop}, stuff codes, control flips, checksum, "
+                         "{burst first period, periods}", frames))
         op_words = []
         for start, kind, address, data, low, high, flags, hold in ops:
             op_words += [start, flags << 16 | kind << 8 | address, data, low, high, hold]
@@ -196,7 +194,7 @@ class Case:
         action_words = []
         for edge, kind, param, extra in actions:
             action_words += [edge, kind, param, extra]
-        last = "count" if any(action[3] for action in actions) else "0"
+        last = "count or value" if any(action[3] for action in actions) else "0"
         sections.append((f"actions: edge, kind, parameter, {last}", action_words))
         return sections
 
@@ -403,16 +401,6 @@ def timeline(words):
     return [edge for edge, _ in words], [word for _, word in words]
 
 
-def average_ppm(words, first, last, nominal):
-    total = 0
-    for index, (edge, word) in enumerate(words):
-        end = words[index + 1][0] if index + 1 < len(words) else last
-        span = min(end, last) - max(edge, first)
-        if span > 0:
-            total += word * span
-    return (total / (last - first) / nominal - 1) * 1e6
-
-
 def read_window(start):
     """Core edges after which the word returned by a read starting at start may have been taken."""
     request = model.spi_request_edge(start, False)
@@ -480,12 +468,17 @@ def ppm_case(sign):
     types = types_of(mask)
     loop = Loop(kp=17, ki=12, leak=40)
     setup = Setup(case, mask, loop, 10)
-    count = 80
+    count = 20
+    lock_frame = 6
+
+    # At 50 ppm a channel stuffs once in 78 E1 frames (104 T1 frames). Each channel's phase puts its
+    # one stuff event in the run, four channels a frame from frame 7, so that every leak ramp
+    # (8.4 frames at LEAK 40) ends inside it.
     ppm = [sign * 50] * CHANNELS
     phase = []
     for channel in range(CHANNELS):
         per_frame = (193 if types[channel] else 256) * 50
-        phase.append(sign * (1_000_000 - per_frame * (12 + 4 * channel)))
+        phase.append(sign * (1_000_000 - per_frame * (8 + channel // 4)))
     plan = stuff_plan(types, ppm, count, phase)
     frames = plain_frames(plan)
     first_modem_edge = modem_edge_after(setup.done + 200)
@@ -530,23 +523,24 @@ def ppm_case(sign):
     deframed = schedule.deframe(end=case.end_edge)
     first_bit_windows(case, schedule, deframed, [nominal[channel] for channel in range(CHANNELS)])
 
-    # Lock: the mean word from frame 20 on, in the nominal scenario, is the offset to within the
-    # 1.5 bits by which the loop's integer fill lets the output phase wander over that time.
-    lock = []
-    first_lock = 4 * schedule.frame_start[20]
+    # Lock: from lock_frame on, the fill that the nominal scenario's visit before each sof sees
+    # spans at most 3 bits, so the output phase follows the input's through the stuff events.
+    spans = []
+    models = nominal_models(setup, deframed, traffic_end)
+    sofs = [4 * schedule.frame_start[frame] for frame in range(lock_frame, count)]
     for channel in range(CHANNELS):
-        words = nominal[channel][0]
-        offset = average_ppm(words, first_lock, traffic_end, model.nominal_word(types[channel]))
-        bits = (1.544e6 if types[channel] else 2.048e6) * (traffic_end - first_lock) * 1e-8
-        lock.append(offset)
-        if abs(offset - sign * 50) > 1.5 / bits * 1e6:
-            raise ValueError(f"{name}: channel {channel} does not lock in the model ({offset:+.1f} ppm)")
+        visits = models[channel].visits
+        edges = [visit[0] for visit in visits]
+        fills = [visits[bisect.bisect_right(edges, sof) - 1][1] for sof in sofs]
+        spans.append(max(fills) - min(fills))
+        if spans[-1] > 3:
+            raise ValueError(f"{name}: channel {channel} does not lock in the model (fill at sof {fills})")
     widths.sort()
     case.note(f"{count} frames, CH_TYPE 0x{mask:04x}, START_FILL 10, LOOP 0x{loop_word(loop):08x}")
     case.note(f"{reads} FREQ reads, each expecting the range over {len(SCENARIOS)} timing scenarios (place 8..15,")
     case.note(f"sample -4..4, broadcast 2..8) and the read's 1..5-cycle access window;"
               f" median width {widths[len(widths) // 2]}, widest {widths[-1]}")
-    case.note("model mean word from frame 20 on (ppm): " + " ".join(f"{value:+.0f}" for value in lock))
+    case.note(f"model fill span at each sof from frame {lock_frame} on (bits): " + " ".join(str(span) for span in spans))
     return case
 
 
@@ -597,7 +591,8 @@ def access(start, write):
 
 
 def spi():
-    case = Case("spi", "register access: reset values, read-back, clear on read, short transfers, spi_cs_n timing")
+    case = Case("spi", "register access: reset values, read-back, clear on read, short transfers, spi_cs_n timing, "
+                "a read in test mode")
     nominal_e1 = model.nominal_word(False)
     edge = 200
     for address, value in [(ID, ID_VALUE), (CONTROL, 0), (CH_ENABLE, 0xFFFF), (CH_RESET, 0), (CH_TYPE, 0),
@@ -695,7 +690,11 @@ def spi():
     edge = case.read(edge, IRQ_STATUS, 1 << 16 if deframed.lof_events else 0, mask=1 << 16)
     edge = quiet_reads(events, max(edge, end - 2 * READ_SLOT))
     edge = case.read(edge, ALIGN_ERRORS, counted(edge))
-    case.end_edge = max(edge, case.traffic_end) + 100
+
+    # ID read in test mode, then rst_n back to functional mode
+    edge = max(edge, case.traffic_end) + 100
+    case.action(edge, ACT_TEST, ID, ID_VALUE)
+    case.end_edge = edge + TEST_EDGES + 300
     case.note(f"{count} frames with alignment words " + " ".join(f"{a:02x}{b:02x}" for a, b in aligns))
     return case
 
@@ -812,7 +811,7 @@ def lof():
     types = types_of(mask)
     loop = Loop(kp=17, ki=12, leak=40)
     setup = Setup(case, mask, loop, 20, irq_enable=1 << 16)
-    before, after, stop = 12, 10, 6250
+    before, after, stop = 12, 7, 6250
     plan = stuff_plan(types, [50, -50] * 8, before + after,
                       [900_000 - 90_000 * channel for channel in range(CHANNELS)])
     frames = plain_frames(plan)
@@ -1185,7 +1184,7 @@ def slips():
     types = types_of(mask)
     loop = Loop(kp=17, ki=12, leak=40)
     setup = Setup(case, mask, loop, 4, irq_enable=0xFFFF)
-    slow, before, stop, fast, fast_clocks = 10, 4, 6000, 124, 800
+    slow, before, stop, fast, fast_clocks = 10, 4, 6000, 110, 560
     plan = stuff_plan(types, [50, -50] * 8, slow + fast, [500_000] * CHANNELS)
     frames = plain_frames(plan)
     frames[before - 1].stop = stop
@@ -1206,7 +1205,7 @@ def slips():
     edge = case.write(edge, IRQ_STATUS, 0xFFFF)
     case.action(edge, ACT_IRQ, 1)
 
-    # Full slips: loop gain off, frames every 32 us, so the store fills at about four times its read rate
+    # Full slips: loop gain off, frames every 22.4 us, so the store fills at about five times its read rate
     open_loop = Loop(kp=0, ki=31, leak=0)
     start = quiet_reads([], edge)
     case.write(start, LOOP, loop_word(open_loop))
@@ -1285,9 +1284,10 @@ def modem():
     bad = [(0xF7, 0x28), (0xF6, 0x29), (0x09, 0xD7), (0xF6, 0x00)]
     short, burst = 40, 200
 
-    def frame(align, clocks=1000, stop=0, burst_periods=0):
+    def frame(align, clocks=1000, stop=0, burst_periods=0, burst_first=None):
         return FrameDesc(just=[0] * CHANNELS, flips=[0] * CHANNELS, align=align,
-                         length=min(clocks, model.CONTAINER), clocks=clocks, stop=stop, burst=burst_periods)
+                         length=min(clocks, model.CONTAINER), clocks=clocks, stop=stop, burst=burst_periods,
+                         burst_first=burst_first)
 
     # Frames 0 and 7 begin on the first modem edge after rst_n and MODEM_RESET, so their sof is
     # dropped. Between them one good word is followed by bad ones, good-bad-good, and a good word
@@ -1297,7 +1297,11 @@ def modem():
     frames += [frame(good, model.FRAME_CLOCKS) for _ in range(4)]
     frames += [frame(good, model.FRAME_CLOCKS - 150, stop=150),
                frame(good, model.FRAME_CLOCKS - 150, stop=150, burst_periods=burst)]
-    frames += [frame(good, model.FRAME_CLOCKS) for _ in range(2)]
+    # A short burst ends 3 periods before frame 18, whose sof and alignment bytes then wait in the
+    # FIFO and leave it 3 cycles apart rather than 4
+    late_burst = model.FRAME_CLOCKS - model.SHORT_BURST - 3
+    frames += [frame(good, model.FRAME_CLOCKS, burst_periods=model.SHORT_BURST, burst_first=late_burst),
+               frame(good, model.FRAME_CLOCKS)]
     first_modem_edge = 20
 
     # rst_n rises at 1,002 ns, 20 ns before modem edge 25: edges 20 to 25 are dropped and 26 is
@@ -1321,6 +1325,11 @@ def modem():
     schedule = traffic(case, mask, frames, first_modem_edge)
     if schedule.frame_start[7] != restart:
         raise ValueError("modem: frame 7 does not restart the clock after MODEM_RESET")
+    for place in range(8, 16):
+        paced = model.Schedule(OFFSETS, types, frames, first_modem_edge, model.Scenario(place=place))
+        sof, align = [pop.edge for pop in paced.pops() if pop.frame == 18 and pop.index < 2]
+        if align - sof != model.POP_SPACING:
+            raise ValueError(f"modem: frame 18's alignment byte leaves the FIFO {align - sof} cycles after its sof")
     frame_edge = [4 * start for start in schedule.frame_start]
     resets = [(0, 4 * (first_modem_edge + short) + 20),
               (access(reset_on, True) - 2, 4 * (restart + short) + 20)]
@@ -1424,7 +1433,8 @@ def modem():
     case.note(f"alignment words " + " ".join(f"{desc.align[0]:02x}{desc.align[1]:02x}" for desc in frames[:11])
               + f", then good; frames 0 and 7 of {short} bytes from the first edge after rst_n and MODEM_RESET")
     case.note(f"all E1, LOOP at reset, START_FILL 4; {len(widths)} FREQ reads, median width "
-              f"{widths[len(widths) // 2]}, widest {widths[-1]}; burst of {burst} periods at 50 MHz in frame 16")
+              f"{widths[len(widths) // 2]}, widest {widths[-1]}; bursts at 50 MHz of {burst} periods in frame 16 "
+              f"and of {model.SHORT_BURST} just before frame 18")
     return case
 
 

@@ -13,7 +13,7 @@ module cru_tb;
     localparam int MAGIC        = 32'h43525501;
 
     // Case layout
-    localparam int FRAME_WORDS  = 8;
+    localparam int FRAME_WORDS  = 9;
     localparam int OP_WORDS     = 6;
     localparam int WINDOW_WORDS = 6;
     localparam int ACTION_WORDS = 4;
@@ -33,6 +33,7 @@ module cru_tb;
     localparam int ACT_IRQ      = 2;
     localparam int ACT_BIST_PIN = 3;
     localparam int ACT_RATE     = 4;
+    localparam int ACT_TEST     = 5;
 
     // Window flags
     localparam int WIN_AIS      = 1;
@@ -121,9 +122,14 @@ module cru_tb;
         end
     end
 
+    // Sleeps over all but the last two edges, which keeps waiting processes
+    // from waking at every edge of a long run
     task automatic wait_edge(input longint target, input string what);
         if (edge_count >= target) begin
             fail($sformatf("%s scheduled at edge %0d started late, at edge %0d", what, target, edge_count));
+        end
+        if (target - edge_count > 2) begin
+            #(real'(target - edge_count - 2) * period_ns);
         end
         while (edge_count < target) begin
             @(posedge core_clk);
@@ -234,9 +240,9 @@ module cru_tb;
     // ------------------------------------------------------------------------
     // Modem edge m rises at 22 + 40 m ns; its byte is driven at the falling
     // edge 20 ns before. A stopped clock stays low for whole periods. The
-    // periods of a burst (header words 13 and 14: frame, first period and
-    // count) carry two filler bytes each, on edges 12 and 32 ns into the
-    // period, which overruns the FIFO at 50 MHz.
+    // periods of a burst (frame word 8: first period and count) carry two
+    // filler bytes each, on edges 12 and 32 ns into the period. A long burst
+    // overruns the FIFO.
     longint valid_clocks;
     bit     modem_done;
 
@@ -250,6 +256,7 @@ module cru_tb;
         logic [31:0] checksum;
         bit     run;
         bit     burst;
+        logic [31:0] burst_word;
         longint burst_first;
         longint burst_last;
 
@@ -282,12 +289,11 @@ module cru_tb;
                     clocks = case_words[header(2) + frame * FRAME_WORDS + 1][31:16];
                     stop = case_words[header(2) + frame * FRAME_WORDS + 1][15:0];
                     encode_frame(frame, checksum);
-                    if (header(14) != 0 && frame == int'(header(13))) begin
-                        burst_first = frame_start + header(14)[31:16];
-                        burst_last = burst_first + header(14)[15:0] - 1;
-                        if (header(14)[31:16] < length || burst_last >= frame_start + clocks) begin
-                            fail($sformatf("burst of frame %0d is outside its filler", frame));
-                        end
+                    burst_word = case_words[header(2) + frame * FRAME_WORDS + 8];
+                    burst_first = frame_start + burst_word[31:16];
+                    burst_last = burst_first + burst_word[15:0] - 1;
+                    if (burst_word != 0 && (burst_word[31:16] < length || burst_last >= frame_start + clocks)) begin
+                        fail($sformatf("burst of frame %0d is outside its filler", frame));
                     end
                     if (checksum !== case_words[header(2) + frame * FRAME_WORDS + 7]) begin
                         fail($sformatf("testbench encoder differs from the model in frame %0d", frame));
@@ -541,6 +547,50 @@ module cru_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Register read in test mode
+    // ------------------------------------------------------------------------
+    // In test mode spi_sclk is replaced by core_clk and the SPI domain is reset
+    // by rst_n alone, so its bit counter starts at the first core edge after
+    // rst_n rises and a read shifted at that rate returns the register on
+    // spi_miso after edges 16 to 47. rst_n stays low for 100 cycles, more than
+    // the 48 that a counter left out of reset would need to reach its end.
+    task automatic test_mode_read(input logic [6:0] address, input logic [31:0] expected);
+        logic [39:0] command;
+        logic [31:0] value;
+
+        command = {1'b1, address, 32'hFFFF_FFFF};
+        value = '0;
+        rst_n = 1'b0;
+        spi_mosi = 1'b0;
+        #10;
+        test_mode = 1'b1;
+        #990;
+        rst_n = 1'b1;
+        spi_mosi = command[39];
+        for (int k = 1; k <= 48; k++) begin
+            @(posedge core_clk);
+            #(period_ns / 2.0);
+            if (k >= 16 && k < 48) begin
+                value = {value[30:0], spi_miso};
+            end
+            spi_mosi = (k < 40) ? command[39 - k] : 1'b1;
+        end
+        if (value !== expected) begin
+            fail($sformatf("read 0x%02x in test mode: 0x%08x, expected 0x%08x", address, value, expected));
+        end
+
+        // Back to functional mode
+        @(posedge core_clk);
+        #1;
+        rst_n = 1'b0;
+        spi_mosi = 1'b0;
+        #10;
+        test_mode = 1'b0;
+        #990;
+        rst_n = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------------
     // Actions at set edges
     // ------------------------------------------------------------------------
     initial begin : actions
@@ -584,6 +634,9 @@ module cru_tb;
                 ACT_RATE: begin
                     check_rate(parameter_value[15:0], parameter_value[23:16], parameter_value[31:24],
                                case_words[base + 3]);
+                end
+                ACT_TEST: begin
+                    test_mode_read(parameter_value[6:0], case_words[base + 3]);
                 end
                 default: begin
                     fail($sformatf("unknown action %0d", kind));
@@ -796,7 +849,7 @@ module cru_tb;
                  header(1), header(3), header(5), header(7), end_edge);
         started = 1;
         checker_enable = 1'b1;
-        wait (edge_count >= end_edge);
+        wait_edge(end_edge, "end of the case");
         #1;
         if (!ops_done) begin
             fail("SPI operations still running at the end of the case");
