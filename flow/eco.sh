@@ -32,21 +32,36 @@ clean() {
 input=5_eco_in
 for round in $(seq 1 $MAX_ROUNDS); do
     figures=$(extract $input | tr '\n' ' ')
+    extracted=$input
     echo "eco: round $round input $figures"
     if [ "$round" -gt 1 ] && clean "$figures"; then
         break
     fi
 
     output=5_eco_$round
-    ECO_IN=$input ECO_OUT=$output "${ORFS[@]}" run RUN_SCRIPT="$PWD/flow/eco.tcl" RUN_LOG_NAME_STEM="5_4_eco_$round"
+    ECO_IN=$input ECO_OUT=$output "${ORFS[@]}" run RUN_SCRIPT="$PWD/flow/eco.tcl" RUN_LOG_NAME_STEM="5_4_eco_$round" \
+        | tee "$RESULTS_DIR/$output.log"
+    changed=$(sed -n 's/^eco: \([0-9]*\) cells new, resized or moved.*/\1/p' "$RESULTS_DIR/$output.log" | tail -1)
+    rm -f "$RESULTS_DIR/$output.log"
+    if [ -z "$changed" ]; then
+        echo "eco: round $round printed no count of changed cells"
+        exit 1
+    fi
     input=$output
+    # A round that changed nothing leaves the next one the same input.
+    if [ "$changed" -eq 0 ]; then
+        echo "eco: round $round changed no cell"
+        break
+    fi
 done
 
-if [ "$input" = "5_eco_$MAX_ROUNDS" ]; then
+# The last round's output is extracted and judged once more, unless that
+# round changed nothing.
+if [ "$input" != "$extracted" ] && [ "${changed:-1}" -ne 0 ]; then
     figures=$(extract $input | tr '\n' ' ')
-    echo "eco: after round $MAX_ROUNDS $figures"
-    clean "$figures" || echo "eco: misses remain after $MAX_ROUNDS rounds"
+    echo "eco: after the last round $figures"
 fi
+clean "$figures" || echo "eco: misses remain after the ECO stage"
 
 cp "$RESULTS_DIR/$input.odb" "$RESULTS_DIR/6_1_fill.odb"
 cp "$RESULTS_DIR/$input.sdc" "$RESULTS_DIR/6_1_fill.sdc"

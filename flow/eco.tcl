@@ -58,37 +58,12 @@ global_route -start_incremental
 # Clock leaves
 # ----------------------------------------------------------------------------
 
-# Sign-off holds every clock pin to 150 ps of slew at the typical corner,
-# which the flow's corners do not load. flow/eco_clock_slew.tcl lists the
-# leaf drivers whose sinks pass 140 ps there, and each goes one size up.
-set clock_drivers_file ${stem}_clock_drivers.txt
-if {[file exists $clock_drivers_file]} {
-    set handle [open $clock_drivers_file]
-    set clock_drivers [split [string trim [read $handle]] "\n"]
-    close $handle
-    foreach name $clock_drivers {
-        if {$name eq ""} continue
-        set inst [$block findInst $name]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(sg13g2_[a-z]+)_([0-9]+)$} $master -> family size]} {
-            puts "eco: clock driver $name ($master) has no larger size"
-            continue
-        }
-        set larger ""
-        foreach step {2 4 8 16} {
-            if {$step > $size && [[ord::get_db] findMaster ${family}_$step] ne "NULL"} {
-                set larger ${family}_$step
-                break
-            }
-        }
-        if {$larger eq ""} {
-            puts "eco: clock driver $name ($master) has no larger size"
-            continue
-        }
-        puts "eco: clock driver $name $master -> $larger"
-        replace_cell $name $larger
-    }
-}
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner, which the flow's corners do not load. flow/eco_clock_slew.tcl lists
+# the pins that pass 140 ps there, and flow/eco_clock_fix.tcl sizes their
+# drivers up or gives them a buffer of their own.
+source $::env(PROJECT_DIR)/flow/eco_clock_fix.tcl
+eco_clock_fix ${stem}_clock_pins.txt
 
 # ----------------------------------------------------------------------------
 # Repair
