@@ -1,9 +1,9 @@
 # ============================================================================
 # placed_image.py
-# Picture of the placed chip, coloured by unit
+# Picture of the placed or routed chip, coloured by unit
 # ============================================================================
 #
-# openroad -python -exit flow/placed_image.py --odb PLACED.odb --png OUT.png
+# openroad -python -exit flow/placed_image.py --odb PLACED.odb --png OUT.png [--grid]
 
 import argparse
 import re
@@ -29,6 +29,10 @@ OTHER = (150, 150, 150)
 MACRO = (70, 90, 150)
 PAD = (110, 110, 110)
 REGION = (255, 80, 80)
+CLOCK = (255, 255, 190)
+GRID = {"TopMetal1": (72, 72, 92), "TopMetal2": (72, 72, 92), "Metal5": (110, 130, 190)}
+GRID_RING = (200, 200, 210)
+PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
 
 
 def png(path, width, height, pixels):
@@ -50,6 +54,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--height", type=int, default=900)
+    parser.add_argument("--grid", action="store_true", help="draw the supply stripes and rings")
     args = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -74,20 +79,49 @@ def main():
                 pixels[index:index + 3] = bytes(colour)
 
     fill(block.getCoreArea(), CORE)
+    # Top-metal stripes go under the cells, so that they show in the
+    # channels, and the rings and the SRAMs' Metal5 stripes go on top.
+    over = []
+    if args.grid:
+        drawn = 0
+        for net in block.getNets():
+            if net.getSigType() not in ("POWER", "GROUND"):
+                continue
+            for swire in net.getSWires():
+                for shape in swire.getWires():
+                    if shape.isVia():
+                        continue
+                    layer = shape.getTechLayer().getName()
+                    if layer not in GRID:
+                        continue
+                    if shape.getWireShapeType() == "RING" or layer == "Metal5":
+                        over.append(shape)
+                    else:
+                        fill(shape, GRID[layer])
+                    drawn += 1
+        if drawn == 0:
+            raise SystemExit(f"placed_image: {args.odb} has no supply stripes on {', '.join(GRID)}")
     for inst in block.getInsts():
         master = inst.getMaster()
         name = inst.getName()
+        if master.getType() in PHYSICAL or master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
         if master.isBlock():
             fill(inst.getBBox(), MACRO)
         elif master.isPad() or master.getType().startswith("PAD"):
             fill(inst.getBBox(), PAD)
         elif master.isCore():
             colour = OTHER
+            if name.startswith(("clkbuf", "clkload")) or "eco_clkbuf" in name:
+                fill(inst.getBBox(), CLOCK)
+                continue
             for pattern, unit_colour in UNITS:
                 if re.search(pattern, name):
                     colour = unit_colour
                     break
             fill(inst.getBBox(), colour)
+    for shape in over:
+        fill(shape, GRID[shape.getTechLayer().getName()] if shape.getWireShapeType() != "RING" else GRID_RING)
     for region in block.getRegions():
         for box in region.getBoundaries():
             fill(box, REGION, outline=True)

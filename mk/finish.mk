@@ -20,7 +20,8 @@ VIEWS_DIR      ?= $(CURDIR)/build/views
 SEALED_GDS     ?= $(FINISH_DIR)/6_final_sealed.gds
 FINISH_TEST    := $(FINISH_DIR)/test
 
-.PHONY: finish-gds finish-density test-finish views views-abstract views-sdc views-lib
+.PHONY: finish-gds finish-density test-finish views views-abstract views-sdc views-lib views-gds commit-views \
+        routed-image
 
 # ============================================================================
 # Seal ring and fill
@@ -90,8 +91,25 @@ SPEF_typ       ?=
 SPEF_fast      ?=
 VIEWS_OPENROAD  = openroad -no_splash -threads $(NUM_CORES) -exit flow/write_views.tcl
 
-views: views-abstract views-sdc views-lib
+views: views-abstract views-sdc views-lib views-gds
 	@ls -l $(VIEWS_DIR)
+
+views-gds:
+	@test -f $(SEALED_GDS) || { echo "views: no finished GDS $(SEALED_GDS)"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	cp $(SEALED_GDS) $(VIEWS_DIR)/cru_chip.gds
+
+# The small views are committed in views/, and sign-off's rebuilt check
+# holds them equal to the ones that make views writes.
+COMMITTED_VIEWS := cru_chip.lef $(foreach corner,$(VIEW_CORNERS),cru_chip_$(CORNER_$(corner)).lib) \
+                   $(foreach mode,$(VIEW_MODES),cru_chip_$(mode).sdc)
+
+commit-views:
+	@for view in $(COMMITTED_VIEWS); do \
+	    test -f $(VIEWS_DIR)/$$view || { echo "views: $(VIEWS_DIR)/$$view is missing"; exit 1; }; \
+	done
+	mkdir -p views
+	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
 
 # The views take the database as it stands and never start the flow.
 views-abstract:
@@ -123,3 +141,13 @@ views-lib-%:
 	VIEWS_LIBS="$(call config_value,$(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
 	    $(VIEWS_OPENROAD) > $(VIEWS_DIR)/logs/lib_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/lib_$*.log; exit 1; }
 	@grep -h "FLW-050[45]" $(VIEWS_DIR)/logs/lib_$*.log
+
+# ============================================================================
+# Picture of the routed chip
+# ============================================================================
+
+# Units in colour, SRAMs with their Metal5 stripes, the top-metal grid in the
+# channels, clock buffers in pale yellow; committed as the README's picture.
+routed-image:
+	@test -f $(FINAL_ODB) || { echo "routed-image: no database $(FINAL_ODB)"; exit 1; }
+	openroad -python -exit flow/placed_image.py --odb $(FINAL_ODB) --png runs/cru_chip_routed.png --grid

@@ -15,6 +15,9 @@ source scripts/steps.sh
 step flow        make --no-print-directory eco
 step gds         make --no-print-directory finish-gds
 
+# Hand-off views, which sign-off's rebuilt check compares with views/
+step views       make --no-print-directory views
+
 # The sign-off command's verdict is its last line; OPEN exits 0 too.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 step command     signoff run signoff/cru_chip.toml ${SIGNOFF_ARGS:-}
@@ -25,6 +28,5 @@ step post-route  make --no-print-directory -k post-route
 step scan        make --no-print-directory -k scan-chains scan-shift four-state
 step cases       make --no-print-directory -k test-post-route test-scan-chains test-scan-shift \
                      test-four-state test-finish
-step views       make --no-print-directory views
 
 summary
