@@ -49,12 +49,13 @@ post_expect       = if $(2) > $(POST_WORK)/$(1).log 2>&1; then \
 
 .PHONY: post-route post-route-placed check-utilization check-pair-skew check-read-capture \
         check-em-dc check-em-dc-bist check-ir-bist check-signal-layers test-post-route test-utilization \
-        test-pair-skew test-read-capture test-em-dc test-ir-bist test-signal-layers
+        test-pair-skew test-read-capture test-em-dc test-ir-bist test-signal-layers check-bond-list test-bond-list
 
 post-route: check-utilization check-pair-skew check-read-capture check-em-dc check-ir-bist check-em-dc-bist \
-            check-signal-layers
+            check-signal-layers check-bond-list
 
-test-post-route: test-utilization test-pair-skew test-read-capture test-em-dc test-ir-bist test-signal-layers
+test-post-route: test-utilization test-pair-skew test-read-capture test-em-dc test-ir-bist test-signal-layers \
+                 test-bond-list
 
 # The placed design has no sign-off currents, so its grid is judged on the
 # BIST case alone.
@@ -86,6 +87,11 @@ check-read-capture:
 # which sign-off's routing check counts as signal nets on TopMetal2
 check-signal-layers:
 	@$(call post_run,signal_layers,$(POST_PYTHON) scripts/check_signal_layers.py --odb $(POST_ODB))
+
+# The integration notes' bond list and ball map against the pad ring
+check-bond-list:
+	@$(call post_run,bond_list,$(POST_PYTHON) scripts/check_bond_list.py --odb $(POST_ODB) \
+	    --doc doc/integration.rst)
 
 # Grid currents of the sign-off run, one file for each supply net
 check-em-dc:
@@ -154,3 +160,23 @@ test-signal-layers:
 	@$(call post_expect,test_signal_layers,$(POST_PYTHON) scripts/check_signal_layers.py \
 	    --odb $(POST_WORK)/tests/raised_signal.odb,"^FAIL  signal wires on Metal5 and below: 1 nets: irq_n_out" \
 	    "^FAIL  ports above Metal5 only on bond pads: 1: bist_done")
+
+# Three damaged copies of the integration notes: two pads' orders swapped,
+# a ball moved in the map, and a wrong pad cell
+BOND_TESTS = $(POST_WORK)/tests/bond
+test-bond-list:
+	@mkdir -p $(BOND_TESTS)
+	@sed -e 's/^\(``modem_data\[7\]``  *west   \)5 /\16 /' -e 's/^\(``modem_data\[6\]``  *west   \)6 /\15 /' \
+	    doc/integration.rst > $(BOND_TESTS)/order.rst
+	@sed -e '/^A    IOVDD/s/trib_data\[0\]/trib_data\[9\]/' doc/integration.rst > $(BOND_TESTS)/ball.rst
+	@sed -e '/^``modem_clk``/s/sg13g2_IOPadIn``$$/sg13g2_IOPadOut4mA``/' doc/integration.rst > $(BOND_TESTS)/cell.rst
+	@for copy in order ball cell; do \
+	    if cmp -s doc/integration.rst $(BOND_TESTS)/$$copy.rst; then \
+	        echo "test-bond-list: the $$copy copy is not damaged"; echo "0 passed, 1 failed"; exit 1; fi; \
+	done
+	@$(call post_expect,test_bond_order,$(POST_PYTHON) scripts/check_bond_list.py --odb $(POST_ODB) \
+	    --doc $(BOND_TESTS)/order.rst,"^FAIL modem_data\[7\]: order 6 in the list")
+	@$(call post_expect,test_bond_ball,$(POST_PYTHON) scripts/check_bond_list.py --odb $(POST_ODB) \
+	    --doc $(BOND_TESTS)/ball.rst,"^FAIL ball A9: trib_data\[9\] in the map")
+	@$(call post_expect,test_bond_cell,$(POST_PYTHON) scripts/check_bond_list.py --odb $(POST_ODB) \
+	    --doc $(BOND_TESTS)/cell.rst,"^FAIL modem_clk: cell sg13g2_IOPadOut4mA in the list")
