@@ -101,7 +101,7 @@ check-em-dc:
 # Grid currents of the BIST case, which draws the most
 check-em-dc-bist: check-ir-bist
 	@$(call post_run,em_dc_bist,$(POST_PYTHON) scripts/check_em.py --odb $(POST_ODB) --lef $(POST_TECH_LEF) \
-	    $(POST_WORK)/ir_bist/VDD.current.csv)
+	    $(POST_WORK)/ir_bist/VDD.current.csv $(POST_WORK)/ir_bist/VSS.current.csv)
 
 check-ir-bist:
 	@$(call post_run,ir_bist,IR_ODB=$(POST_ODB) IR_SPEF=$(call post_spef,typ) IR_TREE=$(POST_TREE) \
@@ -150,7 +150,7 @@ test-ir-bist:
 	@mkdir -p $(POST_WORK)
 	@$(call post_expect,test_ir_bist,IR_ODB=$(POST_ODB) IR_SPEF=$(call post_spef,typ) IR_TREE=$(POST_TREE) \
 	    IR_OUT=$(POST_WORK)/tests/ir_bist_one_pad IR_LIMITS=$(POST_LIMITS) IR_ACTIVITY=$(POST_ACTIVITY) \
-	    IR_PADS=u_pad_south_vdd_0 $(POST_OPENROAD) -exit scripts/check_ir_bist.tcl,"^FAIL  ir bist: drop [0-9.]+ % above")
+	    IR_NETS=VDD IR_PADS=u_pad_south_vdd_0 $(POST_OPENROAD) -exit scripts/check_ir_bist.tcl,"^FAIL  ir bist: VDD drop [0-9.]+ % above")
 
 # irq_n's inner net rerouted on TopMetal1, and a bist_done pin in the core
 test-signal-layers:

@@ -1,6 +1,6 @@
 # ============================================================================
 # check_ir_bist.tcl
-# Static IR drop on VDD with all banks accessed every cycle
+# Static IR drop with all banks accessed every cycle
 # ============================================================================
 #
 # openroad -exit scripts/check_ir_bist.tcl with IR_ODB, IR_OUT and optionally
@@ -25,8 +25,7 @@ set out        [setting IR_OUT build/post_route/ir_bist]
 set limits     [setting IR_LIMITS signoff/cru_chip.limits.toml]
 set activity   [setting IR_ACTIVITY 0.1]
 set supply     [setting IR_SUPPLY_V 1.2]
-set pad_master [setting IR_PAD_MASTER sg13g2_IOPadVdd]
-set net_name   VDD
+set nets       [setting IR_NETS "VDD VSS"]
 
 if {![file readable $database]} { fail "no database '$database'" }
 file mkdir $out
@@ -120,10 +119,10 @@ puts [format "power: macros %.2f mW (%.2f mW each, a write every cycle), logic %
           [expr {$logic_power * 1e3}] $activity [expr {($macro_power + $logic_power) * 1e3}]]
 
 # ----------------------------------------------------------------------------
-# Sources on the VDD pads
+# Sources on the supply pads
 # ----------------------------------------------------------------------------
 # The grid's own terminals cover every strap, so they are replaced in this
-# session by the core rail of each VDD pad on its top layer.
+# session by the core rail of each of the net's pads on its top layer.
 proc place_box {inst box} {
     set matrix [dict get {
         R0 {1 0 0 1} R90 {0 -1 1 0} R180 {-1 0 0 -1} R270 {0 1 -1 0}
@@ -141,96 +140,110 @@ proc place_box {inst box} {
                  [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-set net [$block findNet $net_name]
-set bterms [$net getBTerms]
-if {[llength $bterms] != 1} { fail "$net_name has [llength $bterms] terminals" }
-set bterm [lindex $bterms 0]
-foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
-}
+# Each net in turn, fed from its own pads
+set failed 0
+set worst_percent 0.0
+foreach net_name $nets {
+    set pad_master [dict get {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} $net_name]
+    set nominal [expr {$net_name eq "VSS" ? 0.0 : $supply}]
 
-set feeds [setting IR_PADS ""]
-set fed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $pad_master} continue
-    if {$feeds ne "" && [$inst getName] ni $feeds} continue
-    set iterm ""
-    foreach candidate [$inst getITerms] {
-        if {[$candidate getNet] ne "NULL" && [[$candidate getNet] getName] eq $net_name} { set iterm $candidate }
+    set net [$block findNet $net_name]
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} { fail "$net_name has [llength $bterms] terminals" }
+    set bterm [lindex $bterms 0]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
     }
-    if {$iterm eq ""} { fail "[$inst getName] has no pin on $net_name" }
 
-    # The rail runs across the pad, so the boxes at the pad's outer edge,
-    # which join the bond pad, are not part of the ring.
-    set top ""
-    set boxes {}
-    foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach box [$mpin getGeometry] {
-            set layer [$box getTechLayer]
-            if {$layer eq "NULL"} continue
-            if {$top eq "" || [$layer getRoutingLevel] > [$top getRoutingLevel]} {
-                set top $layer
-                set boxes {}
+    set feeds [setting IR_PADS ""]
+    set fed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $pad_master} continue
+        if {$feeds ne "" && [$inst getName] ni $feeds} continue
+        set iterm ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate getNet] ne "NULL" && [[$candidate getNet] getName] eq $net_name} { set iterm $candidate }
+        }
+        if {$iterm eq ""} { fail "[$inst getName] has no pin on $net_name" }
+
+        # The rail runs across the pad, so the boxes at the pad's outer edge,
+        # which join the bond pad, are not part of the ring.
+        # The VSS pad's TopMetal2 reaches only the bond pad, so the rail is
+        # taken on the highest layer that has a box in the ring's half.
+        set top ""
+        set boxes {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$box yMin] <= [[$inst getMaster] getHeight] / 2} continue
+                if {$top eq "" || [$layer getRoutingLevel] > [$top getRoutingLevel]} {
+                    set top $layer
+                    set boxes {}
+                }
+                if {$layer eq $top} { lappend boxes $box }
             }
-            if {$layer eq $top && [$box yMin] > [[$inst getMaster] getHeight] / 2} { lappend boxes $box }
+        }
+        if {![llength $boxes]} { fail "[$inst getName] has no rail on its top layer" }
+        foreach box $boxes {
+            lassign [place_box $inst $box] x1 y1 x2 y2
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $top $x1 $y1 $x2 $y2
+            $bpin setPlacementStatus FIRM
+            puts [format "source %-20s %s %.2f %.2f %.2f %.2f" [$inst getName] [$top getName] \
+                      [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2]]
+        }
+        incr fed
+    }
+    if {!$fed} { fail "no $pad_master pad to feed $net_name" }
+    if {$feeds ne "" && $fed != [llength $feeds]} { fail "IR_PADS names [llength $feeds] pads, $fed of them $pad_master" }
+
+    # ----------------------------------------------------------------------------
+    # Static drop
+    # ----------------------------------------------------------------------------
+    set_pdnsim_net_voltage -net $net_name -voltage $nominal
+    utl::teeStringBegin
+    analyze_power_grid -net $net_name -source_type FULL -enable_em \
+        -em_outfile $out/$net_name.current.csv -voltage_file $out/$net_name.voltage.csv \
+        -error_file $out/$net_name.errors.rpt
+    set report [utl::teeStringEnd]
+    if {![regexp {Worstcase IR drop:\s*([-0-9.eE+]+)\s*V} $report -> tool_drop]} {
+        fail "no worst-case drop in the analyzer's report"
+    }
+
+    # The lowest voltage at any cell or macro pin, from the analyzer's file
+    set handle [open $out/$net_name.voltage.csv]
+    gets $handle header
+    if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+        fail "unexpected header in $out/$net_name.voltage.csv: $header"
+    }
+    # A ground net rises from 0 V, a power net falls from the supply.
+    set worst_drop 0.0
+    set lowest_at ""
+    set pins 0
+    while {[gets $handle line] >= 0} {
+        set fields [split $line ,]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+            fail "cannot read '$line' in $out/$net_name.voltage.csv"
+        }
+        incr pins
+        set pin_drop [expr {abs([lindex $fields 5] - $nominal)}]
+        if {$pin_drop > $worst_drop} {
+            set worst_drop $pin_drop
+            set lowest_at "[lindex $fields 0]/[lindex $fields 1]"
         }
     }
-    if {![llength $boxes]} { fail "[$inst getName] has no rail on its top layer" }
-    foreach box $boxes {
-        lassign [place_box $inst $box] x1 y1 x2 y2
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $top $x1 $y1 $x2 $y2
-        $bpin setPlacementStatus FIRM
-        puts [format "source %-20s %s %.2f %.2f %.2f %.2f" [$inst getName] [$top getName] \
-                  [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2]]
-    }
-    incr fed
-}
-if {!$fed} { fail "no $pad_master pad to feed $net_name" }
-if {$feeds ne "" && $fed != [llength $feeds]} { fail "IR_PADS names [llength $feeds] pads, $fed of them $pad_master" }
+    close $handle
+    if {!$pins} { fail "no pins in $out/$net_name.voltage.csv" }
 
-# ----------------------------------------------------------------------------
-# Static drop
-# ----------------------------------------------------------------------------
-set_pdnsim_net_voltage -net $net_name -voltage $supply
-utl::teeStringBegin
-analyze_power_grid -net $net_name -source_type FULL -enable_em \
-    -em_outfile $out/$net_name.current.csv -voltage_file $out/$net_name.voltage.csv \
-    -error_file $out/$net_name.errors.rpt
-set report [utl::teeStringEnd]
-if {![regexp {Worstcase IR drop:\s*([-0-9.eE+]+)\s*V} $report -> tool_drop]} {
-    fail "no worst-case drop in the analyzer's report"
-}
-
-# The lowest voltage at any cell or macro pin, from the analyzer's file
-set handle [open $out/$net_name.voltage.csv]
-gets $handle header
-if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
-    fail "unexpected header in $out/$net_name.voltage.csv: $header"
-}
-set lowest $supply
-set lowest_at ""
-set pins 0
-while {[gets $handle line] >= 0} {
-    set fields [split $line ,]
-    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
-        fail "cannot read '$line' in $out/$net_name.voltage.csv"
-    }
-    incr pins
-    if {[lindex $fields 5] < $lowest} {
-        set lowest [lindex $fields 5]
-        set lowest_at "[lindex $fields 0]/[lindex $fields 1]"
+    set drop [expr {max($worst_drop, $tool_drop)}]
+    set percent [expr {100.0 * $drop / $supply}]
+    set worst_percent [expr {max($worst_percent, $percent)}]
+    puts [format "ir bist: %d pads feed %s, worst drop %.1f mV (%.2f %% of %.2f V) at %s, limit %.1f %%" \
+              $fed $net_name [expr {$drop * 1e3}] $percent $supply $lowest_at $limit_pct]
+    if {$percent > $limit_pct} {
+        puts [format "FAIL  ir bist: %s drop %.2f %% above %.1f %%" $net_name $percent $limit_pct]
+        incr failed
     }
 }
-close $handle
-if {!$pins} { fail "no pins in $out/$net_name.voltage.csv" }
-
-set drop [expr {max($supply - $lowest, $tool_drop)}]
-set percent [expr {100.0 * $drop / $supply}]
-puts [format "ir bist: %d pads feed %s, worst drop %.1f mV (%.2f %% of %.2f V) at %s, limit %.1f %%" \
-          $fed $net_name [expr {$drop * 1e3}] $percent $supply $lowest_at $limit_pct]
-if {$percent > $limit_pct} {
-    puts [format "FAIL  ir bist: drop %.2f %% above %.1f %%" $percent $limit_pct]
-    exit 1
-}
-puts [format "ir bist: PASS %.2f %%" $percent]
+if {$failed} { exit 1 }
+puts [format "ir bist: PASS %.2f %%" $worst_percent]
