@@ -18,7 +18,7 @@ IR_CONFIG        ?= signoff/cru_chip.toml
 IR_COMMIT        ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 IR_REPO          ?= .
 IR_DOC           ?= doc/ir_report.rst
-IR_WORK          ?= build/h_ir
+IR_WORK          ?= build/ir_report
 IR_PYTHON        ?= python3
 IR_CASES         := tests/reports/ir_report
 

@@ -10,7 +10,7 @@
 # Sign-off's parasitics carry the instance names of its own copy of the final
 # database, so the clock report reads that copy rather than the ECO result.
 SIGNOFF_DIR      ?= build/signoff/cru_chip
-REPORTS_WORK     ?= build/h_reports
+REPORTS_WORK     ?= build/reports
 CLOCK_ODB        ?= $(SIGNOFF_DIR)/layout/final.odb
 CLOCK_STAGES     ?= $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb
 CLOCK_CORNERS    := slow typ fast

@@ -14,12 +14,12 @@ RUN                ?=
 TIMING_COMMIT      ?=
 TIMING_ROOT        ?= .
 TIMING_SIGNOFF     ?= build/signoff/cru_chip
-TIMING_TRIAGE      ?= $(or $(REPORTS_WORK),build/h_reports)/timing_triage.txt
-TIMING_CLOCKS      ?= $(or $(REPORTS_WORK),build/h_reports)
+TIMING_TRIAGE      ?= $(or $(REPORTS_WORK),build/reports)/timing_triage.txt
+TIMING_CLOCKS      ?= $(or $(REPORTS_WORK),build/reports)
 TIMING_SKEW_SLOW   ?= $(or $(POST_WORK),build/post_route)/pair_skew_slow.log
 TIMING_SKEW_FAST   ?= $(or $(POST_WORK),build/post_route)/pair_skew_fast.log
 TIMING_OUT         ?= doc/timing_report.rst
-TIMING_WORK        ?= build/h_timing
+TIMING_WORK        ?= build/timing_report
 TIMING_PYTHON      ?= python3
 TIMING_CASES       := tests/reports/timing_report
 
