@@ -269,6 +269,41 @@ Chain  Scan in            Ball  Scan out            Ball
    least 100 ns to return to functional use.
 
 The chain lengths, equal within 5%, come from the stitched netlist, and the
-measured figures are recorded with the runs. The Makefile builds the hand-off
-views (GDS, LEF, Liberty, netlist, SPEF and SDC) from which test patterns and
-board timing are taken.
+measured figures are recorded with the runs.
+
+9 Hand-off files
+================
+
+``make views`` writes the hand-off views from the signed-off database
+(``build/flow/results/ihp-sg13g2/cru_chip/eco/6_final.odb``) and the sealed
+GDS into ``build/views``, and ``make signoff`` runs it ahead of the sign-off
+command. The small views are also committed in ``views/``, and sign-off's
+``rebuilt`` check holds them equal to the ones just built. The files are
+listed below. Every Liberty file is timed with the ``func`` constraints
+without the board's driving cell, so each arc holds the chip's own delay.
+
+==================================  ===============================  ===========================================
+File                                Corner or mode                   Use
+==================================  ===============================  ===========================================
+``cru_chip.gds``                    all                              sealed and filled layout for mask making
+``cru_chip.lef``                    all                              abstract for placing the die
+``cru_chip_slow_1p08V_125C.lib``    slow, 1.08 V, 125 C              timing model for board and system timing
+``cru_chip_typ_1p20V_25C.lib``      typical, 1.2 V, 25 C             timing model
+``cru_chip_fast_1p32V_m40C.lib``    fast, 1.32 V, -40 C              timing model for hold at the board
+``cru_chip.v``                      all                              routed netlist without fill, tap and decap
+``cru_chip_physical.v``             all                              routed netlist with every physical cell
+``cru_chip_slow_1p08V_125C.spef``   slow (1.12 times nominal C)      parasitics for gate-level timing
+``cru_chip_typ_1p20V_25C.spef``     typical (nominal)                parasitics for power and IR analysis
+``cru_chip_fast_1p32V_m40C.spef``   fast (0.88 times nominal C)      parasitics for gate-level hold
+``cru_chip_func.sdc``               ``func``                         functional constraints, resolved
+``cru_chip_bist.sdc``               ``bist``                         BIST constraints, resolved
+``cru_chip_shift.sdc``              ``shift``                        scan shift constraints, resolved
+==================================  ===============================  ===========================================
+
+The SPEF files come from the kit's extraction rules in the views' own
+session, with the corner factors on capacitance that sign-off applies, and
+can differ slightly from sign-off's own extraction. The SDC files are the
+modes' constraints as the timer resolves them, so they need none of the
+project's procedures. The timing report (frauenfeld-cru Timing Report) and
+the IR drop report (frauenfeld-cru IR Drop and Electromigration Report) are
+generated from the same sign-off run.

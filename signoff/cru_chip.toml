@@ -137,3 +137,21 @@ reason = "scan flip-flops, chains, lockup latches and the scan output muxes are 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock trees"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# make views writes them ahead of the sign-off command; make commit-views
+# copies the small ones into views/.
+[[rebuilt]]
+committed = "views/cru_chip.lef"
+built     = "build/views/cru_chip.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
