@@ -239,8 +239,13 @@ frauenfeld-cru Interface Specification, section 6.
    shows each bank's compare path.
 6. Write ``BIST_CONTROL`` = 0 to clear INJECT.
 
-The same run on the gate-level netlist, with all eight banks passing, is part
-of sign-off.
+The same sequence runs at gate level in sign-off's gatesim check, as the
+testbench's ``bist`` run, on the final routed netlist and on the synthesis
+netlist, with cells from Liberty and no delays, from three random starts and
+from all ones. In r09 all eight runs passed: every bank passed with no
+fault, INJECT 0x55, 0xAA and each bank's bit alone gave exactly those banks
+in ``BIST_STATUS`` and raised ``bist_fail``, and ``BIST_CYCLES`` read 10,309
+cycles.
 
 8 Scan hand-off
 ===============
@@ -268,8 +273,10 @@ Chain  Scan in            Ball  Scan out            Ball
 5. Pull ``rst_n`` low, set ``test_mode`` low and release ``rst_n`` after at
    least 100 ns to return to functional use.
 
-The chain lengths, equal within 5%, come from the stitched netlist, and the
-measured figures are recorded with the runs.
+In r09's final netlist the chains hold 1,760, 1,761, 1,760 and 1,761
+flip-flops (0.06 % apart) with 5 lockup latches, and an alternating pattern
+shifted through each chain came out unchanged (``make scan-chains`` and
+``make scan-shift``).
 
 9 Hand-off files
 ================
@@ -307,3 +314,32 @@ modes' constraints as the timer resolves them, so they need none of the
 project's procedures. The timing report (frauenfeld-cru Timing Report) and
 the IR drop report (frauenfeld-cru IR Drop and Electromigration Report) are
 generated from the same sign-off run.
+
+10 Power, decoupling and loads
+==============================
+
+In r09 the core draws 52.66 mW at the typical corner in the testbench's
+workload run (all channels in traffic), and an estimated 131 mW during BIST
+with every bank written each cycle (53.4 mW in the macros and 77.5 mW of
+logic at an assumed activity of 0.10). The static drop on the die is 0.29 %
+of VDD and 0.22 % of VSS at the workload, and 1.48 % of VDD during BIST,
+against 3 % for the die alone. The package, the bond wires and the board's
+decoupling lie outside that figure. Each edge's VDD and VSS pads should be
+decoupled at their balls, and the east edge's IOVDD close to balls F7 and
+F8 (section 1).
+
+Every output is timed into 10 pF, board trace and receiver together: the 32
+tributary outputs, ``spi_miso``, ``irq_n``, ``bist_done`` and ``bist_fail``.
+That load lies beyond the 16 mA pads' Liberty limit of 2.1 pF at the slow
+corner, but inside their delay tables, which time it. A heavier load slows
+the outputs beyond the budgets of the frauenfeld-cru Interface
+Specification.
+
+11 Open items
+=============
+
+The chip is not signed off. The sign-off run of r09 gave SIGNOFF OPEN, with
+one open item: the sign-off command counts the 54 signal ports, which lie on
+the kit's bond pads on TopMetal2, as nets above the Metal5 routing limit.
+Every routed signal wire lies on Metal2 to Metal5. The figures of the
+release are listed in the frauenfeld-cru 1.0 Release notes.

@@ -13,7 +13,7 @@ is the worst of slow and fast. After routing it is the sign-off command's,
 on parasitics extracted from the layout. Area is the standard-cell area.
 All runs used 8 threads.
 
-The RTL is frozen at commit 08a70f2: r04 to r08 asked for no RTL change.
+The RTL is frozen at commit 08a70f2: r04 to r09 asked for no RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,14 @@ The RTL is frozen at commit 08a70f2: r04 to r08 asked for no RTL change.
      - router 0; no GDS
      - 
      - r08_layer_rc_and_eco.rst
+   * - r09
+     - RTL 08a70f2, make signoff from a clean checkout of 17cbe99
+     - 28
+     - every stage to the sealed GDS, whole sign-off run with --record: SIGNOFF OPEN
+     - +0.373 / +0.373 / +11.23
+     - 0
+     - +0.030 (fast), removal +0.506 (fast)
+     - 0
+     - router 0; DRC clean (Metal2 42.94 %); LVS clean
+     - 874,354 (utilization 54.16 %)
+     - r09_release.rst

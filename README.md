@@ -9,71 +9,70 @@ The core runs at 100 MHz. Configuration, counters and the memory BIST are
 reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 (76 pads), so the sign-off run of `cru_chip` is its flat timing.
 
-![Routed cru_chip, r07 (flow/layout_image.py)](runs/cru_chip_routed.png)
+![Routed cru_chip, r09: the units in colour, the eight SRAMs (blue, with their Metal5 stripes) in two blocks with the bank logic in the channel between each pair, the NCO column on the east edge, the top-metal grid, clock buffers in pale yellow and the pad ring in grey (make routed-image)](runs/cru_chip_routed.png)
 
 ## Status
 
-The chip is not signed off. Run r07 rebuilt it with `make signoff` from a
-clean checkout to the sealed and filled GDS, and its whole sign-off run gave
-SIGNOFF FAIL. Setup, hold, recovery and removal are met in every mode at the
-slow, typical and fast corners, LVS is clean and the project's own checks
-pass. The misses, listed in `signoff/pending` with their figures, are the
-Metal2 density (32.68 % of the die against 35 %, and two 800 um windows
-under 25 %), two pins over 300 fF, one clock pin at 150.12 ps against 150 ps
-at typical (the `clocks` check failed, as it had no pending row), and the
-routing check's count of the bond-pad ports, which is a fault of the
-command (see Tools). The run's record is `runs/signoff.csv`.
+Release 1.0 (tag `v1.0`, `doc/release.rst`). The chip is not signed off:
+run r09, one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 17cbe99 with an empty build folder, gave SIGNOFF OPEN.
+27 checks passed, among them slack, clocks, electrical, drc, lvs, ir and
+gatesim in every mode and corner. The one open item, and the only thing
+that keeps the verdict from SIGNOFF PASS, is the routing check's count of
+the 54 bond-pad ports on TopMetal2, a fault of the command (a `tool:` row in
+`signoff/pending`, see Tools). The run's record is `runs/signoff.csv` and
+`runs/r09_release.rst`.
 
-Since r07 the flow estimates with layer RC measured on r07's routed nets
-(`flow/set_rc.tcl`), which brought setup at global route to within 0.33 ns
-of the extraction of the routed base (1.42 ns in r07), and the ECO stage
-routes only the nets that it changes, in rounds that repeat until no miss
-remains. Run r08 reached the routed base and the ECO stage's first round
-with these changes (setup +0.370 ns, hold +0.043 ns in the stage's own
-extraction); its GDS and a sign-off run were not made, so every figure in
-the table below is still r07's (`runs/r08_layer_rc_and_eco.rst`).
+The release commit follows 17cbe99 with the committed views, their
+`[[rebuilt]]` entries, the reports, two checks (the bond list, and the BIST
+IR drop on VSS) and the documents, and changes no input of the flow, the
+ECO stage or the fill. Those were run on r09's database at the later
+commits; a whole sign-off run at the release commit was not made.
 
 RTL freeze: the RTL has been frozen at commit 08a70f2 (ACC_WIDTH = 28). The
-routed runs r04 to r08 asked for no RTL change, since their misses are met
+routed runs r04 to r09 asked for no RTL change, since their misses were met
 by the flow (buffering, repair margins, fill), and every later change is in
-the flow, the constraints and the checks.
+the flow, the constraints, the bench and the checks.
 
-From the cell area of r07 (871,932 um2 of standard cells and 1,121,462 um2 of
-macros), a core 2,835 um high lies in the 50 to 56 % window for widths from
-1,255.6 to 1,406.3 um. The present core of 1,299.84 um gives 54.09 %, so the
-die outline stays 2,020 x 3,560 um (die_area_um2 = 7,191,200).
+From the cell area of r09 (874,354 um2 of standard cells and 1,121,462 um2
+of macros) the core of 1,299.84 x 2,835 um gives 54.16 %, inside the 50 to
+56 % window, in the die outline of 2,020 x 3,560 um (die_area_um2 =
+7,191,200).
 
 ## Targets and results
 
-Figures come from r07, `make signoff` from a clean checkout (see
-`runs/runs.rst` and `runs/r07_clean_rebuild.rst`), unless the last column
-names another run.
+Figures come from r09 (`runs/runs.rst`, `runs/r09_release.rst`) unless the
+last column names a later check on r09's database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | r07 bench, +test=workload |
-| BIST cycles, all eight banks | at most 12,000 | 10,309 | r07 bench, +test=bist |
-| Bench runs passing | all | 12 of 12, and 24 of 24 at gate level on the ECO netlist | r07 bench, gatesim |
-| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 97.7 % | r07 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 (86.7 % / 100 %) | r07 mutants |
-| Setup, every mode and corner | met | met: +0.202 ns (func and bist, slow), +11.42 ns (shift, slow) | r07 sign-off slack |
-| Hold, recovery and removal, every mode and corner | met | met: hold +0.056 ns (fast), removal +0.071 ns (fast) | r07 sign-off slack |
-| Slew and capacitance | Liberty limits | slew met; 2 pins over capacitance (348.8 fF and 307.6 fF against 300 fF) | r07 sign-off electrical |
-| Clock pin slew at typical | at most 150 ps | 150.12 ps on one of 7,047 pins | r07 sign-off clocks |
-| Core utilization | 50 to 56 % | 54.09 % (core 1,299.84 x 2,835 um) | r07, `make check-utilization` |
-| Scan chains | 4, within 5 % | 1,760 to 1,761 flops, 0.06 % spread, 5 lockup latches | r07, `make scan-chains` |
-| Control outputs known after reset (four-state) | all | all, netlist and RTL | r07, `make four-state` |
-| Read capture within 50 um of the pin edge | all banks | 26.4 to 42.4 um | r07, `make check-read-capture` |
-| Tributary data to clock skew into 10 pF | at most 2 ns | 1.376 ns slow, 0.715 ns fast (tributary 12) | r07, `make check-pair-skew` |
-| Scan shift through every chain | unchanged pattern out | 11 of 11 checks | r07, `make scan-shift` |
-| Router markers | none | none | r07 sign-off routing |
-| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5; the 54 ports on the kit's TopMetal2 bond pads | r07, `make check-signal-layers` |
-| LVS | clean | clean (sealed and filled GDS) | r07 sign-off lvs |
-| DRC | clean | Metal2 density only: 32.68 % against 35 % (M2.j), 2 windows under 25 % (M2Fil.h) | r07 sign-off drc |
-| Static IR drop, workload | at most 3 % | 0.26 % (3.17 mV) at 52.1 mW | r07 sign-off ir and power |
-| DC electromigration of the grid | at most the LEF's limits | worst 0.195 of the limit (workload), 0.653 (BIST) | r07, `make check-em-dc` |
-| Static IR drop during BIST, every bank written each cycle | at most 3 % | 1.33 % (15.9 mV) at 130.3 mW; logic activity 0.10 assumed, typical corner, an estimate | r07, `make check-ir-bist` |
-| Cells at first synthesis | about 31,000 | 39,265 | r07 |
+| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | r09 bench, +test=workload |
+| BIST cycles, all eight banks | at most 12,000 | 10,309 | r09 bench, +test=bist |
+| Bench runs passing | all | 12 of 12; 24 of 24 at gate level (synthesis and final routed netlists, zero delay) | r09 bench, gatesim |
+| Bench time | at most 40 s, past which sign-off notes that gatesim and mutants slow down | 41 s in r09, beside the other checks; no note in the bench checks of 511f14b and c0f43b7 (CI) | r09 bench |
+| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 99.0 % | r09 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | r09 mutants |
+| Setup, every mode and corner | met | met: +0.373 ns (func and bist, slow), +11.226 ns (shift, slow), TNS 0 | r09 sign-off slack |
+| Hold, recovery and removal, every mode and corner | met | met: hold +0.030 ns (fast), removal +0.506 ns (fast) | r09 sign-off slack |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner | r09 sign-off electrical |
+| Clock pin slew at typical | at most 150 ps | 98.66 ps, 0 of 7,047 pins over | r09 sign-off clocks |
+| Core utilization | 50 to 56 % | 54.16 % (core 1,299.84 x 2,835 um) | r09, `make check-utilization` |
+| Scan chains | 4, within 5 % | 1,760 to 1,761 flops, 0.06 % spread, 5 lockup latches | r09, `make scan-chains` |
+| Control outputs known after reset (four-state) | all | all, netlist and RTL | r09, `make four-state` |
+| Read capture within 50 um of the pin edge | all banks | 26.5 to 42.7 um | r09, `make check-read-capture` |
+| Tributary data to clock skew into 10 pF | at most 2 ns | 1.260 ns slow, 0.685 ns fast (tributary 8) | r09, `make check-pair-skew` |
+| Scan shift through every chain | unchanged pattern out | every chain, 0 mismatches | r09, `make scan-shift` |
+| Router markers | none | none | r09 sign-off routing |
+| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (46,339 nets); the 54 ports on the kit's TopMetal2 bond pads | r09, `make check-signal-layers` |
+| LVS | clean | clean | r09 sign-off lvs |
+| DRC, density included | clean | clean; Metal2 42.94 %, worst 800 um window 30.39 % (Metal3 25.76 %) | r09 sign-off drc, `make density-map` |
+| Static IR drop, workload | at most 3 % | VDD 0.29 % (3.45 mV), VSS 0.22 % (2.66 mV) at 52.66 mW | r09 sign-off ir and power |
+| DC electromigration of the grid | at most the LEF's limits | worst 0.280 of the limit (workload), 0.656 (BIST) | r09, `make check-em-dc` |
+| Static IR drop during BIST, every bank written each cycle | at most 3 % | VDD 1.48 % (17.8 mV) at 130.96 mW; logic activity 0.10 assumed, typical corner, an estimate | r09, `make check-ir-bist` |
+| Bond list and ball map against the pad ring | all pads | 76 pads, 76 bonded balls, 24 NC | r09 database, `make check-bond-list` |
+| Hand-off views equal to a fresh build | all | 7 of 7 | r09 database, sign-off rebuilt |
+| Die area | at most 7,191,200 um2 | 7,191,200 um2 | r09 sign-off goals |
+| Cells at first synthesis | about 31,000 | 39,265 | r09 |
 
 ## What is closed and what is open
 
@@ -82,17 +81,24 @@ cases, the complete RTL at full size, the self-checking testbench with its
 twelve runs, the constraints of the three modes, and the flow from synthesis
 through detailed routing, an ECO stage, the seal ring and metal fill to the
 GDS, with the designed floorplan, pad ring, power grid, pin-edge regions and
-stitched scan chains. The project's own checks are written, each with a
-failing case, and pass on r07. No supply pad abuts another pad, and the
-floorplan check now fails a ring in which one would.
+stitched scan chains. The hand-off views, the timing report
+(`doc/timing_report.rst`) and the IR drop report (`doc/ir_report.rst`) are
+generated from r09. The project's own checks are written, each with a
+failing case, and pass on r09. BIST at gate level: sign-off's gatesim ran
+the testbench's `bist` run on r09's final routed netlist and its synthesis
+netlist (zero delay, cells from Liberty, three random starts and all ones),
+and all eight runs passed, with all eight banks passing, each bank's
+injected failure reported in `BIST_STATUS` over SPI and on `bist_fail`, and
+10,309 cycles.
 
-Open, with figures in `signoff/pending`: Metal2 density, two pins over the
-capacitance limit, one clock pin 0.12 ps over at typical, and the bond-pad
-ports in the routing check. r07's `make signoff` was not one uninterrupted
-invocation: its ECO stage crashed in the router's antenna repair, and the
-run was started again on the same routed base once the stage was fixed
-(`runs/r07_clean_rebuild.rst`). The bench takes 59 to 65 s of CPU time,
-over the 40 s past which sign-off notes that gatesim and mutants slow down.
+Open: the routing check's `tool:` row (above), and the release run's commit
+(r09 ran at 17cbe99, before the views and reports were committed). The
+global-route estimate of setup is still 0.33 ns above the extraction of the
+routed base (+0.212 against -0.116 ns), against an aim of 0.2 ns, and the
+ECO stage repairs the difference. The bench took 41 s in r09, 1 s over the
+40 s that sign-off notes, with the other checks running beside it (2.92
+million core cycles). Two mutants stay survivors, with the
+reasons in the specification's verification section.
 
 ## Use
 
@@ -108,11 +114,13 @@ constraints on the placed design, the floorplan and scan check
 its neighbours with an I/O filler between, and that check's failing cases)
 runs `signoff run --early` on the placed database, and shows that the timing
 triage fails on its bad inputs (`make test-timing-triage`). It took 18 to 33
-minutes, depending on the machine's load (19.5 minutes at commit 053d623).
+minutes, depending on the machine's load (22.8 minutes at commit c0f43b7,
+beside a flow run).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
-for the seal ring and fill), runs `signoff run signoff/cru_chip.toml` with
-every check, and then the project's own checks and their failing cases.
+for the seal ring and fill), writes the hand-off views (`make views`), runs
+`signoff run signoff/cru_chip.toml` with every check, and then the project's
+own checks and their failing cases. It took 3 h 40 min on 8 threads (r09).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
@@ -126,16 +134,24 @@ every check, and then the project's own checks and their failing cases.
 | `make check-em-dc` | DC electromigration of the grid from the sign-off currents |
 | `make check-ir-bist` | static IR drop with every bank accessed each cycle |
 | `make check-signal-layers` | signal wires on Metal5 and below, ports above it only on bond pads |
-| `make test-post-route`, `make test-scan-*`, `make test-finish`, `make test-timing-triage` | each check fails on its bad input |
+| `make check-bond-list` | the integration notes' bond list and ball map against the pad ring |
+| `make density-map` | metal coverage by region and 800 um window on the sealed GDS |
+| `make test-post-route`, `make test-scan-*`, `make test-finish`, `make test-timing-triage`, `make test-density-map`, `make test-timing-report`, `make test-ir-report` | each check or report fails on its bad input |
 
 Reports: `make timing-triage` (a sign-off run's endpoints by unit, clock pair
-and path kind, per mode and corner) and `make clock-report` (clock arrival at
+and path kind, per mode and corner), `make clock-report` (clock arrival at
 the macros against their pin and capture registers, insertion and skew per
-clock and corner, hold buffers by endpoint class).
+clock and corner, hold buffers by endpoint class), `make timing-report
+RUN=...` and `make ir-report RUN=...` (the generated `doc/timing_report.rst`
+and `doc/ir_report.rst` with its drop maps), and `make routed-image` (the
+picture above).
 
 Other targets: `make cases` (regenerate the cases), `make bench`, `make place`,
 `make route`, `make eco`, `make placed-report`, `make cts-report`,
-`make grt-report`, `make views` (LEF, Liberty per corner, netlist, SPEF, SDC).
+`make grt-report`, `make views` (GDS, LEF, Liberty per corner, netlists,
+SPEF per corner, SDC per mode, in `build/views`) and `make commit-views`
+(copies the LEF, Liberty and SDC into `views/`, which sign-off's rebuilt
+check compares with `build/views`).
 Stages are redone when their inputs' content changes: `scripts/restore_dates.py`
 gives unchanged sources their recorded dates in a new checkout.
 
