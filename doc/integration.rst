@@ -322,7 +322,8 @@ In r09 the core draws 52.66 mW at the typical corner in the testbench's
 workload run (all channels in traffic), and an estimated 131 mW during BIST
 with every bank written each cycle (53.4 mW in the macros and 77.5 mW of
 logic at an assumed activity of 0.10). The static drop on the die is 0.29 %
-of VDD and 0.22 % of VSS at the workload, and 1.48 % of VDD during BIST,
+of VDD and 0.22 % of VSS at the workload, and 1.48 % of VDD and 0.70 % of
+VSS during BIST,
 against 3 % for the die alone. The package, the bond wires and the board's
 decoupling lie outside that figure. Each edge's VDD and VSS pads should be
 decoupled at their balls, and the east edge's IOVDD close to balls F7 and

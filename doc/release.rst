@@ -39,6 +39,7 @@ Port register skew, core_clk (slow)            0.242 ns (limit 0.5 ns)
 Slew, capacitance and fanout                   0 pins over in every mode and corner
 Power at the workload (typical)                52.66 mW
 Static IR drop at the workload, VDD / VSS      0.29 % (3.45 mV) / 0.22 % (2.66 mV)
+Static IR drop during BIST, VDD / VSS          1.48 % / 0.70 % (estimates)
 DRC, LVS, antennas                             clean, clean, 0 nets
 Die area, utilization                          7,191,200 um2, 54.16 %
 Cells (synthesis), standard-cell area          39,265, 874,354 um2

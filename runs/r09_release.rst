@@ -8,7 +8,8 @@ r09 clean rebuild to SIGNOFF OPEN
 
 r09 is one uninterrupted ``make signoff SIGNOFF_ARGS=--record`` from a clean
 checkout of commit 17cbe99 with an empty build folder, on 8 threads, started
-at 17:26 and ended with the verdict at 21:05 (sign-off command 69 min). The
+at 17:26, gave its verdict at 21:05 (sign-off command 69 min) and ended with
+the project's checks and the views at 21:35 (4 h 9 min in all). The
 RTL is the one frozen at 08a70f2. Sign-off gave SIGNOFF OPEN: 27 checks
 passed, and the one open item is the routing check's count of the 54
 bond-pad ports on TopMetal2, a ``tool:`` row in ``signoff/pending``. The

@@ -68,7 +68,7 @@ last column names a later check on r09's database.
 | DRC, density included | clean | clean; Metal2 42.94 %, worst 800 um window 30.39 % (Metal3 25.76 %) | r09 sign-off drc, `make density-map` |
 | Static IR drop, workload | at most 3 % | VDD 0.29 % (3.45 mV), VSS 0.22 % (2.66 mV) at 52.66 mW | r09 sign-off ir and power |
 | DC electromigration of the grid | at most the LEF's limits | worst 0.280 of the limit (workload), 0.656 (BIST) | r09, `make check-em-dc` |
-| Static IR drop during BIST, every bank written each cycle | at most 3 % | VDD 1.48 % (17.8 mV) at 130.96 mW; logic activity 0.10 assumed, typical corner, an estimate | r09, `make check-ir-bist` |
+| Static IR drop during BIST, every bank written each cycle | at most 3 % | VDD 1.48 % (17.8 mV), VSS 0.70 % (8.4 mV) at 130.96 mW; logic activity 0.10 assumed, typical corner, an estimate | r09 (VDD), r09 database with `make check-ir-bist` of c0f43b7 (VSS) |
 | Bond list and ball map against the pad ring | all pads | 76 pads, 76 bonded balls, 24 NC | r09 database, `make check-bond-list` |
 | Hand-off views equal to a fresh build | all | 7 of 7 | r09 database, sign-off rebuilt |
 | Die area | at most 7,191,200 um2 | 7,191,200 um2 | r09 sign-off goals |
@@ -120,7 +120,7 @@ beside a flow run).
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
 `signoff run signoff/cru_chip.toml` with every check, and then the project's
-own checks and their failing cases. It took 3 h 40 min on 8 threads (r09).
+own checks and their failing cases. It took 4 h 9 min on 8 threads (r09).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
