@@ -16,7 +16,9 @@ from a clean checkout of commit 17cbe99 with an empty build folder. The RTL
 has been frozen since commit 08a70f2. The commits between 17cbe99 and the
 release change no input of the flow, the ECO stage, the fill or the RTL.
 They add the committed views, the reports, the checks named in section 4
-and the documents, and they change the views' own code.
+and the documents, change the views' own code, and move ``make views``
+ahead of the sign-off command in ``make signoff``, so that the ``rebuilt``
+check finds the views it compares.
 
 The sign-off verdict of r09 is SIGNOFF OPEN, so the chip is not signed off.
 27 checks passed, and the one open item is a fault of the sign-off command
