@@ -25,8 +25,9 @@ the 54 bond-pad ports on TopMetal2, a fault of the command (a `tool:` row in
 
 The release commit follows 17cbe99 with the committed views, their
 `[[rebuilt]]` entries, the reports, two checks (the bond list, and the BIST
-IR drop on VSS) and the documents, and changes no input of the flow, the
-ECO stage or the fill. Those were run on r09's database at the later
+IR drop on VSS) and the documents, moves `make views` ahead of the sign-off
+command in `make signoff`, and changes no input of the flow, the ECO stage
+or the fill. Those were run on r09's database at the later
 commits; a whole sign-off run at the release commit was not made.
 
 RTL freeze: the RTL has been frozen at commit 08a70f2 (ACC_WIDTH = 28). The
@@ -165,6 +166,7 @@ SG13G2 kit (`$PDK_ROOT`), and Icarus Verilog for the scan and four-state
 simulations. Only `SIGNOFF PASS` from `signoff` counts as signed off. Its
 routing check counts the 54 signal ports, which lie on the kit's bond pads
 on TopMetal2, as signal nets above Metal5. That item stays open as a fault
-of the command (a `tool:` row in `signoff/pending`), and
+of the command (a `tool:` row in `signoff/pending`; signoff 1.6d, tried
+again on r09, counts the same 54), and
 `make check-signal-layers` stands in for it. The
 chip is one flat level, so the sign-off run of `cru_chip` is its flat timing.
