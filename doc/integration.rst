@@ -242,7 +242,7 @@ frauenfeld-cru Interface Specification, section 6.
 The same sequence runs at gate level in sign-off's gatesim check, as the
 testbench's ``bist`` run, on the final routed netlist and on the synthesis
 netlist, with cells from Liberty and no delays, from three random starts and
-from all ones. In r09 all eight runs passed: every bank passed with no
+from all ones. In r10 all eight runs passed: every bank passed with no
 fault, INJECT 0x55, 0xAA and each bank's bit alone gave exactly those banks
 in ``BIST_STATUS`` and raised ``bist_fail``, and ``BIST_CYCLES`` read 10,309
 cycles.
@@ -273,7 +273,7 @@ Chain  Scan in            Ball  Scan out            Ball
 5. Pull ``rst_n`` low, set ``test_mode`` low and release ``rst_n`` after at
    least 100 ns to return to functional use.
 
-In r09's final netlist the chains hold 1,760, 1,761, 1,760 and 1,761
+In r10's final netlist the chains hold 1,760, 1,761, 1,760 and 1,761
 flip-flops (0.06 % apart) with 5 lockup latches, and an alternating pattern
 shifted through each chain came out unchanged (``make scan-chains`` and
 ``make scan-shift``).
@@ -286,8 +286,12 @@ shifted through each chain came out unchanged (``make scan-chains`` and
 GDS into ``build/views``, and ``make signoff`` runs it ahead of the sign-off
 command. The small views are also committed in ``views/``, and sign-off's
 ``rebuilt`` check holds them equal to the ones just built. The files are
-listed below. Every Liberty file is timed with the ``func`` constraints
-without the board's driving cell, so each arc holds the chip's own delay.
+listed below; each is built in ``build/views/``, and the LEF, Liberty and
+SDC files are committed in ``views/`` as well. The files of release 1.0 come
+from run r10 at commit 5af9150, and the committed ones equal r10's build
+(sign-off's ``rebuilt`` check, 7 of 7). Every Liberty file is timed with the
+``func`` constraints without the board's driving cell, so each arc holds the
+chip's own delay.
 
 ==================================  ===============================  ===========================================
 File                                Corner or mode                   Use
@@ -318,7 +322,7 @@ generated from the same sign-off run.
 10 Power, decoupling and loads
 ==============================
 
-In r09 the core draws 52.66 mW at the typical corner in the testbench's
+In r10 the core draws 52.66 mW at the typical corner in the testbench's
 workload run (all channels in traffic), and an estimated 131 mW during BIST
 with every bank written each cycle (53.4 mW in the macros and 77.5 mW of
 logic at an assumed activity of 0.10). The static drop on the die is 0.29 %
@@ -339,7 +343,7 @@ Specification.
 11 Open items
 =============
 
-The chip is not signed off. The sign-off run of r09 gave SIGNOFF OPEN, with
+The chip is not signed off. The release run r10 gave SIGNOFF OPEN, with
 one open item: the sign-off command counts the 54 signal ports, which lie on
 the kit's bond pads on TopMetal2, as nets above the Metal5 routing limit.
 Every routed signal wire lies on Metal2 to Metal5. The figures of the

@@ -10,28 +10,26 @@ frauenfeld-cru 1.0 Release
 1 Release
 =========
 
-frauenfeld-cru 1.0 is the commit tagged ``v1.0``. Its layout is the one of
-run r09, ``make signoff SIGNOFF_ARGS=--record`` run once and uninterrupted
-from a clean checkout of commit 17cbe99 with an empty build folder. The RTL
-has been frozen since commit 08a70f2. The commits between 17cbe99 and the
-release change no input of the flow, the ECO stage, the fill or the RTL.
-They add the committed views, the reports, the checks named in section 4
-and the documents, change the views' own code, and move ``make views``
-ahead of the sign-off command in ``make signoff``, so that the ``rebuilt``
-check finds the views it compares.
+frauenfeld-cru 1.0 is commit 5af9150, tagged ``v1.0``. Its release run is
+r10: ``make signoff SIGNOFF_ARGS=--record`` run once and uninterrupted from
+a clean checkout of 5af9150 with an empty build folder, on 8 threads, in
+4 h 0 min. The RTL has been frozen since commit 08a70f2. r10 repeated the
+layout of r09 (commit 17cbe99), whose flow, ECO and fill inputs are the
+same: every figure of the layout in r10 equals r09's. The commits after
+5af9150 add only r10's record and the reports rebuilt from it.
 
-The sign-off verdict of r09 is SIGNOFF OPEN, so the chip is not signed off.
-27 checks passed, and the one open item is a fault of the sign-off command
-(section 3).
+The sign-off verdict of r10 is SIGNOFF OPEN, so the chip is not signed off.
+29 checks passed, the lock and rebuilt checks among them, and the one open
+item is a fault of the sign-off command (section 3).
 
 2 Figures
 =========
 
-The main figures of r09 are listed below. They are the sign-off command's
+The main figures of r10 are listed below. They are the sign-off command's
 unless another check is named.
 
 =============================================  ==============================================
-Figure                                         r09
+Figure                                         r10
 =============================================  ==============================================
 Setup, slow, func and bist / shift             +0.373 ns / +11.226 ns, TNS 0
 Hold, func / shift (worst corner, fast)        +0.030 ns / +0.030 ns
@@ -53,23 +51,26 @@ Mutants, all / control; coverage               28 of 30 / 20 of 20; lines 99.4 %
 3 Open items
 ============
 
-The items below stay open. No other check failed.
+The items below stay open. No other check failed in r10.
 
 ``cru_chip:routing:top_layer`` (``tool:``)
    The routing check counts the 54 signal ports as nets above Metal5,
    because each port lies on the kit's bond pad (``bondpad_70x70``) on
    TopMetal2, the only place where a wire-bond port can stand. Every routed
    signal wire is on Metal2 to Metal5. ``make check-signal-layers`` stands
-   in for the item: in r09, 46,339 routed nets lie on Metal5 and below, and
+   in for the item: in r10, 46,339 routed nets lie on Metal5 and below, and
    54 port shapes lie above it, all on bond pads. The check of signoff 1.6d
-   gives the same 54.
+   gives the same 54 in r10, as it did on r09's database.
 
-Release run at an earlier commit
-   r09 ran at 17cbe99, not at the release commit. The views, their
-   ``[[rebuilt]]`` entries, the reports and the documents came after it.
-   ``signoff run signoff/cru_chip.toml --only rebuilt`` passes the committed
-   views against ``make views`` on r09's database, and a whole sign-off run
-   at the release commit was not made.
+Known weaknesses, not sign-off items
+   Two mutants survive the bench (28 of 30 caught, at least 85 % needed):
+   the modem interface's hold-off after a soft reset and one bit of the
+   elastic store controller's rotation; the frauenfeld-cru Specification's
+   verification section gives why neither shows at the ports. The
+   global-route estimate of setup stays 0.33 ns above the extraction of the
+   routed base (+0.212 against -0.116 ns, r10's ECO stage), against an aim of
+   0.2 ns; the ECO stage repairs the difference. The timing report gives a
+   bound, not the exact figure, for input hold at ``spi_mosi``.
 
 Estimates
    The IR drop during BIST rests on an assumed logic activity of 0.10 at the
@@ -90,11 +91,11 @@ committed in ``views/``. To build them from a new checkout:
 
     make signoff SIGNOFF_ARGS=--record     # the flow, sign-off and the checks
     make views                             # again, from the final database
-    make timing-triage clock-report timing-report RUN=r09
-    make check-ir-bist check-em-dc-bist ir-report RUN=r09
+    make timing-triage clock-report timing-report RUN=r10
+    make check-ir-bist check-em-dc-bist ir-report RUN=r10
 
 The frauenfeld-cru Timing Report and the frauenfeld-cru IR Drop and
-Electromigration Report are generated from r09 by these targets. The bond
+Electromigration Report are generated from r10 by these targets. The bond
 list, BIST protocol and scan protocol are in the frauenfeld-cru Integration
 Notes and the frauenfeld-cru Interface Specification. ``make check-bond-list``
 holds the bond list and ball map to the pad ring of the final database.

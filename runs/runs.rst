@@ -13,7 +13,7 @@ is the worst of slow and fast. After routing it is the sign-off command's,
 on parasitics extracted from the layout. Area is the standard-cell area.
 All runs used 8 threads.
 
-The RTL is frozen at commit 08a70f2: r04 to r09 asked for no RTL change.
+The RTL is frozen at commit 08a70f2: r04 to r10 asked for no RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,14 @@ The RTL is frozen at commit 08a70f2: r04 to r09 asked for no RTL change.
      - router 0; DRC clean (Metal2 42.94 %); LVS clean
      - 874,354 (utilization 54.16 %)
      - r09_release.rst
+   * - r10
+     - RTL 08a70f2, make signoff from a clean checkout of the release commit 5af9150
+     - 28
+     - release run: every stage to the sealed GDS, whole sign-off run with --record: SIGNOFF OPEN (29 passed; lock and rebuilt pass); layout equal to r09's
+     - +0.373 / +0.373 / +11.23
+     - 0
+     - +0.030 (fast), removal +0.506 (fast)
+     - 0
+     - router 0; DRC clean (Metal2 42.94 %); LVS clean
+     - 874,354 (utilization 54.16 %)
+     - r10_release.rst

@@ -9,71 +9,67 @@ The core runs at 100 MHz. Configuration, counters and the memory BIST are
 reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 (76 pads), so the sign-off run of `cru_chip` is its flat timing.
 
-![Routed cru_chip, r09: the units in colour, the eight SRAMs (blue, with their Metal5 stripes) in two blocks with the bank logic in the channel between each pair, the NCO column on the east edge, the top-metal grid, clock buffers in pale yellow and the pad ring in grey (make routed-image)](runs/cru_chip_routed.png)
+![Routed cru_chip, r10: the units in colour, the eight SRAMs (blue, with their Metal5 stripes) in two blocks with the bank logic in the channel between each pair, the NCO column on the east edge, the top-metal grid, clock buffers in pale yellow and the pad ring in grey (make routed-image)](runs/cru_chip_routed.png)
 
 ## Status
 
-Release 1.0 (tag `v1.0`, `doc/release.rst`). The chip is not signed off:
-run r09, one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 17cbe99 with an empty build folder, gave SIGNOFF OPEN.
-27 checks passed, among them slack, clocks, electrical, drc, lvs, ir and
-gatesim in every mode and corner. The one open item, and the only thing
-that keeps the verdict from SIGNOFF PASS, is the routing check's count of
-the 54 bond-pad ports on TopMetal2, a fault of the command (a `tool:` row in
-`signoff/pending`, see Tools). The run's record is `runs/signoff.csv` and
-`runs/r09_release.rst`.
-
-The release commit follows 17cbe99 with the committed views, their
-`[[rebuilt]]` entries, the reports, two checks (the bond list, and the BIST
-IR drop on VSS) and the documents, moves `make views` ahead of the sign-off
-command in `make signoff`, and changes no input of the flow, the ECO stage
-or the fill. Those were run on r09's database at the later
-commits; a whole sign-off run at the release commit was not made.
+Release 1.0 is commit 5af9150 (tag `v1.0`, `doc/release.rst`). The chip is
+not signed off: run r10, one uninterrupted `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of the release commit with an empty build folder (8
+threads, 4 h 0 min), gave SIGNOFF OPEN. 29 checks passed, among them lock,
+rebuilt, slack, clocks, electrical, drc, lvs, ir and gatesim in every mode and
+corner. The one open item, and the only thing that keeps the verdict from
+SIGNOFF PASS, is the routing check's count of the 54 bond-pad ports on
+TopMetal2, a fault of the command (a `tool:` row in `signoff/pending`, see
+Tools). The run's record is `runs/signoff.csv` and `runs/r10_release.rst`.
+r10 repeated the layout of r09 (commit 17cbe99, the same flow inputs): every
+figure of the layout is the same. The commits after 5af9150 hold only the
+records and the reports of r10.
 
 RTL freeze: the RTL has been frozen at commit 08a70f2 (ACC_WIDTH = 28). The
-routed runs r04 to r09 asked for no RTL change, since their misses were met
+routed runs r04 to r10 asked for no RTL change, since their misses were met
 by the flow (buffering, repair margins, fill), and every later change is in
 the flow, the constraints, the bench and the checks.
 
-From the cell area of r09 (874,354 um2 of standard cells and 1,121,462 um2
+From the cell area of r10 (874,354 um2 of standard cells and 1,121,462 um2
 of macros) the core of 1,299.84 x 2,835 um gives 54.16 %, inside the 50 to
 56 % window, in the die outline of 2,020 x 3,560 um (die_area_um2 =
 7,191,200).
 
 ## Targets and results
 
-Figures come from r09 (`runs/runs.rst`, `runs/r09_release.rst`) unless the
-last column names a later check on r09's database.
+Figures come from r10 (`runs/runs.rst`, `runs/r10_release.rst`), the release
+run, at commit 5af9150.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | r09 bench, +test=workload |
-| BIST cycles, all eight banks | at most 12,000 | 10,309 | r09 bench, +test=bist |
-| Bench runs passing | all | 12 of 12; 24 of 24 at gate level (synthesis and final routed netlists, zero delay) | r09 bench, gatesim |
-| Bench time | at most 40 s, past which sign-off notes that gatesim and mutants slow down | 41 s in r09, beside the other checks; no note in the bench checks of 511f14b and c0f43b7 (CI) | r09 bench |
-| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 99.0 % | r09 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | r09 mutants |
-| Setup, every mode and corner | met | met: +0.373 ns (func and bist, slow), +11.226 ns (shift, slow), TNS 0 | r09 sign-off slack |
-| Hold, recovery and removal, every mode and corner | met | met: hold +0.030 ns (fast), removal +0.506 ns (fast) | r09 sign-off slack |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner | r09 sign-off electrical |
-| Clock pin slew at typical | at most 150 ps | 98.66 ps, 0 of 7,047 pins over | r09 sign-off clocks |
-| Core utilization | 50 to 56 % | 54.16 % (core 1,299.84 x 2,835 um) | r09, `make check-utilization` |
-| Scan chains | 4, within 5 % | 1,760 to 1,761 flops, 0.06 % spread, 5 lockup latches | r09, `make scan-chains` |
-| Control outputs known after reset (four-state) | all | all, netlist and RTL | r09, `make four-state` |
-| Read capture within 50 um of the pin edge | all banks | 26.5 to 42.7 um | r09, `make check-read-capture` |
-| Tributary data to clock skew into 10 pF | at most 2 ns | 1.260 ns slow, 0.685 ns fast (tributary 8) | r09, `make check-pair-skew` |
-| Scan shift through every chain | unchanged pattern out | every chain, 0 mismatches | r09, `make scan-shift` |
-| Router markers | none | none | r09 sign-off routing |
-| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (46,339 nets); the 54 ports on the kit's TopMetal2 bond pads | r09, `make check-signal-layers` |
-| LVS | clean | clean | r09 sign-off lvs |
-| DRC, density included | clean | clean; Metal2 42.94 %, worst 800 um window 30.39 % (Metal3 25.76 %) | r09 sign-off drc, `make density-map` |
-| Static IR drop, workload | at most 3 % | VDD 0.29 % (3.45 mV), VSS 0.22 % (2.66 mV) at 52.66 mW | r09 sign-off ir and power |
-| DC electromigration of the grid | at most the LEF's limits | worst 0.280 of the limit (workload), 0.656 (BIST) | r09, `make check-em-dc` |
-| Static IR drop during BIST, every bank written each cycle | at most 3 % | VDD 1.48 % (17.8 mV), VSS 0.70 % (8.4 mV) at 130.96 mW; logic activity 0.10 assumed, typical corner, an estimate | r09 (VDD), r09 database with `make check-ir-bist` of c0f43b7 (VSS) |
-| Bond list and ball map against the pad ring | all pads | 76 pads, 76 bonded balls, 24 NC | r09 database, `make check-bond-list` |
-| Hand-off views equal to a fresh build | all | 7 of 7 | r09 database, sign-off rebuilt |
-| Die area | at most 7,191,200 um2 | 7,191,200 um2 | r09 sign-off goals |
-| Cells at first synthesis | about 31,000 | 39,265 | r09 |
+| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | r10 bench, +test=workload |
+| BIST cycles, all eight banks | at most 12,000 | 10,309 | r10 bench, +test=bist |
+| Bench runs passing | all | 12 of 12; 24 of 24 at gate level (synthesis and final routed netlists, zero delay) | r10 bench, gatesim |
+| Bench time | at most 40 s, past which sign-off notes that gatesim and mutants slow down | 35.0 s, no note | r10 bench |
+| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 99.0 % | r10 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | r10 mutants |
+| Setup, every mode and corner | met | met: +0.373 ns (func and bist, slow), +11.226 ns (shift, slow), TNS 0 | r10 sign-off slack |
+| Hold, recovery and removal, every mode and corner | met | met: hold +0.030 ns (fast), removal +0.506 ns (fast) | r10 sign-off slack |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner | r10 sign-off electrical |
+| Clock pin slew at typical | at most 150 ps | 98.66 ps, 0 of 7,047 pins over | r10 sign-off clocks |
+| Core utilization | 50 to 56 % | 54.16 % (core 1,299.84 x 2,835 um) | r10, `make check-utilization` |
+| Scan chains | 4, within 5 % | 1,760 to 1,761 flops, 0.06 % spread, 5 lockup latches | r10, `make scan-chains` |
+| Control outputs known after reset (four-state) | all | all, netlist and RTL | r10, `make four-state` |
+| Read capture within 50 um of the pin edge | all banks | 26.5 to 42.7 um | r10, `make check-read-capture` |
+| Tributary data to clock skew into 10 pF | at most 2 ns | 1.260 ns slow, 0.685 ns fast (tributary 8) | r10, `make check-pair-skew` |
+| Scan shift through every chain | unchanged pattern out | every chain, 0 mismatches | r10, `make scan-shift` |
+| Router markers | none | none | r10 sign-off routing |
+| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (46,339 nets); the 54 ports on the kit's TopMetal2 bond pads | r10, `make check-signal-layers` |
+| LVS | clean | clean | r10 sign-off lvs |
+| DRC, density included | clean | clean; Metal2 42.94 %, worst 800 um window 30.39 % (Metal3 25.76 %) | r10 sign-off drc, `make density-map` on r10's GDS |
+| Static IR drop, workload | at most 3 % | VDD 0.29 % (3.45 mV), VSS 0.22 % (2.66 mV) at 52.66 mW | r10 sign-off ir and power |
+| DC electromigration of the grid | at most the LEF's limits | worst 0.280 of the limit (workload), 0.656 (BIST) | r10, `make check-em-dc` |
+| Static IR drop during BIST, every bank written each cycle | at most 3 % | VDD 1.48 % (17.8 mV), VSS 0.70 % (8.4 mV) at 130.96 mW; logic activity 0.10 assumed, typical corner, an estimate | r10, `make check-ir-bist` |
+| Bond list and ball map against the pad ring | all pads | 76 pads, 76 bonded balls, 24 NC | r10, `make check-bond-list` |
+| Hand-off views equal to a fresh build | all | 7 of 7 | r10 sign-off rebuilt |
+| Die area | at most 7,191,200 um2 | 7,191,200 um2 | r10 sign-off goals |
+| Cells at first synthesis | about 31,000 | 39,265 | r10 |
 
 ## What is closed and what is open
 
@@ -84,21 +80,20 @@ through detailed routing, an ECO stage, the seal ring and metal fill to the
 GDS, with the designed floorplan, pad ring, power grid, pin-edge regions and
 stitched scan chains. The hand-off views, the timing report
 (`doc/timing_report.rst`) and the IR drop report (`doc/ir_report.rst`) are
-generated from r09. The project's own checks are written, each with a
-failing case, and pass on r09. BIST at gate level: sign-off's gatesim ran
-the testbench's `bist` run on r09's final routed netlist and its synthesis
+generated from r10. The project's own checks are written, each with a
+failing case, and pass on r10. BIST at gate level: sign-off's gatesim ran
+the testbench's `bist` run on r10's final routed netlist and its synthesis
 netlist (zero delay, cells from Liberty, three random starts and all ones),
 and all eight runs passed, with all eight banks passing, each bank's
 injected failure reported in `BIST_STATUS` over SPI and on `bist_fail`, and
 10,309 cycles.
 
-Open: the routing check's `tool:` row (above), and the release run's commit
-(r09 ran at 17cbe99, before the views and reports were committed). The
-global-route estimate of setup is still 0.33 ns above the extraction of the
+Open: the routing check's `tool:` row (above). The global-route estimate
+of setup is still 0.33 ns above the extraction of the
 routed base (+0.212 against -0.116 ns), against an aim of 0.2 ns, and the
-ECO stage repairs the difference. The bench took 41 s in r09, 1 s over the
-40 s that sign-off notes, with the other checks running beside it (2.92
-million core cycles). Two mutants stay survivors, with the
+ECO stage repairs the difference. The bench took 35.0 s in r10 (2.92
+million core cycles); r09 had noted 41 s, 1 s over the 40 s that sign-off
+notes, with the other checks running beside it. Two mutants stay survivors, with the
 reasons in the specification's verification section.
 
 ## Use
@@ -121,7 +116,7 @@ beside a flow run).
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
 `signoff run signoff/cru_chip.toml` with every check, and then the project's
-own checks and their failing cases. It took 4 h 9 min on 8 threads (r09).
+own checks and their failing cases. It took 4 h 0 min on 8 threads (r10).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
@@ -167,6 +162,6 @@ simulations. Only `SIGNOFF PASS` from `signoff` counts as signed off. Its
 routing check counts the 54 signal ports, which lie on the kit's bond pads
 on TopMetal2, as signal nets above Metal5. That item stays open as a fault
 of the command (a `tool:` row in `signoff/pending`; signoff 1.6d, tried
-again on r09, counts the same 54), and
+again on r09's database and in r10, counts the same 54), and
 `make check-signal-layers` stands in for it. The
 chip is one flat level, so the sign-off run of `cru_chip` is its flat timing.
