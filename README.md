@@ -109,9 +109,9 @@ constraints on the placed design, the floorplan and scan check
 `scripts/check_floorplan.py`, which also holds every supply pad 1 um clear of
 its neighbours with an I/O filler between, and that check's failing cases)
 runs `signoff run --early` on the placed database, and shows that the timing
-triage fails on its bad inputs (`make test-timing-triage`). It took 18 to 33
-minutes, depending on the machine's load (22.8 minutes at commit c0f43b7,
-beside a flow run).
+triage fails on its bad inputs (`make test-timing-triage`). It took 16 to
+33 minutes, depending on the machine's load (17.3 minutes at commit dbd8a58
+on an idle machine, 22.8 minutes at c0f43b7 beside a flow run).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
