@@ -13,6 +13,7 @@
     "rtl/dpll.sv",
     "rtl/nco_slice.sv",
     "rtl/spi_slave.sv",
+    "rtl/rev_id.sv",
     "rtl/reg_file.sv",
     "rtl/bist_ctrl.sv",
     "rtl/cru_core.sv",

@@ -350,7 +350,7 @@ The registers are listed below and detailed in section 5.2.
    * - 0x00
      - ``ID``
      - RO
-     - chip identifier
+     - chip identifier and revision
    * - 0x01
      - ``CONTROL``
      - RW
@@ -431,7 +431,8 @@ The registers are listed below and detailed in section 5.2.
 5.2 Register fields
 -------------------
 
-``ID`` (0x00) identifies the chip with the field below.
+``ID`` (0x00) identifies the chip and its revision with the fields below.
+Revision 1.1 reads 0x4352_0100. Revision 1.0 read 0x4352_0001.
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +443,21 @@ The registers are listed below and detailed in section 5.2.
      - Access
      - Reset
      - Description
-   * - 31:0
+   * - 31:16
      - ID
      - RO
-     - 0x4352_0001
+     - 0x4352
      - chip identifier
+   * - 15:8
+     - BASE_REVISION
+     - RO
+     - 0x01
+     - base-layer revision
+   * - 7:0
+     - METAL_REVISION
+     - RO
+     - 0x00
+     - metal revision
 
 ``CONTROL`` (0x01) holds the soft reset of the modem interface.
 
@@ -464,6 +475,26 @@ The registers are listed below and detailed in section 5.2.
      - RW
      - 0
      - 1 holds the modem interface, its FIFO and the deframer in reset
+
+The ECO rehearsal build, made with the Verilog define ``CRU_ECO_REHEARSAL``,
+adds the bit below and reads ``ID`` as 0x4352_0101. It serves only to
+rehearse a metal-only ECO and is not part of the product, in which bit 1
+reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 18 42
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 1
+     - SCRATCH
+     - RW
+     - 0
+     - no function, read back as written, ECO rehearsal build only
 
 ``CH_ENABLE`` (0x02) enables the channels. A disabled channel behaves as a
 channel in reset.

@@ -44,8 +44,13 @@ FREQ         = 0x20
 FREQ_HI      = 0x30
 FILL         = 0x40
 
-ID_VALUE     = 0x43520001
+ID_VALUE     = 0x43520100     # chip 0x4352, base layer 0x01, metal 0x00
 LOOP_RESET   = 0x0005140A
+
+# ECO rehearsal build (CRU_ECO_REHEARSAL)
+ID_REHEARSAL = 0x43520101
+MODEM_RESET  = 1 << 0
+SCRATCH      = 1 << 1
 
 # ============================================================================
 # Case file layout (32-bit words for $readmemh)
@@ -72,6 +77,9 @@ FLAG_BYTES   = 1 << 8         # print FIGURE modem_bytes_per_clock from this rea
 FLAG_BIST    = 1 << 9         # this write starts BIST: measure bist_cycles
 FLAG_SAME    = 1 << 10        # must equal the previous read of the same address
 FLAG_DELTA   = 1 << 11        # low..high bound the increase since the previous read
+FLAG_PRODUCT = 1 << 12        # only the product build makes this operation or action
+FLAG_ECO     = 1 << 13        # only the ECO rehearsal build makes this operation or action
+BUILDS       = FLAG_PRODUCT | FLAG_ECO
 
 # Actions
 ACT_RESET    = 1              # rst_n low 1 ns after the edge, for param ns
@@ -146,9 +154,71 @@ class Case:
     def action(self, edge, kind, param=0, extra=0):
         self.actions.append((edge, kind, param, extra))
 
+    def builds(self):
+        """Operations and actions, each read of ID or CONTROL split where the two builds answer it differently.
+
+        The product expectation is the one given. In the ECO rehearsal build ID reads ID_REHEARSAL and
+        SCRATCH holds bit 1 of the last CONTROL write since rst_n. A read that already names its build
+        is kept, once its expectation agrees with this."""
+        resets = sorted(edge for edge, kind, _, _ in self.actions if kind in (ACT_RESET, ACT_TEST))
+        writes = sorted((access(op[0], True), op[3] >> 1 & 1, op[0]) for op in self.ops
+                        if op[1] == OP_WRITE and op[2] == CONTROL)
+        for effect, _, start in writes:
+            if any(start <= reset <= effect + model.ACCESS_LATE for reset in resets):
+                raise ValueError(f"{self.name}: rst_n meets the CONTROL write at edge {start}")
+
+        def scratch(edge):
+            since = max((reset for reset in resets if reset < edge), default=-1)
+            held = [bit for effect, bit, _ in writes if since < effect < edge]
+            return held[-1] if held else 0
+
+        def answers(address, low, high, mask, flags, sample, what):
+            if address == ID:
+                product = ID_VALUE & mask
+            else:
+                product = low & ~SCRATCH
+            rehearsal = ID_REHEARSAL & mask if address == ID else (product | scratch(sample) * SCRATCH) & mask
+            expected = rehearsal if flags & FLAG_ECO else product
+            if low != high or low != expected:
+                build = "ECO rehearsal" if flags & FLAG_ECO else "product"
+                raise ValueError(f"{self.name}: {what} expects 0x{low:08x}, the {build} build reads 0x{expected:08x}")
+            return product, rehearsal
+
+        ops = []
+        for op in self.ops:
+            start, kind, address, mask, low, high, flags, hold = op
+            if kind != OP_READ or address not in (ID, CONTROL):
+                ops.append(op)
+                continue
+            what = f"read 0x{address:02x} at edge {start}"
+            product, rehearsal = answers(address, low, high, mask, flags, access(start, False), what)
+            if flags & BUILDS or product == rehearsal:
+                ops.append(op)
+            else:
+                ops.append((start, kind, address, mask, product, product, flags | FLAG_PRODUCT, hold))
+                ops.append((start, kind, address, mask, rehearsal, rehearsal, flags | FLAG_ECO, hold))
+        actions = []
+        for action in self.actions:
+            edge, kind, address, value = action
+            if kind != ACT_TEST or address not in (ID, CONTROL):
+                actions.append(action)
+                continue
+            what = f"test mode read 0x{address:02x} at edge {edge}"
+            product, rehearsal = answers(address, value, value, 0xFFFFFFFF, 0, edge + 1, what)
+            if product == rehearsal:
+                actions.append(action)
+            else:
+                actions.append((edge, FLAG_PRODUCT << 16 | kind, address, product))
+                actions.append((edge, FLAG_ECO << 16 | kind, address, rehearsal))
+        return ops, actions
+
     def words(self):
-        ops = sorted(self.ops, key=lambda op: op[0])
+        ops, actions = self.builds()
+        ops.sort(key=lambda op: op[0])
         for before, after in zip(ops, ops[1:]):
+            # The two builds' variants of one read share its slot
+            if before[0] == after[0] and {before[6] & BUILDS, after[6] & BUILDS} == {FLAG_PRODUCT, FLAG_ECO}:
+                continue
             edges = {OP_WRITE: 40, OP_READ: 48}.get(before[1], 0) + (before[6] & 0xFF)
             if after[0] < before[0] + busy_edges(edges, before[7] or 50):
                 raise ValueError(f"{self.name}: SPI operations overlap at edge {after[0]}")
@@ -160,7 +230,7 @@ class Case:
             for before, after in zip(own, own[1:]):
                 if after[1] <= before[2]:
                     raise ValueError(f"{self.name}: windows of channel {channel} overlap at edge {after[1]}")
-        actions = sorted(self.actions)
+        actions.sort()
         frame_base = HEADER_WORDS
         op_base = frame_base + FRAME_WORDS * len(self.frames)
         window_base = op_base + OP_WORDS * len(ops)
@@ -194,15 +264,22 @@ class Case:
         action_words = []
         for edge, kind, param, extra in actions:
             action_words += [edge, kind, param, extra]
+        kind = "{flags, kind}" if any(action[1] >> 16 for action in actions) else "kind"
         last = "count or value" if any(action[3] for action in actions) else "0"
-        sections.append((f"actions: edge, kind, parameter, {last}", action_words))
+        sections.append((f"actions: edge, {kind}, parameter, {last}", action_words))
         return sections
 
     def text(self):
+        sections = self.words()
+        ops, actions = self.builds()
+        notes = list(self.notes)
+        if any(item[6] & BUILDS for item in ops) or any(item[1] >> 16 for item in actions):
+            notes.append("each read of CONTROL or ID that the builds answer differently is made twice in one slot,"
+                         " once for each build")
         lines = [f"// Generated by {COMMAND} (case {self.name}); do not edit",
                  f"// {self.title}"]
-        lines += [f"// {note}" for note in self.notes]
-        for title, words in self.words():
+        lines += [f"// {note}" for note in notes]
+        for title, words in sections:
             lines.append(f"// {title}")
             for index in range(0, len(words), 8):
                 lines.append(" ".join(f"{word & 0xFFFFFFFF:08x}" for word in words[index:index + 8]))
@@ -592,7 +669,7 @@ def access(start, write):
 
 def spi():
     case = Case("spi", "register access: reset values, read-back, clear on read, short transfers, spi_cs_n timing, "
-                "a read in test mode")
+                "SCRATCH of the ECO rehearsal build, a read in test mode")
     nominal_e1 = model.nominal_word(False)
     edge = 200
     for address, value in [(ID, ID_VALUE), (CONTROL, 0), (CH_ENABLE, 0xFFFF), (CH_RESET, 0), (CH_TYPE, 0),
@@ -607,6 +684,36 @@ def spi():
     for data, hold_write, hold_read in [(0xFFFFFFFF, 40, 40), (0, 10000, 10000), (1, 10000, 40), (0, 40, 10000)]:
         edge = case.write(edge, CONTROL, data, hold=hold_write)
         edge = case.read(edge, CONTROL, data & 1, hold=hold_read)
+
+    # SCRATCH set and cleared beside MODEM_RESET. The product reads CONTROL bit 1 as 0, and
+    # Case.builds adds the rehearsal build's value of each read.
+    for data in (SCRATCH, SCRATCH | MODEM_RESET, MODEM_RESET, SCRATCH, 0):
+        edge = case.write(edge, CONTROL, data)
+        edge = case.read(edge, CONTROL, data & MODEM_RESET)
+
+    # SCRATCH through writes to the addresses one bit away from CONTROL and to CH_ENABLE, with bit 1
+    # the opposite of SCRATCH, before CH_ENABLE is restored. CH_RESET and IRQ_ENABLE take bit 1 clear
+    # only, which leaves channel 1 running and its interrupt masked.
+    for scratch, others in [(SCRATCH, [(ID, 0xFFFFFFFD), (CH_RESET, 0), (START_FILL, 0xFD), (IRQ_ENABLE, 0),
+                                       (SLIP_COUNT + 1, 0xFFFFFFFD), (FREQ + 1, 0xFFFFFFFD), (FILL + 1, 0xFFFFFFFD),
+                                       (CH_ENABLE, 0xFFFD), (CH_ENABLE, 0xFFFF)]),
+                            (0, [(ID, 0xFFFFFFFF), (START_FILL, 0x82), (SLIP_COUNT + 1, 0xFFFFFFFF),
+                                 (FREQ + 1, 0xFFFFFFFF), (FILL + 1, 0xFFFFFFFF), (CH_ENABLE, 0xFFFF)])]:
+        edge = case.write(edge, CONTROL, scratch)
+        for address, data in others:
+            edge = case.write(edge, address, data)
+            edge = case.read(edge, CONTROL, 0)
+    edge = case.write(edge, START_FILL, 128)
+
+    # rst_n at its minimum length clears SCRATCH, and the first write after it sets it again
+    edge = case.write(edge, CONTROL, SCRATCH)
+    edge = case.read(edge, CONTROL, 0)
+    reset_pulse(case, edge)
+    edge = case.read(edge + 20, CONTROL, 0)
+    edge = case.read(edge, ID, ID_VALUE)
+    edge = case.write(edge, CONTROL, SCRATCH)
+    edge = case.read(edge, CONTROL, 0)
+    edge = case.write(edge, CONTROL, 0)
 
     # Field widths and read-only registers
     for address, data, value in [(CH_TYPE, 0xFFFFFFFF, 0xFFFF), (CH_TYPE, 0xA5A55A5A, 0x5A5A), (CH_TYPE, 0, 0),
@@ -1737,7 +1844,61 @@ def meeting():
     return case
 
 
-CASE_BUILDERS = [workload, ppm_plus, ppm_minus, bist, lof, spi, just, resets, slips, modem, meeting, clamp]
+def rehearsal():
+    case = Case("rehearsal", "SCRATCH in CONTROL and ID of the ECO rehearsal build, and their values in the product")
+
+    def both(start, address, value, product):
+        if value == product:
+            return case.read(start, address, value)
+        case.read(start, address, product, flags=FLAG_PRODUCT)
+        return case.read(start, address, value, flags=FLAG_ECO)
+
+    def control(start, value):
+        return both(start, CONTROL, value, value & ~SCRATCH)
+
+    # Reset values
+    edge = both(200, ID, ID_REHEARSAL, ID_VALUE)
+    edge = control(edge, 0)
+
+    # SCRATCH set and cleared, with MODEM_RESET set and cleared beside it
+    writes = [SCRATCH, SCRATCH | MODEM_RESET, MODEM_RESET, SCRATCH | MODEM_RESET, SCRATCH, 0, 0xFFFFFFFF, 0xFFFFFFFC]
+    for data in writes:
+        edge = case.write(edge, CONTROL, data)
+        edge = control(edge, data & (SCRATCH | MODEM_RESET))
+
+    # Writes to other addresses, every address one bit away from CONTROL among them, with bit 1 the
+    # opposite of SCRATCH. Bit 1 of CH_RESET, CH_TYPE and IRQ_ENABLE would reset, retype or unmask
+    # channel 1, so those registers are written with 0 only.
+    cleared = [(ID, 0xFFFFFFFF), (START_FILL, 130), (SLIP_COUNT + 1, 0xFFFFFFFF), (FREQ + 1, 0xFFFFFFFF),
+               (FILL + 1, 0xFFFFFFFF), (CH_ENABLE, 0xFFFF), (LOOP, LOOP_RESET), (BIST_CONTROL, 0x0202),
+               (IRQ_STATUS, 0xFFFFFFFF), (FREQ_HI, 0xFFFFFFFF), (0x7F, 0xFFFFFFFF)]
+    held = [(ID, 0xFFFFFFFD), (CH_RESET, 0), (START_FILL, 128), (IRQ_ENABLE, 0), (SLIP_COUNT + 1, 0xFFFFFFFD),
+            (FREQ + 1, 0xFFFFFFFD), (FILL + 1, 0xFFFFFFFD), (CH_TYPE, 0), (BIST_CONTROL, 0),
+            (IRQ_STATUS, 0xFFFFFFFD), (FREQ_HI, 0xFFFFFFFD), (0x7F, 0xFFFFFFFD)]
+    for scratch, others in [(0, cleared), (SCRATCH, held)]:
+        edge = case.write(edge, CONTROL, scratch)
+        edge = control(edge, scratch)
+        for address, data in others:
+            edge = case.write(edge, address, data)
+            edge = control(edge, scratch)
+        edge = both(edge, ID, ID_REHEARSAL, ID_VALUE)
+
+    # rst_n at its minimum length clears SCRATCH and MODEM_RESET
+    edge = case.write(edge, CONTROL, SCRATCH | MODEM_RESET)
+    edge = control(edge, SCRATCH | MODEM_RESET)
+    reset_pulse(case, edge)
+    edge = control(edge + 20, 0)
+    edge = both(edge, ID, ID_REHEARSAL, ID_VALUE)
+    edge = case.write(edge, CONTROL, SCRATCH)
+    edge = control(edge, SCRATCH)
+    case.end_edge = edge + 100
+    case.note("CONTROL written with " + ", ".join(f"0x{data:x}" for data in writes)
+              + f", then {len(cleared)} writes elsewhere with SCRATCH clear and {len(held)} with it set,"
+              " then rst_n for 100 ns with SCRATCH and MODEM_RESET set")
+    return case
+
+
+CASE_BUILDERS = [workload, ppm_plus, ppm_minus, bist, lof, spi, just, resets, slips, modem, meeting, clamp, rehearsal]
 
 
 def main():

@@ -72,7 +72,14 @@ module reg_file #(
     localparam logic [6:0]  ADDR_FREQ_HI      = 7'h30;
     localparam logic [2:0]  PAGE_FILL         = 3'h4;
 
-    localparam logic [31:0] ID_VALUE          = 32'h4352_0001;
+    localparam logic [15:0] ID_PART           = 16'h4352;
+
+    // ID[15:8] base revision, ID[7:0] metal revision
+    logic [15:0] revision;
+
+    rev_id u_rev (
+        .revision (revision)
+    );
 
     // ------------------------------------------------------------------------
     // Access decode
@@ -147,6 +154,23 @@ module reg_file #(
             endcase
         end
     end
+
+`ifdef CRU_ECO_REHEARSAL
+    // The metal-only ECO rehearsal's scratch bit, CONTROL[1]
+    logic scratch_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scratch_q <= 1'b0;
+        end else if (write_strobe & (acc_addr == ADDR_CONTROL)) begin
+            scratch_q <= acc_wdata[1];
+        end
+    end
+`else
+    logic scratch_q;
+
+    assign scratch_q = 1'b0;
+`endif
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -305,8 +329,8 @@ module reg_file #(
         case (page)
             3'h0: begin
                 case (acc_addr[3:0])
-                    ADDR_ID[3:0]:           acc_rdata = ID_VALUE;
-                    ADDR_CONTROL[3:0]:      acc_rdata = {31'd0, modem_reset_q};
+                    ADDR_ID[3:0]:           acc_rdata = {ID_PART, revision};
+                    ADDR_CONTROL[3:0]:      acc_rdata = {30'd0, scratch_q, modem_reset_q};
                     ADDR_CH_ENABLE[3:0]:    acc_rdata = {16'd0, ch_enable_q};
                     ADDR_CH_RESET[3:0]:     acc_rdata = {16'd0, ch_reset_q};
                     ADDR_CH_TYPE[3:0]:      acc_rdata = {16'd0, ch_type_q};

@@ -27,6 +27,8 @@ module cru_tb;
     localparam int FLAG_BIST    = 1 << 9;
     localparam int FLAG_SAME    = 1 << 10;
     localparam int FLAG_DELTA   = 1 << 11;
+    localparam int FLAG_PRODUCT = 1 << 12;
+    localparam int FLAG_ECO     = 1 << 13;
 
     // Actions
     localparam int ACT_RESET    = 1;
@@ -41,6 +43,13 @@ module cru_tb;
 
     localparam int BIST_LIMIT   = 12000;
     localparam int RATE_BITS    = 64;
+
+    // Build under test
+`ifdef CRU_ECO_REHEARSAL
+    localparam bit REHEARSAL    = 1'b1;
+`else
+    localparam bit REHEARSAL    = 1'b0;
+`endif
 
     // ------------------------------------------------------------------------
     // Chip
@@ -88,6 +97,7 @@ module cru_tb;
     // ------------------------------------------------------------------------
     logic [31:0] case_words [CASE_WORDS];
     string       test_name;
+    string       build_name;
     int          errors;
     real         period_ns;
     longint      edge_count;
@@ -435,6 +445,10 @@ module cru_tb;
             flags = control[31:16];
             data = case_words[base + 2];
             hold = (case_words[base + 5] == 0) ? 50 : case_words[base + 5];
+            // Reads answered for the other build
+            if ((flags & (REHEARSAL ? FLAG_PRODUCT : FLAG_ECO)) != 0) begin
+                continue;
+            end
             wait_edge(start, $sformatf("SPI operation %0d", op));
             #2;
             case (kind)
@@ -596,6 +610,7 @@ module cru_tb;
     initial begin : actions
         int base;
         int kind;
+        int flags;
         int parameter_value;
 
         // rst_n falls 1 ns into the run, so that asynchronous resets see an
@@ -610,8 +625,13 @@ module cru_tb;
         rst_n = 1'b1;
         for (int a = 0; a < int'(header(7)); a++) begin
             base = header(8) + a * ACTION_WORDS;
-            kind = case_words[base + 1];
+            kind = case_words[base + 1][15:0];
+            flags = case_words[base + 1][31:16];
             parameter_value = case_words[base + 2];
+            // Reads answered for the other build
+            if ((flags & (REHEARSAL ? FLAG_PRODUCT : FLAG_ECO)) != 0) begin
+                continue;
+            end
             wait_edge(case_words[base], $sformatf("action %0d", a));
             #1;
             case (kind)
@@ -843,10 +863,15 @@ module cru_tb;
             $display("BENCH FAIL");
             $finish;
         end
+        if (REHEARSAL) begin
+            build_name = "ECO rehearsal";
+        end else begin
+            build_name = "product";
+        end
         channel_types = header(11);
         end_edge = header(10);
-        $display("test %s: %0d frames, %0d SPI operations, %0d windows, %0d actions, %0d core cycles", test_name,
-                 header(1), header(3), header(5), header(7), end_edge);
+        $display("test %s: %0d frames, %0d SPI operations, %0d windows, %0d actions, %0d core cycles, %s build",
+                 test_name, header(1), header(3), header(5), header(7), end_edge, build_name);
         started = 1;
         checker_enable = 1'b1;
         wait_edge(end_edge, "end of the case");
