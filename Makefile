@@ -126,7 +126,8 @@ check-floorplan:
 	@test -f $(PLACED) || { echo "check-floorplan: no placed database $(PLACED)"; exit 1; }
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(PLACED)
 
-# The check must fail on settings whose row 2 keeps its pins away from channel 1
+# The check must fail on settings whose row 2 keeps its pins away from channel 1,
+# on a pad against a supply pad, and on a damaged spare group and revision pairs
 test-floorplan-check:
 	@test -f $(PLACED) || { echo "test-floorplan-check: no placed database $(PLACED)"; exit 1; }
 	@passed=0; failed=0; \
@@ -152,7 +153,22 @@ test-floorplan-check:
 	    echo "test-floorplan-check: abutting pad case failed for another reason"; \
 	    tail -5 $(REPORTS)/floorplan_abut_supply.log; failed=$$((failed + 1)); \
 	fi; \
-	rm -f $(RESULTS)/abut_supply.odb; \
+	if ! $(OPENROAD) -python -exit tests/floorplan/break_spares.py --odb $(PLACED) \
+	        --out $(RESULTS)/break_spares.odb > $(REPORTS)/floorplan_break_spares.log 2>&1; then \
+	    echo "test-floorplan-check: cannot write the damaged spare case"; cat $(REPORTS)/floorplan_break_spares.log; \
+	    failed=$$((failed + 1)); \
+	elif $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(RESULTS)/break_spares.odb \
+	        >> $(REPORTS)/floorplan_break_spares.log 2>&1; then \
+	    echo "test-floorplan-check: the check passed a damaged spare group and revision pairs"; failed=$$((failed + 1)); \
+	elif grep -q "^FAIL  spare group cells and masters: group 3:" $(REPORTS)/floorplan_break_spares.log && \
+	     grep -q "^FAIL  16 revision pairs: bit 5: pair not abutting" $(REPORTS)/floorplan_break_spares.log && \
+	     grep -q "^FAIL  revision field reads 0x0100: 0x0000" $(REPORTS)/floorplan_break_spares.log; then \
+	    echo "test-floorplan-check: damaged spare group and revision pairs caught"; passed=$$((passed + 1)); \
+	else \
+	    echo "test-floorplan-check: damaged spare case failed for another reason"; \
+	    grep "^FAIL" $(REPORTS)/floorplan_break_spares.log | head -5; failed=$$((failed + 1)); \
+	fi; \
+	rm -f $(RESULTS)/abut_supply.odb $(RESULTS)/break_spares.odb; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Through placement, held to the constraints and the floorplan

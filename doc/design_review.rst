@@ -192,3 +192,86 @@ The RTL assertions and the port assertion run in every test.
        A stuck mask bit was shown caught in a unit simulation of the collar.
        Sign-off's gate-level simulation ran +test=bist on the synthesized
        netlist and the routed ECO netlist of r07 and passed.
+
+2 Revision 1.1 findings
+=======================
+
+Revision 1.1 adds spare cell groups, a metal-programmable revision field and
+a metal-only ECO stage to the 1.0 design. That plan was read against the
+as-built 1.0 design in one round before any work on it. Its findings carry
+the numbers R11 to R15 of that round, shown here as 1.1-R11 to 1.1-R15 to set
+them apart from the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.1-R11
+     - Revision pairs instantiated in the RTL reach the floorplan step, where
+       dead-logic removal deletes the open half of each pair and tie-fanout
+       repair replaces the other with a new tie at its load. The base then
+       holds 16 single ties, and a revision bump needs a cell that is gone.
+       Spare groups written into the pad script meet the same steps, and
+       buffer removal deletes the spare ``buf_4``.
+     - high
+     - Flow hooks create the pairs after floorplanning and the groups after
+       global placement, FIXED and dont_touch. The revision nets and their
+       drivers are held dont_touch through floorplanning. Spare flops stay
+       free, since the clock tree builder stops on a dont_touch flop.
+     - ``make check-floorplan-routed`` counts every group's cells with their
+       masters, ties and places, and the 16 abutting pairs with the value
+       they drive, in the routed database. ``make test-floorplan-routed``
+       and ``make test-floorplan-check`` show it failing on a group without
+       a NAND gate, a pair pulled apart and a bit moved to its other tie.
+   * - 1.1-R12
+     - Detailed routing a few nets on a routed database also reroutes
+       neighbours and clock trunks, whatever their wire type or dont_touch.
+       A one-bit revision flip then rewrites wiring on Metal2 to Metal5 and
+       on the trunks, where fast-corner hold has 0.030 ns to spare and
+       nothing may be added to repair it.
+     - high
+     - Unchanged nets are held as special wiring in a scratch session from
+       the DEF, only changed nets are routed, and their wiring is spliced
+       into the patched database.
+     - Sign-off's frozen check on the rehearsal database with the clock
+       tree and the held layers, and its timing in every mode and corner
+   * - 1.1-R13
+     - Metal-only checks of the project's own, which compare instance lists
+       and take an XOR of the layers below Metal1, copy sign-off's frozen
+       check and pass a change that reroutes a clock or touches Metal3 and
+       above.
+     - medium
+     - The project writes neither. The rehearsal's sign-off configuration
+       holds a frozen table (start at the 1.1 database, base layers, clock
+       tree, held layers, used spares as exceptions with a reason), and its
+       equivalence check compares the ECO netlist with the resynthesized
+       changed RTL.
+     - The rehearsal's sign-off run
+   * - 1.1-R14
+     - A square grid at 100 um pitch over the 2.47 mm2 logic area needs
+       about 250 groups of 188.7 um2, 5.3 % of the 1.0 cell area, which with
+       new clock buffers leaves little room under the 56 % ceiling.
+     - medium
+     - A staggered grid, whose points are every other point of a grid of at
+       most 100 um steps. The macro field's edges need more groups than a
+       tiling of the logic area alone: r11 placed 179 groups of 203 um2
+       (36,375 um2, 4.0 % of the cell area) at 55.41 % utilization.
+     - ``make check-utilization`` prints the group count and the spare area
+       with the utilization
+   * - 1.1-R15
+     - Every spare flop was on ``core_clk``. A fix in ``modem_if`` or
+       ``spi_slave`` needs a flop on ``modem_clk`` or ``spi_sclk``, and
+       rewiring a spare's clock pin leaves it inside a core chain segment
+       with no lockup latch, where shift hold has 0.030 ns to spare at fast.
+     - medium
+     - Groups in the area of ``modem_if`` hold a ``modem_clk`` flop and those
+       in the area of ``spi_slave`` an ``spi_sclk`` flop. The stitcher puts
+       them in their clock's segment with lockup latches at each change.
+     - The chain check of ``make check-floorplan-routed`` (ports, balance
+       within 5 %, a lockup latch at each clock change, spare flops on all
+       three clocks) and ``make scan-shift`` on the 1.1 netlist

@@ -1187,8 +1187,8 @@ the testbench measures the count as ``FIGURE bist_cycles``.
 11.1 Chains
 -----------
 
-Every flop is a muxed-D scan flop on one of four chains, and the chain
-lengths are balanced within 5%. Chains are stitched by placement, with a
+Every flop is a muxed-D scan flop on one of four chains, the spare flops of
+section 12.5 too, and the chain lengths are balanced within 5%. Chains are stitched by placement, with a
 lockup latch, transparent while its clock is low, wherever a chain passes from
 one clock tree to another. No chain ends on the first stage of a synchronizer.
 Each chain enters on a west modem data pad and leaves on an east tributary data
@@ -1362,7 +1362,10 @@ The units are placed in the regions below.
      - south of row 4
      - nets from the south pads and buffering, and holds no unit
 
-Only the bank, slice and strip registers are held to regions. The
+The bank regions are drawn 45 um deep from the pin edge, 5 um inside the
+50 um limit, because the legalizer after hold repair moved a register 2.9 um
+out of a region drawn at the limit (runs r10 and r11). Only the bank, slice
+and strip registers are held to regions. The
 floorplan first planned ``spi_slave``, ``reg_file`` and ``bist_ctrl`` in the
 north band, but no region is drawn there, and the placer puts them in the
 central band beside ``es_ctrl`` and ``dpll``, with which they exchange
@@ -1397,6 +1400,99 @@ to Metal5 and not on TopMetal1 or TopMetal2. Seal ring and fill are added.
 The grid is sized for the current during BIST, when all eight banks are
 accessed every cycle. The chip is one level, so the whole static IR drop limit
 of 3% (36 mV at 1.2 V) belongs to it. It is fed from the six VDD pads.
+
+12.5 Spare cells
+----------------
+
+Spare cell groups allow a logic fix after tape-out by a change to the metal
+layers alone. Each group holds the cells below, about 203 um2. The gates,
+the tie cells and the antenna diode are placed FIXED and dont_touch in two
+abutting rows, so that no repair, buffer removal or tie-fanout step deletes,
+splits or resizes them. Gate inputs are tied low through the group's own
+tielo cells, at most seven pins to a tie, and gate outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - Connection in the base
+   * - ``sg13g2_inv_2``
+     - 2
+     - input tied low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inputs tied low
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_4``
+     - 1 each
+     - inputs tied low
+   * - ``sg13g2_antennanp``
+     - 1
+     - open
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - D tied low, RESET_B tied high, clock from the tree, on a scan chain
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - the group's ties
+
+The spare flop is placed beside its group and is not dont_touch, since the
+clock tree builder stops on a dont_touch flop. It is a leaf of the tree and is
+stitched into the chains like any other scan flop (section 11.1). The groups
+in the area of ``modem_if`` hold a ``modem_clk`` flop and those in the area of
+``spi_slave`` an ``spi_sclk`` flop, so that a fix in either domain finds a flop
+on its own clock. All other spare flops are on ``core_clk``.
+
+The groups are created after global placement on a staggered grid. Its
+points are every other point of a grid whose steps of at most 100 um span the
+core exactly, so that the Manhattan diamonds of 100 um around them tile the
+core. A group stands wherever it fits on the rows that the macros and their
+halos leave, within 50 um of its point, and points over a macro are dropped.
+Groups are then added at the points of the logic area farthest from any group
+until none is farther than 110 um (as the placement hook measures it). The
+macro field leaves the west strip, the 20 um gap between the macro columns
+and the bank channels narrower than a diamond, so more groups stand there
+than a tiling of the logic area alone would need.
+
+The figures below are from the placed database of run r11, as the floorplan
+and utilization checks measure them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - groups (on the grid, added)
+     - 179 (170, 9)
+   * - spare flops on ``core_clk``, ``modem_clk``, ``spi_sclk``
+     - 165, 3, 11
+   * - spare cell area
+     - 36,375 um2, 4.6 % of the standard cell area
+   * - worst Manhattan distance from the logic area to a group
+     - 119.8 um
+   * - share of the logic area within 100 um of a group
+     - 99.5 %
+
+12.6 Revision field
+-------------------
+
+The ID register's low 16 bits are a revision field (Interface Specification,
+section 5.2). ID[15:8] gives the base layer revision and ID[7:0] the metal
+revision, so revision 1.1 reads 0x4352_0100. In the RTL the 16 bits come from
+``rev_id`` under ``reg_file``, which synthesis keeps as a boundary, so they
+stay 16 nets and are not folded into the read multiplexer as constants.
+
+Each bit is driven by one cell of an abutting pair of a tiehi and a tielo,
+FIXED and dont_touch, whose other cell is left open. A metal revision then
+flips a bit by moving its net to the other cell of the pair, a change to
+Metal1 and Metal2 alone. The floorplan step removes dead logic, removes
+buffers and repairs tie fanout, which would delete the open half of a pair
+and replace the other. The revision nets and their drivers are therefore
+held dont_touch through that step, the pairs take the drivers' place after
+it, and they are fixed in a block of four rows at (1099.68, 1984.50) um,
+between ``spi_slave`` and the register file, once the rows are cut.
 
 13 Sizes and margins
 ====================
@@ -1659,8 +1755,9 @@ run. The twelve runs are listed below.
      - 398,430
    * - ``spi``
      - reset values, read-back, clear on read, cut transfers, ``spi_cs_n``
-       timing, and a read of ``ID`` in test mode
-     - 228,414
+       timing, ``SCRATCH`` of the ECO rehearsal build, and a read of ``ID``
+       in test mode
+     - 251,354
    * - ``just``
      - majority vote of the stuff control and ``JUST_ERRORS``
      - 202,610
@@ -1690,13 +1787,26 @@ is shifted on ``spi_mosi`` at one bit per ``core_clk`` cycle from the first
 edge after ``rst_n`` rises, and ``spi_miso`` must return the register after
 edges 16 to 47. The run then returns to functional mode through ``rst_n``.
 
-The twelve runs take 2.92 million core cycles. In the bench check of
+The twelve runs take 2.95 million core cycles. In the bench check of
 ``signoff run signoff/cru_chip.toml --only lock,design,bench,mutants,coverage``
-they took 33.5 s of Verilator CPU time, on a machine with a load average of
-13 to 16. Before the ``ppm`` runs were cut from 80 frames to 20, the ``lof``
+they took 31.9 s of Verilator CPU time, on a machine with a load average of
+8 to 11. Before the ``ppm`` runs were cut from 80 frames to 20, the ``lof``
 run's frames after the stop from 10 to 7 and the ``slips`` run's fast frames
 from 800 modem clocks to 560, the runs took 4.61 million cycles, and 59 s and
 65 s in the sign-off runs of r06 and r07.
+
+Every case plays in the product and in the ECO rehearsal build
+(``CRU_ECO_REHEARSAL``). A read of ``ID`` or ``CONTROL`` that the builds
+answer differently is made twice in one slot, once with each build's
+expectation, and the testbench makes the one for the build that it was
+compiled for. The rehearsal build reads ``ID`` as 0x4352_0101 and ``SCRATCH``
+as last written since ``rst_n``, and the product reads 0x4352_0100 and
+``CONTROL`` bit 1 as 0. The ``spi`` run sets and clears ``SCRATCH``, writes
+``CH_ENABLE`` and the seven addresses one bit away from ``CONTROL`` beside it,
+and reads it after ``rst_n``. The ``rehearsal`` run, not one of the twelve,
+repeats this at greater length. ``make bench-rehearsal`` plays both runs with
+Icarus in both builds, and ``designs/cru_chip_rehearsal.json`` defines
+``CRU_ECO_REHEARSAL`` for sign-off's runs on the rehearsal's RTL and netlist.
 
 14.2 Mutants
 ------------

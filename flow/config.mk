@@ -64,7 +64,11 @@ export DONT_USE_CELLS  = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA s
 include $(FLOORPLAN_DIR)/floorplan.mk
 
 export FOOTPRINT_TCL       = $(FLOORPLAN_DIR)/pads.tcl
-export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_replace.tcl
+# The revision field's nets are held through floorplanning and then driven
+# from tie pairs; the scan twins go in first.
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/revision_hold.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/post_floorplan.tcl
+FLOORPLAN_HOOKS            = flow/scan_replace.tcl flow/revision_pairs.tcl
 export MAKE_TRACKS         = $(PROJECT_DIR)/flow/make_tracks.tcl
 export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/fastroute.tcl
 export DONT_BUFFER_PORTS   = 1
@@ -72,6 +76,7 @@ export DONT_BUFFER_PORTS   = 1
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 10 5
 export TAPCELL_TCL         = $(FLOORPLAN_DIR)/rows.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/revision_place.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
 export MIN_ROUTING_LAYER   = Metal2
@@ -92,7 +97,9 @@ export GPL_TIMING_DRIVEN   = 0
 # Routability mode read the bank pin edges as congested, inflated the cells
 # by 163% and pushed pin registers out of their regions.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# Spare cell groups, then the chains, which take the spare flip-flops too
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
+GLOBAL_PLACE_HOOKS         = flow/spare_cells.tcl flow/scan_stitch.tcl
 # A buffer tree for test_mode, which the flow's case analysis hides from repair
 export POST_RESIZE_TCL     = $(PROJECT_DIR)/flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl

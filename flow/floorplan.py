@@ -265,6 +265,7 @@ def plan(settings, pads):
         "utilization": settings["core"]["utilization"],
         "region_registers": settings["regions"]["registers"],
         "region_depth": settings["regions"]["depth"],
+        "region_limit": settings["regions"]["limit"],
     }
 
 
@@ -444,8 +445,7 @@ def main():
     write_pads(layout, settings, os.path.join(args.out, "pads.tcl"))
     write_macros(layout, settings, os.path.join(args.out, "macros.tcl"))
     write_rows(layout, os.path.join(args.out, "rows.tcl"))
-    with open(os.path.join(args.out, "plan.json"), "w") as handle:
-        json.dump(layout, handle, indent=1)
+    write_if_changed(os.path.join(args.out, "plan.json"), json.dumps(layout, indent=1))
 
     die = layout["die"]
     bands = layout["bands"]

@@ -32,6 +32,11 @@ REGION = (255, 80, 80)
 CLOCK = (255, 255, 190)
 GRID = {"TopMetal1": (72, 72, 92), "TopMetal2": (72, 72, 92), "Metal5": (110, 130, 190)}
 GRID_RING = (200, 200, 210)
+# Spare cell groups and the revision pairs, drawn last and at least 7 pixels
+# wide so that they show at this scale
+SPARE = (255, 40, 255)
+REVISION = (120, 255, 120)
+MARK_PIXELS = 7
 PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
 
 
@@ -120,6 +125,20 @@ def main():
                     colour = unit_colour
                     break
             fill(inst.getBBox(), colour)
+    marks = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        match = re.match(r"(spare_[0-9]+|rev_pair)_", name)
+        if not match:
+            continue
+        box = inst.getBBox()
+        old = marks.get(match.group(1))
+        marks[match.group(1)] = box if old is None else odb.Rect(min(old.xMin(), box.xMin()), min(old.yMin(), box.yMin()),
+                                                                  max(old.xMax(), box.xMax()), max(old.yMax(), box.yMax()))
+    for key, box in sorted(marks.items()):
+        grow = int(max(0, MARK_PIXELS / scale - box.dx()) / 2), int(max(0, MARK_PIXELS / scale - box.dy()) / 2)
+        fill(odb.Rect(box.xMin() - grow[0], box.yMin() - grow[1], box.xMax() + grow[0], box.yMax() + grow[1]),
+             REVISION if key == "rev_pair" else SPARE)
     for shape in over:
         fill(shape, GRID[shape.getTechLayer().getName()] if shape.getWireShapeType() != "RING" else GRID_RING)
     for region in block.getRegions():

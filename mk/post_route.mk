@@ -47,14 +47,14 @@ post_expect       = if $(2) > $(POST_WORK)/$(1).log 2>&1; then \
                     done; \
                     grep '^FAIL' $(POST_WORK)/$(1).log | head -3; echo "$(1): caught"; echo "1 passed, 0 failed"
 
-.PHONY: post-route post-route-placed check-utilization check-pair-skew check-read-capture \
+.PHONY: post-route post-route-placed check-floorplan-routed test-floorplan-routed check-utilization check-pair-skew check-read-capture \
         check-em-dc check-em-dc-bist check-ir-bist check-signal-layers test-post-route test-utilization \
         test-pair-skew test-read-capture test-em-dc test-ir-bist test-signal-layers check-bond-list test-bond-list
 
-post-route: check-utilization check-pair-skew check-read-capture check-em-dc check-ir-bist check-em-dc-bist \
+post-route: check-floorplan-routed check-utilization check-pair-skew check-read-capture check-em-dc check-ir-bist check-em-dc-bist \
             check-signal-layers check-bond-list
 
-test-post-route: test-utilization test-pair-skew test-read-capture test-em-dc test-ir-bist test-signal-layers \
+test-post-route: test-floorplan-routed test-utilization test-pair-skew test-read-capture test-em-dc test-ir-bist test-signal-layers \
                  test-bond-list
 
 # The placed design has no sign-off currents, so its grid is judged on the
@@ -66,6 +66,10 @@ post-route-placed:
 # ============================================================================
 # Checks
 # ============================================================================
+
+# Floorplan, chains, spare groups and revision pairs in the routed database
+check-floorplan-routed:
+	@$(call post_run,floorplan,$(POST_PYTHON) scripts/check_floorplan.py --odb $(POST_ODB))
 
 check-utilization:
 	@$(call post_run,utilization,$(POST_PYTHON) scripts/check_utilization.py --odb $(POST_ODB))
@@ -111,6 +115,15 @@ check-ir-bist:
 # ============================================================================
 # Failing cases
 # ============================================================================
+
+# Group 3 without a NAND gate, bit 5's pair apart and bit 8 moved to its tielo
+test-floorplan-routed:
+	@mkdir -p $(POST_WORK)/tests
+	@$(POST_PYTHON) tests/floorplan/break_spares.py --odb $(POST_ODB) --out $(POST_WORK)/tests/broken_spares.odb \
+	    > $(POST_WORK)/test_floorplan_copy.log 2>&1 || { cat $(POST_WORK)/test_floorplan_copy.log; exit 1; }
+	@$(call post_expect,test_floorplan_routed,$(POST_PYTHON) scripts/check_floorplan.py \
+	    --odb $(POST_WORK)/tests/broken_spares.odb,"^FAIL  spare group cells and masters: group 3:" \
+	    "^FAIL  16 revision pairs: bit 5: pair not abutting" "^FAIL  revision field reads 0x0100: 0x0000")
 
 # A core 150 um narrower than the floorplan's puts utilization above 56%
 test-utilization:

@@ -14,6 +14,8 @@ on parasitics extracted from the layout. Area is the standard-cell area.
 All runs used 8 threads.
 
 The RTL is frozen at commit 08a70f2: r04 to r10 asked for no RTL change.
+Revision 1.1 makes one RTL change ahead of r11, the revision field
+(7d98d8b), so that metal layers alone can change the ID.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +143,14 @@ The RTL is frozen at commit 08a70f2: r04 to r10 asked for no RTL change.
      - router 0; DRC clean (Metal2 42.94 %); LVS clean
      - 874,354 (utilization 54.16 %)
      - r10_release.rst
+   * - r11
+     - RTL 7d98d8b (revision field), working tree ahead of the 1.1 flow commit
+     - 28
+     - revision 1.1 base, development run: every stage to the sealed GDS, sign-off in parts; database patched for two faults that the committed flow fixes
+     - +0.263 / +0.263 / +11.94
+     - 0
+     - +0.041 (fast)
+     - 0
+     - router 0; drc and lvs not run at this record
+     - 920,325 (utilization 55.41 %, 179 spare groups)
+     - r11_revision_base.rst

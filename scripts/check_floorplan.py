@@ -243,7 +243,7 @@ def check_supply_gaps(check, block):
 
 def check_regions(check, block, layout, macros):
     """Pin registers and read capture by name, so any later stage can be held to it."""
-    limit = layout["region_depth"]
+    limit = layout["region_limit"]
     registers = "|".join(floorplan.glob_to_regex(pattern) for pattern in layout["region_registers"])
     pattern = re.compile(r"gen_bank\\?\[([0-9]+)\\?\]\.u_bank[./](" + registers + r")\$_")
     by_bank = {bank["bank"]: bank for bank in layout["banks"]}
@@ -445,6 +445,161 @@ def check_chains(check, block):
     print(f"note  chain lengths {lengths}")
 
 
+# ============================================================================
+# Spare cell groups and revision pairs
+# ============================================================================
+
+def driver_of(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
+    return drivers[0].getInst() if len(drivers) == 1 else None
+
+
+def logic_points(block, spacing):
+    """Row sites on a grid of the given spacing: the area that cells can take."""
+    step = int(spacing * block.getDbUnitsPerMicron())
+    core = block.getCoreArea()
+    points = []
+    for row in block.getRows():
+        box = row.getBBox()
+        if (box.yMin() - core.yMin()) % step >= row.getSite().getHeight():
+            continue
+        points += [(x, box.yMin()) for x in range(box.xMin(), box.xMax(), step)]
+    return points
+
+
+def check_spares(check, block, settings):
+    """Every group's cells with their masters, ties, places and clocks."""
+    spares = settings["spares"]
+    expected = spares["cells"]
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(r"spare_([0-9]+)_", inst.getName())
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(inst)
+    low, high = spares["groups"]
+    check.expect(low <= len(groups) <= high, f"spare groups {low} to {high}", f"{len(groups)} groups")
+    if not groups:
+        return
+
+    wrong_cells = []
+    unfixed = []
+    untied = []
+    driven = []
+    domains = {}
+    memo = {}
+    area = 0.0
+    centres = []
+    for number, cells in sorted(groups.items()):
+        masters = {}
+        for inst in cells:
+            masters[inst.getMaster().getName()] = masters.get(inst.getMaster().getName(), 0) + 1
+            area += microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
+        if masters != expected:
+            wrong_cells.append(f"group {number}: {sorted(masters.items())}")
+        ties = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("sg13g2_tie")}
+        fixed_boxes = []
+        for inst in cells:
+            master = inst.getMaster().getName()
+            free = master in spares["free"]
+            if free:
+                if inst.isDoNotTouch() or not inst.isPlaced():
+                    unfixed.append(f"{inst.getName()} dont_touch or unplaced")
+                domain = clock_domain(block, root_net(inst.findITerm("CLK").getNet()), memo) \
+                    if inst.findITerm("CLK").getNet() is not None else "open"
+                domains[domain] = domains.get(domain, 0) + 1
+            else:
+                if inst.getPlacementStatus() != "FIRM" or not inst.isDoNotTouch():
+                    unfixed.append(f"{inst.getName()} {inst.getPlacementStatus()}"
+                                   f"{'' if inst.isDoNotTouch() else ' without dont_touch'}")
+                fixed_boxes.append(box_um(block, inst.getBBox()))
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin = iterm.getMTerm().getName()
+                if iterm.isOutputSignal():
+                    # Gate outputs stay open; ties feed their own group; the flop's Q is a chain link
+                    if not free and not master.startswith("sg13g2_tie") and iterm.getNet() is not None:
+                        driven.append(f"{inst.getName()}/{pin}")
+                    continue
+                if free and pin in ("CLK", "SCD", "SCE"):
+                    continue
+                source = driver_of(iterm.getNet())
+                wanted = "sg13g2_tiehi" if pin == "RESET_B" else "sg13g2_tielo"
+                if master == "sg13g2_antennanp":
+                    continue
+                if source is None or source.getName() not in ties or source.getMaster().getName() != wanted:
+                    untied.append(f"{inst.getName()}/{pin}")
+        if fixed_boxes:
+            centres.append(((min(b[0] for b in fixed_boxes) + max(b[2] for b in fixed_boxes)) / 2,
+                            (min(b[1] for b in fixed_boxes) + max(b[3] for b in fixed_boxes)) / 2))
+
+    check.expect(not wrong_cells, "spare group cells and masters", "; ".join(wrong_cells[:3]))
+    check.expect(not unfixed, "spare gates and ties FIXED and dont_touch, flip-flops free",
+                 f"{len(unfixed)}: {unfixed[:3]}")
+    check.expect(not untied, "spare inputs tied within their group", f"{len(untied)}: {untied[:3]}")
+    check.expect(not driven, "spare gate outputs open", f"{len(driven)}: {driven[:3]}")
+    check.expect(domains.get("modem", 0) > 0 and domains.get("spi", 0) > 0 and
+                 sum(domains.values()) == domains.get("core", 0) + domains.get("modem", 0) + domains.get("spi", 0),
+                 "spare flip-flops on core_clk, modem_clk and spi_sclk", f"{domains}")
+
+    # Distance from the logic area to the nearest group
+    dbu = block.getDbUnitsPerMicron()
+    worst = 0.0
+    within = 0
+    points = logic_points(block, spares["sample"])
+    for x, y in points:
+        px, py = x / dbu, y / dbu
+        nearest = min(abs(px - cx) + abs(py - cy) for cx, cy in centres)
+        worst = max(worst, nearest)
+        within += nearest <= 100.0
+    share = 100.0 * within / len(points) if points else 0.0
+    check.expect(points and worst <= spares["radius"], f"logic area within {spares['radius']:g} um of a spare group",
+                 f"worst {worst:.1f} um")
+    print(f"note  spare groups {len(groups)}, {sum(len(cells) for cells in groups.values())} cells, "
+          f"{area:.0f} um2; worst distance {worst:.1f} um, {share:.1f}% of {len(points)} points within 100 um; "
+          f"flip-flops " + ", ".join(f"{name} {count}" for name, count in sorted(domains.items())))
+
+
+def check_revision(check, block, settings):
+    """Sixteen abutting tiehi and tielo pairs, one cell of each on its ID bit."""
+    revision = settings["revision"]
+    value = 0
+    problems = []
+    for bit in range(16):
+        high = block.findInst(f"rev_pair_{bit}_hi")
+        low = block.findInst(f"rev_pair_{bit}_lo")
+        net = block.findNet(revision["net"].format(bit=bit).replace("[", "\\[").replace("]", "\\]")) \
+            or block.findNet(revision["net"].format(bit=bit))
+        if high is None or low is None or net is None:
+            problems.append(f"bit {bit}: pair or net missing")
+            continue
+        if high.getMaster().getName() != "sg13g2_tiehi" or low.getMaster().getName() != "sg13g2_tielo":
+            problems.append(f"bit {bit}: masters {high.getMaster().getName()}, {low.getMaster().getName()}")
+        for inst in (high, low):
+            if inst.getPlacementStatus() != "FIRM" or not inst.isDoNotTouch():
+                problems.append(f"bit {bit}: {inst.getName()} {inst.getPlacementStatus()}"
+                                f"{'' if inst.isDoNotTouch() else ' without dont_touch'}")
+        high_box, low_box = high.getBBox(), low.getBBox()
+        if high_box.xMax() != low_box.xMin() or high_box.yMin() != low_box.yMin() \
+                or high.getOrient() != low.getOrient():
+            problems.append(f"bit {bit}: pair not abutting")
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        high_net = high.findITerm("L_HI").getNet()
+        low_net = low.findITerm("L_LO").getNet()
+        if len(drivers) != 1 or not loads:
+            problems.append(f"bit {bit}: {len(drivers)} drivers, {len(loads)} loads")
+        elif drivers[0].getInst().getName() not in (high.getName(), low.getName()):
+            problems.append(f"bit {bit}: driven by {drivers[0].getInst().getName()}")
+        elif (high_net is None) == (low_net is None):
+            problems.append(f"bit {bit}: both or neither cell of the pair connected")
+        else:
+            value |= (1 if high_net is not None else 0) << bit
+    check.expect(not problems, "16 revision pairs", "; ".join(problems[:4]))
+    check.expect(value == revision["value"], f"revision field reads 0x{revision['value']:04X}", f"0x{value:04X}")
+    print(f"note  revision field 0x{value:04X} from 16 tie pairs")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
@@ -476,6 +631,8 @@ def main():
     check_regions(check, block, layout, macros)
     check_slices(check, block, layout)
     check_chains(check, block)
+    check_spares(check, block, settings)
+    check_revision(check, block, settings)
 
     print(f"floorplan: {check.passed} passed, {check.failed} failed")
     sys.exit(1 if check.failed else 0)

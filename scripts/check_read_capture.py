@@ -150,7 +150,7 @@ def main():
     args = parser.parse_args()
 
     settings = floorplan.read_settings(args.settings)
-    limit = settings["regions"]["depth"]
+    limit = settings["regions"]["limit"]
     master_name = settings["macros"]["master"]
 
     database = odb.dbDatabase.create()

@@ -8,6 +8,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
@@ -43,9 +44,15 @@ def main():
     cells = 0
     macros = 0
     left_out = 0
+    spare_area = 0.0
+    spare_groups = set()
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / um2
+        spare = re.match(r"spare_([0-9]+)_", inst.getName())
+        if spare:
+            spare_groups.add(spare.group(1))
+            spare_area += area
         if master.isBlock():
             macro_area += area
             macros += 1
@@ -65,6 +72,8 @@ def main():
           f"{core.dy() / block.getDbUnitsPerMicron():.2f} um)")
     print(f"standard cell area   {cell_area:12.0f} um2  ({cells} cells, {left_out} fill, decap and tap left out)")
     print(f"macro area           {macro_area:12.0f} um2  ({macros} macros)")
+    print(f"spare cell area      {spare_area:12.0f} um2  ({len(spare_groups)} groups, "
+          f"{100.0 * spare_area / cell_area:.2f} % of the standard cell area)")
     print(f"utilization          {percent:12.2f} %    (window {low:g} to {high:g} %)")
 
     if low <= percent <= high:

@@ -54,12 +54,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
-# The kit's extra rule parts (latch-up, slots and the rest) are left out, as
-# at a release of over 10,000 cells. On the unfilled r05 die three of the six
-# parts reported no marker after 19 to 25 minutes each, and the other three
-# had not finished when that run was stopped.
+# The kit's extra rule parts (latch-up, slots and the rest) run too, although
+# a release of over 10,000 cells may leave them out. Each part runs flat on
+# one thread, so they take over an hour on this die.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # ============================================================================
 # Timing
