@@ -6,6 +6,8 @@
 #
 # Run with a Python that has the klayout module:
 #   $PYTHON_EXE flow/finish_gds.py --input 6_final.gds --output 6_final_sealed.gds --work DIR
+# After a metal-only ECO, --base-fill and --redraw keep the released fill
+# (see copy_fill).
 
 import argparse
 import collections
@@ -89,6 +91,10 @@ METAL_LAYERS  = {
 }
 # The macros obstruct these layers.
 MACRO_LAYERS  = ("Metal1", "Metal2", "Metal3", "Metal4")
+
+# Metal fill is redrawn this far around a metal-only ECO's changed wiring
+# on each layer, beyond the widest fill box and its space to drawn metal.
+REDRAW_MARGIN = 10.0
 
 # Activ and GatPoly fill after the kit's Magic fill style, a GatPoly bar
 # across each Activ square with 0.2 um end caps (GFil.j asks 0.18), but at
@@ -290,6 +296,9 @@ def fill_metal(layout, top, zone, keepout, rows, name):
         reach = um(max(space, gap, trans_space) + max(box[2] - box[0], box[3] - box[1]))
         for tile in tiles(zone.bbox()):
             window = tile.enlarged(reach, reach)
+            # A zone of scattered areas leaves most tiles empty.
+            if (zone & db.Region(window)).is_empty():
+                continue
             drawn = shapes_near(layout, top, indices, window).merged()
             fill_near = shapes_near(layout, top, [fill_index], window)
             if grid == "fit":
@@ -372,6 +381,66 @@ def fill_front(layout, top, zone, pads):
 
 
 # ============================================================================
+# Fill of the released base
+# ============================================================================
+
+def read_areas(path, layout):
+    """Boxes of changed wiring by layer, one LAYER X1 Y1 X2 Y2 line each in
+    um. Lines of cut layers are read and left out."""
+    areas = collections.defaultdict(db.Region)
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            x1, y1, x2, y2 = (float(value) for value in fields[1:])
+        except ValueError:
+            fail(f"{path}:{number}: not LAYER X1 Y1 X2 Y2: {line!r}")
+        if fields[0] in METAL_LAYERS:
+            areas[fields[0]].insert(db.DBox(x1, y1, x2, y2).to_itype(layout.dbu))
+    if not areas:
+        fail(f"{path} holds no area on a metal layer")
+    return {name: region.merged().sized(um(REDRAW_MARGIN)) for name, region in areas.items()}
+
+
+def copy_fill(layout, top, base_path, areas, die):
+    """Fill of the released base, less the metal fill near changed wiring.
+    Activ and GatPoly fill, and the fill of each metal without a change, is
+    copied whole; elsewhere the metal fill that touches the areas is left
+    out, and the area that it leaves is returned for new fill."""
+    base = db.Layout()
+    base.read(base_path)
+    tops = [cell.name for cell in base.top_cells()]
+    if tops != [top.name]:
+        fail(f"{base_path}: top cells {tops}, expected only {top.name}")
+    base_top = base.cell(top.name)
+    outline = base.find_layer(*DIE_OUTLINE)
+    if outline is None or base_top.shapes(outline).size() != 1 or next(base_top.shapes(outline).each()).bbox() != die:
+        fail(f"{base_path} has another die outline than the input")
+    copied = {}
+    redraw = {}
+    for name, layer in [("Activ", ACTIV), ("GatPoly", GATPOLY)] + [
+            (metal, METAL_LAYERS[metal][0]) for metal in METAL_LAYERS]:
+        index = base.find_layer(layer, FILL_DATATYPE)
+        fill = db.Region(base_top.shapes(index)) if index is not None else db.Region()
+        if fill.is_empty():
+            fail(f"{base_path} holds no fill on {name}")
+        if name in METAL_LAYERS:
+            area = areas.get(name, db.Region())
+            removed = fill.interacting(area)
+            fill -= removed
+            redraw[name] = (area + db.Region([box.bbox() for box in removed.each()])).merged()
+        top.shapes(layer_index(layout, layer, FILL_DATATYPE)).insert(fill)
+        copied[name] = fill.count()
+    return copied, redraw
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -383,7 +452,14 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--crop", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
                         help="fill only inside this box (um), for trials of the patterns")
+    parser.add_argument("--base-fill", metavar="GDS",
+                        help="finished GDS of the released base, whose fill is kept (with --redraw)")
+    parser.add_argument("--redraw", metavar="AREAS",
+                        help="boxes of changed wiring (LAYER X1 Y1 X2 Y2 in um), around which metal fill "
+                             "is redrawn on their layer")
     args = parser.parse_args()
+    if bool(args.base_fill) != bool(args.redraw):
+        parser.error("--base-fill and --redraw go together")
 
     os.makedirs(args.work, exist_ok=True)
     start = time.time()
@@ -428,19 +504,32 @@ def main():
     pads = instance_outlines(top, die, PAD_MASTERS).sized(um(PAD_SPACE))
     pads.merge()
 
+    # Fill of the released base
+    redraw = None
+    if args.base_fill:
+        areas = read_areas(args.redraw, layout)
+        copied, redraw = copy_fill(layout, top, args.base_fill, areas, die)
+        for name, count in copied.items():
+            print(f"finish_gds: {name:9s} {count:9d} fill shapes of {args.base_fill}")
+
     # Metal fill
     rows = row_origin(top)
     print(f"finish_gds: cell rows start at y = {rows.y * layout.dbu:.3f} um plus multiples of {ROW_HEIGHT} um")
     for name in METAL_LAYERS:
+        layer_zone = zone if redraw is None else zone & redraw[name]
+        if layer_zone.is_empty():
+            print(f"finish_gds: {name:9s} no changed wiring, the released fill stays")
+            continue
         keepout, open_masters = metal_keepout(layout, top, die, name)
         if open_masters:
             print(f"finish_gds: {name:9s} open over {', '.join(open_masters)}")
-        count = fill_metal(layout, top, zone, keepout, rows, name)
+        count = fill_metal(layout, top, layer_zone, keepout, rows, name)
         print(f"finish_gds: {name:9s} {count:9d} fill shapes ({time.time() - start:.0f} s)")
 
     # Activ and GatPoly fill
-    count = fill_front(layout, top, zone, pads)
-    print(f"finish_gds: Activ and GatPoly {count} fill units ({time.time() - start:.0f} s)")
+    if redraw is None:
+        count = fill_front(layout, top, zone, pads)
+        print(f"finish_gds: Activ and GatPoly {count} fill units ({time.time() - start:.0f} s)")
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False

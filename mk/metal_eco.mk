@@ -1,0 +1,29 @@
+# ============================================================================
+# metal_eco.mk
+# Metal-only ECO on the released routed database
+# ============================================================================
+#
+# make metal-eco ECO_CHANGE=eco/NAME.toml
+
+# The released database is the eco variant's final one, with its finished
+# GDS; the stage writes a variant of its own.
+ECO_CHANGE          ?=
+METAL_ECO_BASE      ?= $(ECO_RESULTS)
+METAL_ECO_BASE_GDS  ?= $(SEALED_GDS)
+METAL_ECO_VARIANT   ?= metal_eco
+METAL_ECO_THREADS   ?= 4
+# Top layer of the changed wiring, empty for the flow's own
+METAL_ECO_TOP_LAYER ?=
+
+METAL_ECO_DIRS       = $(foreach kind,results logs reports objects,$(WORK)/$(kind)/ihp-sg13g2/cru_chip/$(METAL_ECO_VARIANT))
+METAL_ECO_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+                       FLOORPLAN_DIR=$(FLOORPLAN_DIR) FLOW_VARIANT=$(METAL_ECO_VARIANT) \
+                       NUM_CORES=$(METAL_ECO_THREADS) $(ORFS_ARGS)
+
+.PHONY: metal-eco
+
+metal-eco:
+	@test -n "$(ECO_CHANGE)" || { echo "metal-eco: name the change, make metal-eco ECO_CHANGE=eco/NAME.toml"; exit 1; }
+	PYTHON_EXE=$(PYTHON_EXE) METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) bash flow/metal_eco.sh $(ECO_CHANGE) $(METAL_ECO_BASE) $(METAL_ECO_BASE_GDS) \
+	    "$(METAL_ECO_DIRS)" $(METAL_ECO_ORFS)
