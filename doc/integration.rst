@@ -180,7 +180,8 @@ A host brings the chip up as follows. Each step is one SPI transfer, and
 successive writes are at least 4 us apart, which meets every soft reset's
 minimum length.
 
-1. Read ``ID`` (0x00) and check 0x4352_0100, the value of revision 1.1.
+1. Read ``ID`` (0x00) and check 0x4352_0100, the value of revision 1.1
+   (revision 1.0 reads 0x4352_0001).
 2. Write ``CH_RESET`` = 0xFFFF.
 3. Write ``CH_TYPE``, ``START_FILL``, ``LOOP`` and ``IRQ_ENABLE`` as the
    application needs.

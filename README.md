@@ -13,7 +13,22 @@ reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 
 ## Status
 
-Release 1.0 is commit 5af9150 (tag `v1.0`, `doc/release.rst`). The chip is
+Revision 1.1 is in progress. It adds about 180 spare cell groups, a
+metal-programmable revision field in the ID register (0x4352_0100) and a
+metal-only ECO stage (below) to the 1.0 design, with the same function,
+clocks, modes, pads, outline and locked limits. Its base layers are in the
+flow (commits 7d98d8b, a1992a9 and be3bbf5), and a development run of them,
+r11 (`runs/r11_revision_base.rst`), met setup and hold in every mode and
+corner (+0.263 ns and +0.041 ns) at 55.41 % utilization with 179 groups. Revision 1.1 is not
+released: its release run from a clean checkout, and the ECO rehearsal on
+its database, have not been run yet.
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 5af9150 (tag `v1.0`) | r10 | SIGNOFF OPEN, 29 passed, the routing `tool:` row open |
+| 1.1 | not released | | |
+
+Release 1.0 is commit 5af9150 (tag `v1.0`, `doc/release.rst`). It is
 not signed off: run r10, one uninterrupted `make signoff SIGNOFF_ARGS=--record`
 from a clean checkout of the release commit with an empty build folder (8
 threads, 4 h 0 min), gave SIGNOFF OPEN. 29 checks passed, among them lock,
@@ -23,10 +38,12 @@ SIGNOFF PASS, is the routing check's count of the 54 bond-pad ports on
 TopMetal2, a fault of the command (a `tool:` row in `signoff/pending`, see
 Tools). The run's record is `runs/signoff.csv` and `runs/r10_release.rst`.
 r10 repeated the layout of r09 (commit 17cbe99, the same flow inputs): every
-figure of the layout is the same. The commits after 5af9150 hold only the
-records and the reports of r10.
+figure of the layout is the same. The commits from 5af9150 to 4c2d5d8 hold
+only the records and the reports of r10.
 
-RTL freeze: the RTL has been frozen at commit 08a70f2 (ACC_WIDTH = 28). The
+RTL freeze: the RTL of 1.0 is frozen at commit 08a70f2 (ACC_WIDTH = 28).
+Revision 1.1 makes one RTL change, the revision field (7d98d8b), whose
+reason is given in `runs/r11_revision_base.rst`. The
 routed runs r04 to r10 asked for no RTL change, since their misses were met
 by the flow (buffering, repair margins, fill), and every later change is in
 the flow, the constraints, the bench and the checks.
@@ -88,6 +105,15 @@ and all eight runs passed, with all eight banks passing, each bank's
 injected failure reported in `BIST_STATUS` over SPI and on `bist_fail`, and
 10,309 cycles.
 
+Open for revision 1.1: the release run and the ECO rehearsal have not run.
+r11's first extraction after routing read setup 2.5 ns below the global-route
+estimate on one net (an `es_ctrl` gate driving bank 3's pin register through
+0.319 pF), which the ECO stage buffered. The spare flops far from other
+flops took 12 clock buffers in the ECO stage to meet 150 ps of clock slew.
+The bank regions drawn 45 um deep are not yet tried to the routed database.
+The kit's extra DRC rules, now on, took over 3.5 hours in one of their six
+parts on 1.0's GDS, so a release run will take longer than r10's 4 hours.
+
 Open: the routing check's `tool:` row (above). The global-route estimate
 of setup is still 0.33 ns above the extraction of the
 routed base (+0.212 against -0.116 ns), against an aim of 0.2 ns, and the
@@ -95,6 +121,38 @@ ECO stage repairs the difference. The bench took 35.0 s in r10 (2.92
 million core cycles); r09 had noted 41 s, 1 s over the 40 s that sign-off
 notes, with the other checks running beside it. Two mutants stay survivors, with the
 reasons in the specification's verification section.
+
+## Metal-only ECO stage
+
+A logic fix after tape-out uses the spare cell groups of revision 1.1 and
+changes metal layers only:
+
+    make metal-eco ECO_CHANGE=eco/NAME.toml [METAL_ECO_VARIANT=metal_eco] [METAL_ECO_THREADS=4] [METAL_ECO_TOP_LAYER=Metal3]
+
+The change is a committed file of pin moves (`'INSTANCE/PIN' = "net"`, or
+`"open"`, and new nets), described in `eco/tie_low_swap.toml`. The stage
+starts from the released routed database (`build/flow/.../eco/6_final.odb`
+with its DEF and SDC) and the sealed GDS, and adds, removes, moves, resizes
+or re-orients no instance. In a scratch session from the DEF it holds every
+unchanged net as special wiring, routes only the changed nets, repairs
+antennas by jumpers or a spare diode, and splices their wiring into a copy of
+the released database. It then times both databases, writes the variant's
+database, netlist and GDS with the flow's final steps, and copies the base
+layers' fill and every untouched metal layer's fill from the released GDS,
+redrawing metal fill only near the changed wiring. Its summary gives the
+wires per layer of the changed and of all other nets, timing before and
+after, and its run time. The metal-only rule is judged by sign-off's own
+frozen check, and the function by its equiv check against the changed RTL
+resynthesized, in a configuration of the change's own
+(`signoff/cru_chip_rehearsal.toml` is the rehearsal's).
+
+On release 1.0 the stage test (`eco/tie_low_swap.toml`, two tie-low loads
+swapped) rerouted 2 nets on Metal2 and Metal3, left every other net's wiring
+unchanged, kept setup at +0.373 ns and hold at +0.039 ns, and took 785 to
+983 s on 4 threads; sign-off's frozen check (13 of 13) and timing passed on
+its result. The rehearsal on the 1.1 database (metal revision 0x01 and the
+scratch bit CONTROL[1], built with `CRU_ECO_REHEARSAL`) has not been run
+yet.
 
 ## Use
 
@@ -116,12 +174,15 @@ on an idle machine, 22.8 minutes at c0f43b7 beside a flow run).
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
 `signoff run signoff/cru_chip.toml` with every check, and then the project's
-own checks and their failing cases. It took 4 h 0 min on 8 threads (r10).
+own checks and their failing cases. It took 4 h 0 min on 8 threads (r10),
+before the kit's extra DRC rules were turned on.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
 |---|---|
-| `make check-utilization` | core utilization within 50 to 56 % |
+| `make check-floorplan-routed` | floorplan, chains, every spare group's cells, ties and places, the 16 revision pairs, in the routed database |
+| `make check-utilization` | core utilization within 50 to 56 %, with the spare group count and area |
+| `make bench-rehearsal` | the ECO rehearsal's bench runs in the rehearsal and product builds (Icarus) |
 | `make scan-chains` | chain ports, order, lengths within 5 %, lockups, synchronizer ends |
 | `make scan-shift` | patterns flushed through every chain of the netlist (Icarus) |
 | `make four-state` | no control output unknown after reset (Icarus, netlist and RTL) |
