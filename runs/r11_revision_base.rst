@@ -107,7 +107,10 @@ TNS is 0 in every mode and corner, and the table sets r11 against r10.
 
 Checks that passed: size, structure, equiv, rtl, crossings, placement,
 antenna, parasitics, electrical, slack (63 of 63), corners, macros, clocks,
-exceptions, constrained, sdc, grid (after the patch), power. The routing
+exceptions, constrained, sdc, grid, power and ir (the last three after the
+patch), drc (3 of 3, the kit's main rules and density, 2,625 s) and lvs (24
+of 24, 3,526 s) on the sealed GDS. The static IR drop check passed at
+53.86 mW. The routing
 check's one miss is the ``tool:`` row of the bond-pad ports, as in r10.
 
 Faults found
@@ -134,8 +137,11 @@ Faults found
 Not run or not met in r11
 -------------------------
 
-The bench group, gatesim and rebuilt were not run on r11, and neither were
-lvs and drc on its sealed GDS at the time of this record. The committed flow
+The bench group, gatesim and rebuilt were not run on r11, nor the project's
+post-route, scan and failing-case steps apart from the floorplan, utilization
+and read capture checks. drc ran without the kit's extra rules, which are now
+on: on r10's sealed GDS they found no marker in 14,734 s, one part of six
+taking 14,044 s on one thread. The committed flow
 differs from r11's in the three fixes above, and the region depth is not
 yet tried in a run to the routed database, so r11 is not a release run of
 the base, which a clean run from the committed flow must give.

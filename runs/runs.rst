@@ -151,6 +151,6 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - 0
      - +0.041 (fast)
      - 0
-     - router 0; drc and lvs not run at this record
+     - router 0; DRC clean (main rules and density); LVS clean
      - 920,325 (utilization 55.41 %, 179 spare groups)
      - r11_revision_base.rst

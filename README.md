@@ -19,7 +19,8 @@ metal-only ECO stage (below) to the 1.0 design, with the same function,
 clocks, modes, pads, outline and locked limits. Its base layers are in the
 flow (commits 7d98d8b, a1992a9 and be3bbf5), and a development run of them,
 r11 (`runs/r11_revision_base.rst`), met setup and hold in every mode and
-corner (+0.263 ns and +0.041 ns) at 55.41 % utilization with 179 groups. Revision 1.1 is not
+corner (+0.263 ns and +0.041 ns) at 55.41 % utilization with 179 groups,
+and its sealed GDS passed drc (the kit's main rules and density) and lvs. Revision 1.1 is not
 released: its release run from a clean checkout, and the ECO rehearsal on
 its database, have not been run yet.
 
@@ -111,8 +112,9 @@ estimate on one net (an `es_ctrl` gate driving bank 3's pin register through
 0.319 pF), which the ECO stage buffered. The spare flops far from other
 flops took 12 clock buffers in the ECO stage to meet 150 ps of clock slew.
 The bank regions drawn 45 um deep are not yet tried to the routed database.
-The kit's extra DRC rules, now on, took over 3.5 hours in one of their six
-parts on 1.0's GDS, so a release run will take longer than r10's 4 hours.
+The kit's extra DRC rules, now on, found no marker on 1.0's sealed GDS, but
+their drc run took 14,734 s, 14,044 s of it in one part on one thread, so a
+release run will take longer than r10's 4 hours.
 
 Open: the routing check's `tool:` row (above). The global-route estimate
 of setup is still 0.33 ns above the extraction of the
@@ -165,11 +167,13 @@ checks that `tests/cases` are current (`python3 model/make_cases.py --check`),
 takes the flow through placement with its checks (`make ci-flow`: every mode's
 constraints on the placed design, the floorplan and scan check
 `scripts/check_floorplan.py`, which also holds every supply pad 1 um clear of
-its neighbours with an I/O filler between, and that check's failing cases)
+its neighbours with an I/O filler between and counts the spare groups and
+revision pairs, and that check's failing cases)
 runs `signoff run --early` on the placed database, and shows that the timing
 triage fails on its bad inputs (`make test-timing-triage`). It took 16 to
 33 minutes, depending on the machine's load (17.3 minutes at commit dbd8a58
-on an idle machine, 22.8 minutes at c0f43b7 beside a flow run).
+on an idle machine, 22.8 minutes at c0f43b7 beside a flow run, 20.4 minutes
+at be3bbf5 beside sign-off runs).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
