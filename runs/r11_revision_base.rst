@@ -62,6 +62,14 @@ the west strip lie far from other flops, and the tree reached 11 of them with
 a slew over 150 ps, which the ECO stage's clock repair mended with 12 buffers
 over two rounds.
 
+The picture below is made from r11's final database by
+``openroad -python -exit flow/placed_image.py --odb
+build/flow/results/ihp-sg13g2/cru_chip/eco/6_final.odb --png
+runs/cru_chip_r11_spares.png``. The spare groups are the magenta squares
+and the revision pairs the green one in the register file's area.
+
+.. image:: cru_chip_r11_spares.png
+
 Sign-off figures
 ----------------
 
