@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rehearsal_nets.py
+# Meaning of the nets that the rehearsal change reads
+# ============================================================================
+#
+#   python3 scripts/rehearsal_nets.py --netlist build/flow/results/ihp-sg13g2/cru_chip/eco/6_final.v
+#
+# Run it on a base netlist before eco/rehearsal.toml is applied to it.
+
+import argparse
+import collections
+import os
+import re
+import subprocess
+import sys
+
+LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+OUTPUTS = {"Y", "X", "Q", "Q_N", "L_HI", "L_LO"}
+STATE = re.compile(r"sg13g2_(s?df|dl)\w+$|RM_\w+$")
+BUFFER = re.compile(r"sg13g2_buf_\d+$")
+
+# Signals of the register file's access port, as the proofs name them
+SIGNALS = {f"addr[{bit}]": f"u_core/reg_addr[{bit}]" for bit in range(7)} | {
+    "valid": "u_core/reg_valid",
+    "write": "u_core/reg_write",
+    "wdata0": "u_core/reg_wdata[0]",
+    "modem_reset": "u_core/modem_reset",
+}
+
+# Each claim holds for every value of the registers behind the net; NET
+# stands for the net's value.
+CLAIMS = [
+    ("u_core/u_regs/_1247_", "NET == (addr[3:0] == 4'h1)"),
+    ("u_core/u_regs/_1659_", "NET == (valid & write & (addr[6:4] == 3'h0))"),
+    ("u_core/u_regs/net1703", "NET == (addr[6:4] != 3'h0)"),
+    ("u_core/u_regs/_0384_", "NET == ((valid & write & (addr == 7'h01)) ? wdata0 : modem_reset)"),
+    ("u_core/reg_rdata[1]", "!(addr == 7'h01) | !NET"),
+]
+
+
+def read_netlist(path):
+    instances, loads, drivers = {}, collections.defaultdict(list), {}
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        cell, name = match[1], match[2].lstrip("\\")
+        if cell in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)?\s*\)", match[3]):
+            if pin[2]:
+                pins[pin[1]] = pin[2].lstrip("\\")
+        instances[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                drivers[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+    return instances, loads, drivers
+
+
+def escaped(name):
+    return f"\\{name} "
+
+
+def cone_module(instances, drivers, net):
+    """The gates between the net and the registers, ports and ties before it."""
+    cells, leaves, todo, seen = set(), set(), [net], set()
+    while todo:
+        current = todo.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = drivers.get(current)
+        if driver is None or STATE.match(instances[driver[0]][0]):
+            leaves.add(current)
+            continue
+        cells.add(driver[0])
+        todo += [other for pin, other in instances[driver[0]][1].items() if pin not in OUTPUTS]
+    leaves = sorted(leaves)
+    lines = [f"module cone ({', '.join(escaped(leaf) for leaf in leaves)}, value);", "  output value;"]
+    lines += [f"  input {escaped(leaf)};" for leaf in leaves]
+    inner = {other for cell in cells for other in instances[cell][1].values()} - set(leaves)
+    lines += [f"  wire {escaped(wire)};" for wire in sorted(inner)]
+    for cell in sorted(cells):
+        master, pins = instances[cell]
+        lines.append(f"  {master} {escaped(cell)}({', '.join(f'.{pin}({escaped(other)})' for pin, other in pins.items())});")
+    lines += [f"  assign value = {escaped(net)};", "endmodule"]
+    return "\n".join(lines) + "\n", leaves, len(cells)
+
+
+def prove(net, claim, instances, drivers, work, pdk_root):
+    cone, leaves, count = cone_module(instances, drivers, net)
+    # The access signals are inputs even where the cone does not read them,
+    # so that a claim cannot hold on a constant.
+    inputs = sorted(set(leaves) | set(SIGNALS.values()))
+    lines = [f"module claim ({', '.join(escaped(name) for name in inputs)}, holds);", "  output holds;"]
+    lines += [f"  input {escaped(name)};" for name in inputs]
+    lines.append("  wire NET;")
+    lines.append(f"  cone u_cone ({', '.join(escaped(leaf) for leaf in leaves)}, NET);")
+    address = ", ".join(escaped(SIGNALS[f"addr[{bit}]"]) for bit in reversed(range(7)))
+    lines.append(f"  wire [6:0] addr = {{{address}}};")
+    lines += [f"  wire {name} = {escaped(SIGNALS[name])};" for name in ("valid", "write", "wdata0", "modem_reset")]
+    lines += [f"  assign holds = {claim};", "endmodule"]
+    folder = os.path.join(work, re.sub(r"\W", "_", net))
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "cone.v"), "w") as handle:
+        handle.write(cone + "\n".join(lines) + "\n")
+    with open(os.path.join(folder, "prove.ys"), "w") as handle:
+        handle.write(f"read_liberty -ignore_miss_func {os.path.join(pdk_root, LIBERTY)}\n"
+                     f"read_verilog -sv {os.path.join(folder, 'cone.v')}\n"
+                     "hierarchy -top claim\nflatten\nsat -prove holds 1 -verify\n")
+    log = os.path.join(folder, "prove.log")
+    result = subprocess.run(["yosys", "-q", "-l", log, os.path.join(folder, "prove.ys")],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(log) as handle:
+        proved = result.returncode == 0 and "no model found: SUCCESS" in handle.read()
+    return proved, count, len(leaves), folder
+
+
+def root(instances, drivers, net):
+    """The net before a chain of buffers, and whether only buffers lie between."""
+    while net in drivers:
+        master, pins = instances[drivers[net][0]]
+        if not BUFFER.match(master):
+            return net, master
+        net = pins["A"]
+    return net, "port"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--work", default="build/rehearsal_nets")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    args = parser.parse_args()
+
+    instances, loads, drivers = read_netlist(args.netlist)
+    failed = 0
+    for net, claim in CLAIMS:
+        if net not in drivers:
+            print(f"FAIL  {net}: no such driven net")
+            failed += 1
+            continue
+        proved, count, leaves, folder = prove(net, claim, instances, drivers, args.work, args.pdk_root)
+        print(f"{'PASS' if proved else 'FAIL'}  {net}: {claim.replace('NET', 'net')}, {count} gates over {leaves} inputs"
+              + ("" if proved else f", see {folder}"))
+        failed += not proved
+
+    # Connections of the data, reset and clock nets
+    reset = root(instances, drivers, "u_core/u_regs/net3772")
+    clock = root(instances, drivers, instances["spare_88_flop"][1].get("CLK", ""))
+    facts = [
+        ("u_core/reg_wdata[1] is Q of acc_wdata[1]",
+         drivers.get("u_core/reg_wdata[1]", ("", ""))[0].startswith("u_core/u_spi/acc_wdata[1]")
+         and drivers["u_core/reg_wdata[1]"][1] == "Q"),
+        ("u_core/reg_rdata[1] has one load, the capture mux before rdata_q[1]",
+         [(name, pin) for name, pin in loads.get("u_core/reg_rdata[1]", [])] == [("u_core/u_spi/_841_", "A0")]
+         and any(name.startswith("u_core/u_spi/rdata_q[1]") and pin == "D"
+                 for name, pin in loads.get(instances["u_core/u_spi/_841_"][1].get("X", ""), []))),
+        ("u_core/u_regs/net3772 is core_rst_n through buffers", reset[0] == "u_core/core_rst_n"),
+        ("spare_88_flop is clocked from the core_clk pad through buffers", clock == ("core_clk_in", "port")),
+    ]
+    for text, holds in facts:
+        print(f"{'PASS' if holds else 'FAIL'}  {text}")
+        failed += not holds
+    print(f"rehearsal-nets: {len(CLAIMS) + len(facts) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -152,9 +152,19 @@ On release 1.0 the stage test (`eco/tie_low_swap.toml`, two tie-low loads
 swapped) rerouted 2 nets on Metal2 and Metal3, left every other net's wiring
 unchanged, kept setup at +0.373 ns and hold at +0.039 ns, and took 785 to
 983 s on 4 threads; sign-off's frozen check (13 of 13) and timing passed on
-its result. The rehearsal on the 1.1 database (metal revision 0x01 and the
-scratch bit CONTROL[1], built with `CRU_ECO_REHEARSAL`) has not been run
-yet.
+its result. The rehearsal change (`eco/rehearsal.toml`: metal revision 0x01
+and the scratch bit CONTROL[1] of the `CRU_ECO_REHEARSAL` build on five
+spare gates and one spare flop) and its sign-off configuration
+(`signoff/cru_chip_rehearsal.toml`, with the frozen table) are written, and
+`make gatesim-rehearsal` runs the bench on its gate netlist. They were first
+tried on r11's database: on that trial `signoff run
+signoff/cru_chip_rehearsal.toml --only frozen,equiv,rtl,structure` passed
+all four (frozen 14 of 14 with 0 changes to base layers, clock tree,
+netlist outside the listed spares, placement, pins and outline, and to
+Via4 to TopMetal2; nets_rerouted 21; equiv 7,043 of 7,043 registers against
+the resynthesized rehearsal RTL). The trial's stage summary, gate-level
+bench and timing are not recorded, and the rehearsal on the 1.1 release
+database has not been run.
 
 ## Use
 
