@@ -18,3 +18,22 @@ gatesim-rehearsal:
 	$(PYTHON_EXE) scripts/rehearsal_gatesim.py --design designs/cru_chip_rehearsal.json \
 	    --netlist $(REHEARSAL_NETLIST) --work $(REHEARSAL_GATESIM) \
 	    --tests $(REHEARSAL_GATE_TESTS) --jobs $(REHEARSAL_GATE_JOBS)
+
+# Failing case: the rehearsal bench on the base netlist (ID 0x4352_0100, no
+# SCRATCH flop) must fail its own run.
+REHEARSAL_BASE_NETLIST ?= build/flow/results/ihp-sg13g2/cru_chip/eco/6_final.v
+REHEARSAL_GATESIM_TEST ?= build/gatesim_rehearsal_test
+
+.PHONY: test-gatesim-rehearsal
+
+test-gatesim-rehearsal:
+	@mkdir -p $(REHEARSAL_GATESIM_TEST)
+	@$(PYTHON_EXE) scripts/rehearsal_gatesim.py --design designs/cru_chip_rehearsal.json \
+	    --netlist $(REHEARSAL_BASE_NETLIST) --work $(REHEARSAL_GATESIM_TEST) \
+	    --tests rehearsal --jobs 1 > $(REHEARSAL_GATESIM_TEST)/run.log 2>&1; \
+	status=$$?; cat $(REHEARSAL_GATESIM_TEST)/run.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  +test=rehearsal on the netlist" $(REHEARSAL_GATESIM_TEST)/run.log; then \
+	    echo "test-gatesim-rehearsal: PASS, the base netlist fails the rehearsal run"; \
+	else \
+	    echo "test-gatesim-rehearsal: FAIL, the base netlist was not caught (status $$status)"; exit 1; \
+	fi
