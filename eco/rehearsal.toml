@@ -22,12 +22,20 @@
 # stage holds, and the router found no clean access to them in 64
 # iterations. The change therefore uses no output of those cells.
 #
+# The read select decodes acc_addr == 1 from _1247_, _0548_ and acc_addr[5]
+# rather than from the page decode nets. Each buffered copy of the page
+# decode already drives the Liberty limit of eight loads, the base wiring
+# of _0550_ runs on Metal5, which the change would then reroute, and the
+# router reached _0659_'s driver at two points of its pin, which the stage
+# takes for an open net.
+#
 # Existing nets that the change reads, as proved on the base netlist by
 # scripts/rehearsal_nets.py:
 #
 #   u_core/u_regs/_1247_     acc_addr[3:0] == 1
 #   u_core/u_regs/_1659_     acc_valid and acc_write with acc_addr[6:4] == 0
-#   u_core/u_regs/net1703    acc_addr[6:4] != 0
+#   u_core/u_regs/_0548_     acc_addr[4] == 0 and acc_addr[6] == 0
+#   u_core/reg_addr[5]       acc_addr[5]
 #   u_core/reg_wdata[1]      acc_wdata[1]
 #   u_core/reg_rdata[1]      acc_rdata[1], 0 whenever acc_addr is CONTROL
 #   u_core/u_regs/net3772    core_rst_n, a buffer that resets register flops
@@ -37,8 +45,8 @@
 #   scratch_write_n   = nand2(_1659_, _1247_)
 #   scratch_write_low = nor2(scratch_write_n, reg_wdata[1])
 #   scratch_next      = a21oi(scratch_write_n, scratch_q_n, scratch_write_low)
-#   control_offset_n  = inv(_1247_)
-#   control_read      = nor2(net1703, control_offset_n)
+#   control_decode_n  = a21oi(_1247_, _0548_, 0)
+#   control_read      = nor2(control_decode_n, reg_addr[5])
 #   read_data_1       = mux2(reg_rdata[1], scratch_q, control_read)
 #
 # The flop therefore loads acc_wdata[1] on a write to CONTROL and holds
@@ -54,7 +62,7 @@ new_nets = [
     "u_core/u_regs/scratch_write_low",
     "u_core/u_regs/scratch_next",
     "u_core/u_regs/scratch_q_n",
-    "u_core/u_regs/control_offset_n",
+    "u_core/u_regs/control_decode_n",
     "u_core/u_regs/control_read",
     "u_core/u_regs/read_data_1",
 ]
@@ -81,11 +89,12 @@ new_nets = [
 'spare_88_aoi/B1'           = "u_core/u_regs/scratch_write_low"
 'spare_88_aoi/Y'            = "u_core/u_regs/scratch_next"
 
-# Read of CONTROL, bit 1
-'spare_96_inv_0/A'          = "u_core/u_regs/_1247_"
-'spare_96_inv_0/Y'          = "u_core/u_regs/control_offset_n"
-'spare_96_nor_0/A'          = "u_core/u_regs/net1703"
-'spare_96_nor_0/B'          = "u_core/u_regs/control_offset_n"
+# Read of CONTROL, bit 1. B1 of the a21oi stays on its tie-low net.
+'spare_96_aoi/A1'           = "u_core/u_regs/_1247_"
+'spare_96_aoi/A2'           = "u_core/u_regs/_0548_"
+'spare_96_aoi/Y'            = "u_core/u_regs/control_decode_n"
+'spare_96_nor_0/A'          = "u_core/u_regs/control_decode_n"
+'spare_96_nor_0/B'          = 'u_core/reg_addr\[5\]'
 'spare_96_nor_0/Y'          = "u_core/u_regs/control_read"
 'spare_96_mux/A0'           = 'u_core/reg_rdata\[1\]'
 'spare_96_mux/A1'           = "spare_88_flop_Q"

@@ -37,3 +37,22 @@ test-gatesim-rehearsal:
 	else \
 	    echo "test-gatesim-rehearsal: FAIL, the base netlist was not caught (status $$status)"; exit 1; \
 	fi
+
+# The meaning of each existing net that eco/rehearsal.toml reads, proved on
+# the base netlist; its failing case is the rehearsal's own netlist, in
+# which the read data's one load has moved.
+REHEARSAL_BASE_NETS_NETLIST ?= $(REHEARSAL_BASE_NETLIST)
+
+.PHONY: rehearsal-nets test-rehearsal-nets
+
+rehearsal-nets:
+	$(PYTHON_EXE) scripts/rehearsal_nets.py --netlist $(REHEARSAL_BASE_NETS_NETLIST) --work build/rehearsal_nets
+
+test-rehearsal-nets:
+	@$(PYTHON_EXE) scripts/rehearsal_nets.py --netlist $(REHEARSAL_NETLIST) --work build/rehearsal_nets_test \
+	    > build/rehearsal_nets_test.log 2>&1; status=$$?; grep -v "^PASS" build/rehearsal_nets_test.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  u_core/reg_rdata\[1\] has one load" build/rehearsal_nets_test.log; then \
+	    echo "test-rehearsal-nets: PASS, the changed netlist is caught"; \
+	else \
+	    echo "test-rehearsal-nets: FAIL, the changed netlist was not caught (status $$status)"; exit 1; \
+	fi

@@ -33,10 +33,22 @@ SIGNALS = {f"addr[{bit}]": f"u_core/reg_addr[{bit}]" for bit in range(7)} | {
 CLAIMS = [
     ("u_core/u_regs/_1247_", "NET == (addr[3:0] == 4'h1)"),
     ("u_core/u_regs/_1659_", "NET == (valid & write & (addr[6:4] == 3'h0))"),
-    ("u_core/u_regs/net1703", "NET == (addr[6:4] != 3'h0)"),
+    ("u_core/u_regs/_0548_", "NET == (!addr[4] & !addr[6])"),
     ("u_core/u_regs/_0384_", "NET == ((valid & write & (addr == 7'h01)) ? wdata0 : modem_reset)"),
     ("u_core/reg_rdata[1]", "!(addr == 7'h01) | !NET"),
 ]
+
+# Loads that the change adds to existing nets, against the Liberty limit
+ADDED_LOADS = {
+    "u_core/u_regs/_1247_": 2,
+    "u_core/u_regs/_1659_": 1,
+    "u_core/u_regs/_0548_": 1,
+    "u_core/reg_addr[5]": 1,
+    "u_core/reg_wdata[1]": 1,
+    "u_core/u_regs/net3772": 1,
+    "spare_88_flop_Q": 1,
+}
+FANOUT_LIMIT = 8
 
 
 def read_netlist(path):
@@ -119,7 +131,7 @@ def prove(net, claim, instances, drivers, work, pdk_root):
 
 
 def root(instances, drivers, net):
-    """The net before a chain of buffers, and whether only buffers lie between."""
+    """The net before a chain of buffers, and the cell that drives it ("port" for none)."""
     while net in drivers:
         master, pins = instances[drivers[net][0]]
         if not BUFFER.match(master):
@@ -151,6 +163,9 @@ def main():
     reset = root(instances, drivers, "u_core/u_regs/net3772")
     clock = root(instances, drivers, instances["spare_88_flop"][1].get("CLK", ""))
     facts = [
+        ("u_core/reg_addr[5] is Q of acc_addr[5]",
+         drivers.get("u_core/reg_addr[5]", ("", ""))[0].startswith("u_core/u_spi/acc_addr[5]")
+         and drivers["u_core/reg_addr[5]"][1] == "Q"),
         ("u_core/reg_wdata[1] is Q of acc_wdata[1]",
          drivers.get("u_core/reg_wdata[1]", ("", ""))[0].startswith("u_core/u_spi/acc_wdata[1]")
          and drivers["u_core/reg_wdata[1]"][1] == "Q"),
@@ -161,6 +176,8 @@ def main():
         ("u_core/u_regs/net3772 is core_rst_n through buffers", reset[0] == "u_core/core_rst_n"),
         ("spare_88_flop is clocked from the core_clk pad through buffers", clock == ("core_clk_in", "port")),
     ]
+    facts += [(f"{net}: {len(loads.get(net, []))} loads and {added} added, at most {FANOUT_LIMIT}",
+               len(loads.get(net, [])) + added <= FANOUT_LIMIT) for net, added in ADDED_LOADS.items()]
     for text, holds in facts:
         print(f"{'PASS' if holds else 'FAIL'}  {text}")
         failed += not holds

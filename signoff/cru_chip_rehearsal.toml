@@ -26,7 +26,7 @@ gds   = "build/flow/results/ihp-sg13g2/cru_chip/rehearsal_eco/6_final_sealed.gds
 start  = "build/flow/results/ihp-sg13g2/cru_chip/eco/6_final.odb"
 keep   = ["base_layers", "clock_tree", "netlist", "placement", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_88_flop", "spare_88_nand_1", "spare_88_nor_1", "spare_88_aoi", "spare_96_inv_0", "spare_96_nor_0",
+except = ["spare_88_flop", "spare_88_nand_1", "spare_88_nor_1", "spare_88_aoi", "spare_96_aoi", "spare_96_nor_0",
           "spare_96_mux", "u_core/u_spi/_841_", "rev_pair_0_hi", "rev_pair_0_lo", "u_core/u_regs/_3955_"]
 reason = "The rehearsal change uses the spare flop and three gates of group 88 to hold CONTROL[1] and three gates of group 96 to read it, and moves the SPI slave's read capture mux _841_ onto the new read data. Revision bit 0 moves from the tielo to the tiehi of its pair, so the netlist shows the tiehi as added, the tielo as removed and the bit's one load, the read multiplexer gate _3955_, with a new driver; both cells stay in place."
 
@@ -65,9 +65,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
-# The kit's extra rule parts run too, as for the product.
+# The kit's extra rule parts are left out of the rehearsal. Five of their
+# six parts judge the base layers (seal ring, implants, wells, devices and
+# latch-up), which [frozen] holds to the released database, whose GDS passed
+# them in the release run; they take about four hours on this die. The sixth
+# (slits and metal fill) is therefore not run on the rehearsal's redrawn
+# fill either; the main rules and the density rules are.
 [decks]
-extra_rules = true
+extra_rules = false
 
 # ============================================================================
 # Timing

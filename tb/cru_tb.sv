@@ -683,7 +683,10 @@ module cru_tb;
         logic [31:0] changed;
 
         east = {trib_clk, trib_data};
-        if (!rst_n) begin
+        // In test mode four tributary data pins carry the scan chains'
+        // outputs (frauenfeld-cru Interface Specification, section 7), so they are
+        // judged in functional mode only.
+        if (!rst_n || test_mode) begin
             east_armed = 0;
         end else if (!east_armed) begin
             east_armed = 1;
