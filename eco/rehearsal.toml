@@ -11,16 +11,16 @@
 # Revision bit 0 moves from the tielo of its pair to the tiehi. SCRATCH
 # takes the flop of group 88, since the flops of the groups in the SPI
 # slave's band run on spi_sclk and group 88 holds the nearest core_clk flop
-# (leaf clknet_leaf_513, a plain buffer tree like the register file's
-# leaves). The flop keeps its clock, scan data and scan enable, and its Q
-# keeps the chain. The write logic takes three gates of group 88, beside the
-# flop, and the read logic three gates of group 96, beside the read
-# multiplexer.
+# (leaf clknet_leaf_522 in the 1.1 database, a plain buffer tree like the
+# register file's leaves). The flop keeps its clock, scan data and scan
+# enable, and its Q keeps the chain. The write logic takes the nand2 nearest
+# the write decode (group 96) and two gates of group 88 beside the flop; the
+# read logic takes two gates of group 96 and the mux of group 95.
 #
-# The output pins of group 96's nand2 cells lie under base wiring on Metal2
-# (u_core/u_regs/net920 and clknet_leaf_502_core_clk_in_regs), which the
-# stage holds, and the router found no clean access to them in 64
-# iterations. The change therefore uses no output of those cells.
+# On the 1.1 database the stage's first try used group 88's nand2 and group
+# 96's mux: the router left a Metal2 short at each of their outputs, which lie
+# under held base wiring (u_core/u_regs/_0541_ and net5882). The cells used
+# now have output pins with no other net's Metal2 over them.
 #
 # The read select decodes acc_addr == 1 from _1247_, _0548_ and acc_addr[5]
 # rather than from the page decode nets. Each buffered copy of the page
@@ -42,12 +42,14 @@
 #
 # New logic:
 #
-#   scratch_write_n   = nand2(_1659_, _1247_)
-#   scratch_write_low = nor2(scratch_write_n, reg_wdata[1])
+#   scratch_write_n   = nand2(_1659_, _1247_)                 spare_96_nand_0
+#   scratch_write_low = nor2(scratch_write_n, reg_wdata[1])   spare_88_nor_1
 #   scratch_next      = a21oi(scratch_write_n, scratch_q_n, scratch_write_low)
-#   control_decode_n  = a21oi(_1247_, _0548_, 0)
-#   control_read      = nor2(control_decode_n, reg_addr[5])
+#                                                             spare_88_aoi
+#   control_decode_n  = a21oi(_1247_, _0548_, 0)              spare_96_aoi
+#   control_read      = nor2(control_decode_n, reg_addr[5])   spare_96_nor_0
 #   read_data_1       = mux2(reg_rdata[1], scratch_q, control_read)
+#                                                             spare_95_mux
 #
 # The flop therefore loads acc_wdata[1] on a write to CONTROL and holds
 # otherwise. Bit 1 of the read data is SCRATCH for CONTROL and the old bit
@@ -78,9 +80,9 @@ new_nets = [
 'spare_88_flop/Q_N'         = "u_core/u_regs/scratch_q_n"
 
 # Write of CONTROL
-'spare_88_nand_1/A'         = "u_core/u_regs/_1659_"
-'spare_88_nand_1/B'         = "u_core/u_regs/_1247_"
-'spare_88_nand_1/Y'         = "u_core/u_regs/scratch_write_n"
+'spare_96_nand_0/A'         = "u_core/u_regs/_1659_"
+'spare_96_nand_0/B'         = "u_core/u_regs/_1247_"
+'spare_96_nand_0/Y'         = "u_core/u_regs/scratch_write_n"
 'spare_88_nor_1/A'          = "u_core/u_regs/scratch_write_n"
 'spare_88_nor_1/B'          = 'u_core/reg_wdata\[1\]'
 'spare_88_nor_1/Y'          = "u_core/u_regs/scratch_write_low"
@@ -96,8 +98,8 @@ new_nets = [
 'spare_96_nor_0/A'          = "u_core/u_regs/control_decode_n"
 'spare_96_nor_0/B'          = 'u_core/reg_addr\[5\]'
 'spare_96_nor_0/Y'          = "u_core/u_regs/control_read"
-'spare_96_mux/A0'           = 'u_core/reg_rdata\[1\]'
-'spare_96_mux/A1'           = "spare_88_flop_Q"
-'spare_96_mux/S'            = "u_core/u_regs/control_read"
-'spare_96_mux/X'            = "u_core/u_regs/read_data_1"
+'spare_95_mux/A0'            = 'u_core/reg_rdata\[1\]'
+'spare_95_mux/A1'            = "spare_88_flop_Q"
+'spare_95_mux/S'             = "u_core/u_regs/control_read"
+'spare_95_mux/X'             = "u_core/u_regs/read_data_1"
 'u_core/u_spi/_841_/A0'     = "u_core/u_regs/read_data_1"

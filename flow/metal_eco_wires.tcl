@@ -199,8 +199,8 @@ proc metal_eco::layer_digest {net} {
 }
 
 # Pieces of a net's wiring, the pieces that its pins reach, and the pins
-# that touch no wire. Boxes join where they touch on one layer, and a via's
-# boxes join each other.
+# that touch no wire. Boxes join where they touch on one layer, a via's
+# boxes join each other, and pieces join at a pin that they both touch.
 proc metal_eco::net_pieces {net} {
     set boxes {}
     set owner {}
@@ -245,21 +245,37 @@ proc metal_eco::net_pieces {net} {
         lappend pins [list [$bterm getName] $shapes]
     }
 
+    # A pin's shapes are one conductor in its cell, so the pieces that one
+    # pin touches join there: the router may reach a pin at two points.
     set open {}
     set reached {}
     foreach pin $pins {
         lassign $pin name shapes
-        set touched ""
+        set touched {}
         foreach shape $shapes {
             lassign $shape layer x1 y1 x2 y2
-            for {set i 0} {$i < $count && $touched eq ""} {incr i} {
+            for {set i 0} {$i < $count} {incr i} {
                 lassign [lindex $boxes $i] other a1 b1 a2 b2
                 if {$layer eq $other && $x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
-                    set touched [lindex $owner $i]
+                    lappend touched [lindex $owner $i]
                 }
             }
         }
-        if {$touched eq ""} { lappend open $name } else { lappend reached $touched }
+        set touched [lsort -unique $touched]
+        if {$touched eq ""} {
+            lappend open $name
+            continue
+        }
+        set to [lindex $touched 0]
+        foreach from [lrange $touched 1 end] {
+            for {set k 0} {$k < $count} {incr k} {
+                if {[lindex $owner $k] == $from} { lset owner $k $to }
+            }
+            for {set k 0} {$k < [llength $reached]} {incr k} {
+                if {[lindex $reached $k] == $from} { lset reached $k $to }
+            }
+        }
+        lappend reached $to
     }
     return [list [llength [lsort -unique $owner]] [llength [lsort -unique $reached]] $open]
 }

@@ -27,3 +27,11 @@ metal-eco:
 	@test -n "$(ECO_CHANGE)" || { echo "metal-eco: name the change, make metal-eco ECO_CHANGE=eco/NAME.toml"; exit 1; }
 	PYTHON_EXE=$(PYTHON_EXE) METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) bash flow/metal_eco.sh $(ECO_CHANGE) $(METAL_ECO_BASE) $(METAL_ECO_BASE_GDS) \
 	    "$(METAL_ECO_DIRS)" $(METAL_ECO_ORFS)
+
+# Cases for the stage's connection check (flow/metal_eco_wires.tcl): a net
+# reached at two points of one pin is one piece; a net in two pieces, or with
+# a pin that no wire touches, is open.
+.PHONY: test-metal-eco-pieces
+
+test-metal-eco-pieces:
+	openroad -no_splash -exit tests/metal_eco/net_pieces.tcl

@@ -19,6 +19,7 @@ step bench     make --no-print-directory bench
 step flow      make --no-print-directory ci-flow
 step early     make --no-print-directory early
 step triage    make --no-print-directory test-timing-triage
+step eco-check make --no-print-directory test-metal-eco-pieces
 
 start=$SECONDS
 if wait "$cases_pid"; then
