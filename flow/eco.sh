@@ -22,11 +22,17 @@ extract() {
         | grep '^eco_clock_slew: .* clock pins' | tail -1
 }
 
-# A round is clean when setup and hold are met with no slew, capacitance,
-# fanout or clock slew miss.
+# A round is clean when setup, hold and hold with test_mode high are met
+# with no slew, capacitance, fanout or clock slew miss. The fields are those
+# of the two lines that extract prints, joined.
+readable() {
+    awk '{ exit !($1 == "eco_extract:" && $3 == "setup" && $13 == "shift_hold" && $15 == "eco_clock_slew:" && $18 == "pins") }' \
+        <<< "$1" || { echo "eco: cannot read the figures '$1'"; exit 1; }
+}
+
 clean() {
     local figures=$1
-    awk '{ exit !($4 >= 0 && $6 >= 0 && $8 == 0 && $10 == 0 && $12 == 0 && $17 == 0) }' <<< "$figures"
+    awk '{ exit !($4 >= 0 && $6 >= 0 && $8 == 0 && $10 == 0 && $12 == 0 && $14 >= 0 && $19 == 0) }' <<< "$figures"
 }
 
 input=5_eco_in
@@ -34,6 +40,7 @@ for round in $(seq 1 $MAX_ROUNDS); do
     figures=$(extract $input | tr '\n' ' ')
     extracted=$input
     echo "eco: round $round input $figures"
+    readable "$figures"
     if [ "$round" -gt 1 ] && clean "$figures"; then
         break
     fi
@@ -60,6 +67,7 @@ done
 if [ "$input" != "$extracted" ] && [ "${changed:-1}" -ne 0 ]; then
     figures=$(extract $input | tr '\n' ' ')
     echo "eco: after the last round $figures"
+    readable "$figures"
 fi
 clean "$figures" || echo "eco: misses remain after the ECO stage"
 

@@ -81,6 +81,15 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Hold in the shift-mode view (flow/eco_shift.tcl), where the modem and SPI
+# registers take core_clk, on the round's extracted parasitics. The view
+# stays for the rest of the session, in which only repair_design follows,
+# which judges slew, capacitance and fanout.
+source $::env(PROJECT_DIR)/flow/eco_shift.tcl
+eco_shift_view
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 # The nets that repair adds have no extracted parasitics, and the resizer
 # sees them without wires (EST-0027): r06's new test_mode tree and fanout
 # buffers ended at up to 3.3 ns of slew and 377 fF. Placement estimates give

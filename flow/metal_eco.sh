@@ -79,7 +79,8 @@ timed "splice"
 # ----------------------------------------------------------------------------
 
 # The figures of the repair rounds' own extraction and clock slew check:
-# setup and hold in ns, then slew, capacitance, fanout and clock slew misses
+# setup and hold in ns, then slew, capacitance, fanout and clock slew
+# misses, and hold in the shift-mode view in ns
 figures() {
     run_script eco_extract.tcl "6_metal_eco_extract_$1" ECO_DB="$1"
     run_script eco_clock_slew.tcl "6_metal_eco_clock_$1" ECO_DB="$1"
@@ -87,7 +88,8 @@ figures() {
     extract=$(grep '^eco_extract:' "$LOG_DIR/6_metal_eco_extract_$1.log" | tail -1)
     clock=$(grep '^eco_clock_slew: .* clock pins' "$LOG_DIR/6_metal_eco_clock_$1.log" | tail -1)
     [ -n "$extract" ] && [ -n "$clock" ] || fail "no figures for $1"
-    awk '{ print $4, $6, $8, $10, $12, $17 }' <<< "$extract $clock"
+    awk '{ if (!($3 == "setup" && $13 == "shift_hold" && $15 == "eco_clock_slew:" && $18 == "pins")) exit 1
+           print $4, $6, $8, $10, $12, $19, $14 }' <<< "$extract $clock" || fail "cannot read the figures of $1"
 }
 released=$(figures 6_metal_eco_base)
 changed=$(figures 6_1_fill)
@@ -117,13 +119,14 @@ timed "seal ring and fill"
     echo "metal_eco: change $CHANGE on $BASE"
     echo "metal_eco: $(wc -l < "$RESULTS_DIR/metal_eco_nets.txt") nets changed: $(tr '\n' ' ' < "$RESULTS_DIR/metal_eco_nets.txt")"
     grep '^metal_eco:' "$LOG_DIR/6_metal_eco_report.log"
-    printf 'metal_eco: %-9s %9s %9s %6s %12s %7s %12s\n' "" "setup ns" "hold ns" slew capacitance fanout "clock slew"
-    printf 'metal_eco: %-9s %9s %9s %6s %12s %7s %12s\n' released $released
-    printf 'metal_eco: %-9s %9s %9s %6s %12s %7s %12s\n' changed $changed
+    printf 'metal_eco: %-9s %9s %9s %6s %12s %7s %12s %15s\n' "" "setup ns" "hold ns" slew capacitance fanout "clock slew" "shift hold ns"
+    printf 'metal_eco: %-9s %9s %9s %6s %12s %7s %12s %15s\n' released $released
+    printf 'metal_eco: %-9s %9s %9s %6s %12s %7s %12s %15s\n' changed $changed
     if awk -v released="$released" -v changed="$changed" 'BEGIN {
             split(released, old); split(changed, new)
             exit !((new[1] < 0 && new[1] < old[1]) || (new[2] < 0 && new[2] < old[2]) ||
-                   new[3] > old[3] || new[4] > old[4] || new[5] > old[5] || new[6] > old[6]) }'; then
+                   new[3] > old[3] || new[4] > old[4] || new[5] > old[5] || new[6] > old[6] ||
+                   (new[7] < 0 && new[7] < old[7])) }'; then
         echo "metal_eco: the change brings new timing or electrical misses; repair them with spare cells in the change"
     fi
     grep '^finish_gds:' "$LOG_DIR/6_metal_eco_fill.log"

@@ -1,0 +1,37 @@
+# ============================================================================
+# eco_shift.tcl
+# Shift-mode view of the ECO stage's sessions
+# ============================================================================
+#
+# The flow's constraints hold test_mode at 0 and disable the core_clk input
+# of the two test clock muxes, so the modem and SPI registers take only
+# their own clocks. In shift and capture they take core_clk through those
+# muxes, and the paths that cross between clock domains in func become
+# paths within core_clk, which sign-off's shift mode times for hold (r12:
+# -0.035 ns at the fast corner from the SPI acknowledge toggle into its
+# synchronizer, which the flow never timed).
+#
+# eco_shift_view turns the muxes to core_clk with test_mode at 1. Input
+# ports are left out of hold there: the flow's constraints bound their
+# minimum delays for shift already, and the functional input delays that
+# they carry read up to -0.742 ns of hold against core_clk in this view, a
+# miss that sign-off's shift constraints do not have. On r12 the view read
+# the acknowledge path -0.001 ns, 0.034 ns better than sign-off, so the
+# registers behind the muxes get 0.05 ns more hold uncertainty, and repair
+# to the flow's hold margin leaves sign-off a margin too. The view stays
+# until the session ends: call it after every other timing step.
+
+proc eco_shift_view {} {
+    set muxes [get_cells -quiet {*/u_modem_clk_mux/u_mux */u_spi_clk_mux/u_mux}]
+    if {[llength $muxes] != 2} {
+        error "eco_shift: [llength $muxes] test clock muxes found, 2 expected"
+    }
+    set behind [all_registers -clock [get_clocks {modem_clk spi_sclk}] -clock_pins]
+    if {[llength $behind] == 0} { error "eco_shift: no register on modem_clk or spi_sclk" }
+    unset_disable_timing -from A1 -to X $muxes
+    set_disable_timing -from A0 -to X $muxes
+    set_case_analysis 1 [get_ports test_mode]
+    set_false_path -hold -from [all_inputs]
+    set_clock_uncertainty -hold 0.10 $behind
+    puts "eco_shift: shift view, [llength $behind] register clock pins behind the test clock muxes"
+}
