@@ -274,10 +274,11 @@ Chain  Scan in            Ball  Scan out            Ball
 5. Pull ``rst_n`` low, set ``test_mode`` low and release ``rst_n`` after at
    least 100 ns to return to functional use.
 
-In r10's final netlist the chains hold 1,760, 1,761, 1,760 and 1,761
-flip-flops (0.06 % apart) with 5 lockup latches, and an alternating pattern
-shifted through each chain came out unchanged (``make scan-chains`` and
-``make scan-shift``).
+In r12's final netlist, revision 1.1 with its 178 spare flops, each of the
+four chains holds 1,805 flip-flops (0.00 % apart) with 5 lockup latches (1,
+1, 2 and 1), and an alternating and a random pattern shifted through each
+chain came out unchanged (``make scan-chains`` and ``make scan-shift`` in
+r12's ``make signoff``). Release 1.0 (r10) had 1,760, 1,761, 1,760 and 1,761.
 
 9 Hand-off files
 ================
@@ -341,11 +342,77 @@ corner, but inside their delay tables, which time it. A heavier load slows
 the outputs beyond the budgets of the frauenfeld-cru Interface
 Specification.
 
-11 Open items
+11 Spare cells, revision field and metal-only fixes
+===================================================
+
+Revision 1.1 carries spare cell groups, so that a logic fix after tape-out
+needs new metal masks only, and a revision field that a metal change can
+set (frauenfeld-cru Specification, sections 12.5 and 12.6).
+
+Spare groups
+   In the release run r12 the die holds 178 groups (170 on a staggered grid
+   over the standard-cell area, 8 added where the grid left the logic area
+   too far from a group), 2,848 cells and 36,172 um2 of cell area (3.96 % of
+   the standard-cell area). Each group has two inv_2, two nand2_1, two
+   nor2_1, one mux2_1, xor2_1, a21oi_1 and buf_4, one antennanp diode and
+   one scan flop, with inputs tied through the group's own tie cells and
+   outputs open. 99.5 % of the logic area lies within 100 um (Manhattan)
+   of a group, and no point is farther than 119.8 um (``make
+   check-floorplan-routed`` on r12's database). The spare flops are clocked
+   from the tree and stitched into the scan chains: 168 on ``core_clk``, 3
+   on ``modem_clk`` beside the modem interface and 7 on ``spi_sclk`` in the
+   SPI slave's band. Gates, ties and diodes are FIXED and dont_touch.
+
+Revision field
+   ID[15:8] is the base layer revision and ID[7:0] the metal revision, so
+   revision 1.1 reads 0x4352_0100. Each of the 16 bits comes from one cell
+   of an abutting tiehi and tielo pair (``rev_pair_N_hi`` and
+   ``rev_pair_N_lo`` for bit N), and a metal revision flips a bit by moving
+   its net to the other cell, on Metal1 and Metal2 alone. A metal fix must
+   raise the metal revision, so that software and test can tell the parts
+   apart.
+
+Scan after a fix
+   The spare flops stay on their chains in the base. A fix that uses a spare
+   flop keeps its clock, scan data and scan enable, so the chain lengths
+   (1,805 flops on each of the four chains in r12) and the scan protocol of
+   section 8 do not change, and the new function is tested by the patterns
+   like any other flop.
+
+Procedure for a metal-only fix
+   1. Write the fix in the RTL and synthesize it (the rehearsal's RTL takes
+      its change under a define, ``CRU_ECO_REHEARSAL``).
+   2. Map the changed logic onto spare gates near the nets that it reads,
+      and write the change as a file of pin moves in ``eco/``
+      (``eco/rehearsal.toml`` is an example). Prove the meaning of each
+      existing net that the change reads on the base netlist
+      (``make rehearsal-nets`` does so for the rehearsal), and keep every
+      net within the Liberty fanout limit.
+   3. Run ``make metal-eco ECO_CHANGE=eco/NAME.toml
+      METAL_ECO_VARIANT=NAME``. The stage starts from the released routed
+      database and sealed GDS, moves no instance, routes only the changed
+      nets with every other net held, and writes the variant's database,
+      netlist and GDS with the fill redrawn only near the changed wiring.
+   4. Run the sign-off command on a configuration of the fix's own, with a
+      ``[frozen]`` table that names the released database, the kept views
+      (base layers, clock tree, netlist, placement, pins, outline), the held
+      metal layers and the spares used, and whose synthesis netlist is the
+      fixed RTL's (``signoff/cru_chip_rehearsal.toml``).
+   5. Run the bench on the new gate netlist (``make gatesim-rehearsal`` for
+      the rehearsal) and raise the metal revision in the same change.
+
+   A spare gate's output pin can lie under held Metal2 of another net. The
+   router then cannot reach it and the stage stops with a short; the
+   rehearsal met this at two outputs and used other groups' cells.
+
+12 Open items
 =============
 
-The chip is not signed off. The release run r10 gave SIGNOFF OPEN, with
+The chip is not signed off. Revision 1.1, whose figures these notes give
+where they name r12, is not released: its release run r12 failed three
+checks (frauenfeld-cru Release Notes, section 1). For release 1.0, the
+release run r10 gave SIGNOFF OPEN, with
 one open item: the sign-off command counts the 54 signal ports, which lie on
 the kit's bond pads on TopMetal2, as nets above the Metal5 routing limit.
 Every routed signal wire lies on Metal2 to Metal5. The figures of the
-release are listed in the frauenfeld-cru 1.0 Release notes.
+release are listed in the frauenfeld-cru Release Notes, section 2.

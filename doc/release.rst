@@ -1,14 +1,61 @@
 .. ============================================================================
 .. release.rst
-.. Release notes of frauenfeld-cru 1.0
+.. Release notes of frauenfeld-cru
 .. ============================================================================
 
-============================
-frauenfeld-cru 1.0 Release
-============================
+==============================
+frauenfeld-cru Release Notes
+==============================
 
-1 Release
-=========
+1 Revision 1.1 (not released)
+=============================
+
+Revision 1.1 adds spare cell groups, a metal-programmable revision field
+and a metal-only ECO stage to release 1.0, and is not released.
+
+1.1 Release run
+---------------
+
+The release run is r12 (``runs/r12_release.rst``): ``make signoff
+SIGNOFF_ARGS=--record`` once and uninterrupted, from a clean checkout of
+commit 8dd4f4d with an empty build folder, on 8 threads. Its verdict is SIGNOFF FAIL: rebuilt,
+electrical and slack failed, each at a cause in the project that the
+committed flow now removes (the run's record gives each with its figures),
+and the routing check's ``tool:`` row stays open as in 1.0. A new release
+run of the fixed flow is needed.
+
+1.2 What changed from 1.0, and why
+----------------------------------
+
+- The revision field (RTL commit 7d98d8b, the one RTL change of 1.1): ID
+  reads 0x4352_0100, ID[15:8] the base and ID[7:0] the metal revision, from
+  16 abutting tiehi and tielo pairs, so that a metal revision can be read
+  back (frauenfeld-cru Specification, section 12.6).
+- 178 spare cell groups (36,172 um2, 3.96 % of the cell area), so that a
+  logic fix after tape-out needs metal masks only (section 12.5).
+- Bank regions drawn 45 um deep, so that legalization after hold repair
+  keeps each bank pin register within 50 um of its pin edge (52.9 um in
+  r10 and r11).
+- The kit's extra DRC rules are on (``decks.extra_rules``).
+- The metal-only ECO stage (``make metal-eco``) and its rehearsal
+  (``runs/r12_eco_rehearsal.rst``).
+- After r12, in c8b00eb: the ECO stage's electrical count and its
+  shift-mode hold view (r12's faults).
+
+1.3 Open items
+--------------
+
+- The release run of the fixed flow, with ``views/`` taken from a
+  development run of the same flow inputs (r13).
+- ``cru_chip:routing:top_layer`` (``tool:``), as in 1.0 (section 2.3).
+- Two mutant survivors, as in 1.0.
+
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 frauenfeld-cru 1.0 is commit 5af9150, tagged ``v1.0``. Its release run is
 r10: ``make signoff SIGNOFF_ARGS=--record`` run once and uninterrupted from
@@ -20,10 +67,10 @@ same: every figure of the layout in r10 equals r09's. The commits after
 
 The sign-off verdict of r10 is SIGNOFF OPEN, so the chip is not signed off.
 29 checks passed, the lock and rebuilt checks among them, and the one open
-item is a fault of the sign-off command (section 3).
+item is a fault of the sign-off command (section 2.3).
 
-2 Figures
-=========
+2.2 Figures
+-----------
 
 The main figures of r10 are listed below. They are the sign-off command's
 unless another check is named.
@@ -48,8 +95,8 @@ Bench, gate level                              12 of 12 runs, 24 of 24 on synthe
 Mutants, all / control; coverage               28 of 30 / 20 of 20; lines 99.4 %, branches 99.0 %
 =============================================  ==============================================
 
-3 Open items
-============
+2.3 Open items
+--------------
 
 The items below stay open. No other check failed in r10.
 
@@ -77,8 +124,8 @@ Estimates
    typical corner. Glitch power is left out of the workload's power, since
    its activity comes from a simulation without cell delays.
 
-4 Hand-off files
-================
+2.4 Hand-off files
+------------------
 
 ``make views`` builds every hand-off view from the final database into
 ``build/views``: the sealed and filled GDS, the LEF, Liberty at the slow,
@@ -100,8 +147,8 @@ list, BIST protocol and scan protocol are in the frauenfeld-cru Integration
 Notes and the frauenfeld-cru Interface Specification. ``make check-bond-list``
 holds the bond list and ball map to the pad ring of the final database.
 
-5 BIST at gate level
-====================
+2.5 BIST at gate level
+----------------------
 
 Sign-off's gatesim check ran the testbench's ``bist`` run on the final
 routed netlist (from ``6_final.odb`` of the ECO stage) and on the synthesis

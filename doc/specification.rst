@@ -1455,8 +1455,10 @@ macro field leaves the west strip, the 20 um gap between the macro columns
 and the bank channels narrower than a diamond, so more groups stand there
 than a tiling of the logic area alone would need.
 
-The figures below are from the placed database of run r11, as the floorplan
-and utilization checks measure them.
+The figures below are from the routed database of run r12, the release
+run of the 1.1 base, as ``make check-floorplan-routed`` and ``make
+check-utilization`` measure them (r11, a development run, had 179 groups,
+9 of them added, and 165, 3 and 11 spare flops).
 
 .. list-table::
    :header-rows: 1
@@ -1465,15 +1467,15 @@ and utilization checks measure them.
    * - Figure
      - Value
    * - groups (on the grid, added)
-     - 179 (170, 9)
+     - 178 (170, 8)
    * - spare flops on ``core_clk``, ``modem_clk``, ``spi_sclk``
-     - 165, 3, 11
+     - 168, 3, 7
    * - spare cell area
-     - 36,375 um2, 4.6 % of the standard cell area
+     - 36,172 um2 in 2,848 cells, 3.96 % of the standard cell area
    * - worst Manhattan distance from the logic area to a group
-     - 119.8 um
+     - 119.8 um (the placement hook, which adds groups until its own measure reads at most 110 um, read 109.8 um)
    * - share of the logic area within 100 um of a group
-     - 99.5 %
+     - 99.5 % of 24,794 points
 
 12.6 Revision field
 -------------------

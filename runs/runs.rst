@@ -154,3 +154,25 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - router 0; DRC clean (main rules and density); LVS clean
      - 920,325 (utilization 55.41 %, 179 spare groups)
      - r11_revision_base.rst
+   * - r12
+     - 8dd4f4d, make signoff from a clean checkout (release run of the 1.1 base)
+     - 28
+     - release run: every stage to the sealed GDS, whole sign-off run with --record: SIGNOFF FAIL (rebuilt, electrical, slack)
+     - +0.526 / +0.526 / +12.36
+     - 0 (func); shift fast -0.035
+     - +0.007 (fast, func); -0.035 (fast, shift)
+     - 0
+     - router 0; DRC (extra rules) still running at this commit; LVS clean
+     - 914,106 (utilization 55.24 %, 178 spare groups)
+     - r12_release.rst
+   * - r12 ECO
+     - 4b8654c / c8b00eb, make metal-eco on r12's database
+     - 28
+     - metal-only ECO rehearsal: 23 nets on Via1 to Metal4, sign-off of the rehearsal configuration: SIGNOFF FAIL (the base's electrical and slack, routing tool: row); frozen 14 of 14, equiv 6 of 6
+     - +0.526 / +0.526 / +12.36
+     - 0 (func); shift fast -0.035
+     - +0.007 (fast, func); -0.035 (fast, shift)
+     - 
+     - DRC clean (main rules and density); LVS clean
+     - 914,106
+     - r12_eco_rehearsal.rst

@@ -13,21 +13,28 @@ reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 
 ## Status
 
-Revision 1.1 is in progress. It adds about 180 spare cell groups, a
+Revision 1.1 is not released. It adds 178 spare cell groups, a
 metal-programmable revision field in the ID register (0x4352_0100) and a
 metal-only ECO stage (below) to the 1.0 design, with the same function,
-clocks, modes, pads, outline and locked limits. Its base layers are in the
-flow (commits 7d98d8b, a1992a9 and be3bbf5), and a development run of them,
-r11 (`runs/r11_revision_base.rst`), met setup and hold in every mode and
-corner (+0.263 ns and +0.041 ns) at 55.41 % utilization with 179 groups,
-and its sealed GDS passed drc (the kit's main rules and density) and lvs. Revision 1.1 is not
-released: its release run from a clean checkout, and the ECO rehearsal on
-its database, have not been run yet.
+clocks, modes, pads, outline and locked limits. Its release run, r12
+(`runs/r12_release.rst`), one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 8dd4f4d with an
+empty build folder on 8 threads, failed three checks, each at a cause in the project: rebuilt
+(`views/` held 1.0's views), electrical (one `es_ctrl` nand3_1 into bank 3's
+pin register: 4.12 ns of slew and 305.1 fF at slow, which the ECO stage's
+count read as 0 because of a capture fault) and slack (hold in shift at the
+fast corner, -0.035 ns into the SPI acknowledge synchronizer, a path that
+the flow never timed). At this commit its drc, with the kit's extra rules, is still running. Fixes are in the committed flow (c8b00eb)
+and a development run of them, r13, is under way. The ECO rehearsal on r12's
+database passed sign-off's frozen check (0 changes outside the listed
+spares and the changed nets' own wiring on Via1 to Metal4) and its equiv
+check against the resynthesized rehearsal RTL; its verdict, SIGNOFF FAIL,
+carries only the base's misses.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 5af9150 (tag `v1.0`) | r10 | SIGNOFF OPEN, 29 passed, the routing `tool:` row open |
-| 1.1 | not released | | |
+| 1.1 | not released | r12 (release run at 8dd4f4d) | SIGNOFF FAIL: rebuilt, electrical, slack |
 
 Release 1.0 is commit 5af9150 (tag `v1.0`, `doc/release.rst`). It is
 not signed off: run r10, one uninterrupted `make signoff SIGNOFF_ARGS=--record`
@@ -152,19 +159,28 @@ On release 1.0 the stage test (`eco/tie_low_swap.toml`, two tie-low loads
 swapped) rerouted 2 nets on Metal2 and Metal3, left every other net's wiring
 unchanged, kept setup at +0.373 ns and hold at +0.039 ns, and took 785 to
 983 s on 4 threads; sign-off's frozen check (13 of 13) and timing passed on
-its result. The rehearsal change (`eco/rehearsal.toml`: metal revision 0x01
-and the scratch bit CONTROL[1] of the `CRU_ECO_REHEARSAL` build on five
-spare gates and one spare flop) and its sign-off configuration
-(`signoff/cru_chip_rehearsal.toml`, with the frozen table) are written, and
-`make gatesim-rehearsal` runs the bench on its gate netlist. They were first
-tried on r11's database: on that trial `signoff run
-signoff/cru_chip_rehearsal.toml --only frozen,equiv,rtl,structure` passed
-all four (frozen 14 of 14 with 0 changes to base layers, clock tree,
-netlist outside the listed spares, placement, pins and outline, and to
-Via4 to TopMetal2; nets_rerouted 21; equiv 7,043 of 7,043 registers against
-the resynthesized rehearsal RTL). The trial's stage summary, gate-level
-bench and timing are not recorded, and the rehearsal on the 1.1 release
-database has not been run.
+its result.
+
+The rehearsal (`runs/r12_eco_rehearsal.rst`) ran the stage on r12's
+database with `eco/rehearsal.toml`: metal revision 0x01 (ID 0x4352_0101) and
+the scratch bit CONTROL[1] of the `CRU_ECO_REHEARSAL` build on one spare
+flop and six spare gates of groups 88, 95 and 96
+(`make metal-eco ECO_CHANGE=eco/rehearsal.toml METAL_ECO_VARIANT=rehearsal_eco2
+METAL_ECO_TOP_LAYER=Metal4`, 1,873 s on 4 threads on a loaded machine,
+1,172 s in an earlier identical run). 23 nets changed, on Via1 to Metal4
+only (Metal2 272.7 > 713.6 um, Metal3 374.4 > 1,431.9 um, Metal4 185.3 >
+349.7 um), and every other net's wiring is unchanged on every layer; the
+stage's timing before and after is the same. Sign-off on the rehearsal
+configuration (77 min on 4 cores) gave SIGNOFF FAIL with 27 checks passed:
+frozen 14 of 14 (cells added 1 and removed 1, the revision pair's two
+halves, resized 0, moved 0, nets rerouted 23), equiv 6 of 6 (7,043 of
+7,043 registers, 36 of 36 outputs, 1,264 macro inputs), gatesim 24 of 24,
+drc (main rules and density) and lvs clean, every setup and hold figure
+equal to r12's. Its three failed checks, electrical, slack and routing,
+are the base's own misses with r12's figures (the routing row is the
+product's `tool:` row, which had no entry for the rehearsal's name then).
+The kit's extra rules were left out of the rehearsal, with the reason in
+its configuration.
 
 ## Use
 
@@ -180,16 +196,19 @@ constraints on the placed design, the floorplan and scan check
 its neighbours with an I/O filler between and counts the spare groups and
 revision pairs, and that check's failing cases)
 runs `signoff run --early` on the placed database, and shows that the timing
-triage fails on its bad inputs (`make test-timing-triage`). It took 16 to
+triage fails on its bad inputs (`make test-timing-triage`) and that the
+metal-only ECO stage's connection check finds split and unreached nets
+(`make test-metal-eco-pieces`, a few seconds). It took 16 to
 33 minutes, depending on the machine's load (17.3 minutes at commit dbd8a58
 on an idle machine, 22.8 minutes at c0f43b7 beside a flow run, 20.4 minutes
 at be3bbf5 beside sign-off runs).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
-`signoff run signoff/cru_chip.toml` with every check, and then the project's
-own checks and their failing cases. It took 4 h 0 min on 8 threads (r10),
-before the kit's extra DRC rules were turned on.
+`signoff run signoff/cru_chip.toml` with every check, with the scan checks
+and their failing cases beside it, and then the post-route checks and their
+failing cases. It took 4 h 0 min on 8 threads (r10), before the kit's extra
+DRC rules were turned on, and over 6 hours with them (r12).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
@@ -197,6 +216,8 @@ before the kit's extra DRC rules were turned on.
 | `make check-floorplan-routed` | floorplan, chains, every spare group's cells, ties and places, the 16 revision pairs, in the routed database |
 | `make check-utilization` | core utilization within 50 to 56 %, with the spare group count and area |
 | `make bench-rehearsal` | the ECO rehearsal's bench runs in the rehearsal and product builds (Icarus) |
+| `make rehearsal-nets` | the meaning, connections and fanout of each existing net that `eco/rehearsal.toml` reads, on the base netlist |
+| `make gatesim-rehearsal` | the rehearsal bench's `rehearsal` and `spi` runs on the rehearsal's ECO netlist (Icarus, cell delays) |
 | `make scan-chains` | chain ports, order, lengths within 5 %, lockups, synchronizer ends |
 | `make scan-shift` | patterns flushed through every chain of the netlist (Icarus) |
 | `make four-state` | no control output unknown after reset (Icarus, netlist and RTL) |
@@ -207,7 +228,7 @@ before the kit's extra DRC rules were turned on.
 | `make check-signal-layers` | signal wires on Metal5 and below, ports above it only on bond pads |
 | `make check-bond-list` | the integration notes' bond list and ball map against the pad ring |
 | `make density-map` | metal coverage by region and 800 um window on the sealed GDS |
-| `make test-post-route`, `make test-scan-*`, `make test-finish`, `make test-timing-triage`, `make test-density-map`, `make test-timing-report`, `make test-ir-report` | each check or report fails on its bad input |
+| `make test-post-route`, `make test-scan-*`, `make test-finish`, `make test-timing-triage`, `make test-density-map`, `make test-timing-report`, `make test-ir-report`, `make test-rehearsal-nets`, `make test-gatesim-rehearsal`, `make test-metal-eco-pieces` | each check or report fails on its bad input |
 
 Reports: `make timing-triage` (a sign-off run's endpoints by unit, clock pair
 and path kind, per mode and corner), `make clock-report` (clock arrival at
