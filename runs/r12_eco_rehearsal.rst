@@ -187,8 +187,11 @@ rehearsal's other figures: power at the workload 53.99 mW (clock network
 26.13 mW), clock pin slew at typical 130.02 ps, core_clk port register skew
 0.542 ns, static IR drop at the workload 0.26 % of VDD (r12: 0.26 %).
 
-The bench's ``rehearsal`` run passed on the ECO netlist in Icarus with cell
-delays (``make gatesim-rehearsal``, 1,098 s); its ``spi`` run was still running at this record; its failing case
+The bench's ``rehearsal`` and ``spi`` runs passed on the ECO netlist in
+Icarus with cell delays (``make gatesim-rehearsal``, 1,098 s and 4,862 s),
+the ``spi`` run after the bench's fix of 81a7454 (it judged the tributary
+pins in test mode, where four carry scan outputs, and so failed on
+r11's base netlist too). Its failing case
 (``make test-gatesim-rehearsal``: the rehearsal bench on r12's base
 netlist) fails as it must, on the ID value and the SCRATCH reads.
 

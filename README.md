@@ -201,7 +201,8 @@ metal-only ECO stage's connection check finds split and unreached nets
 (`make test-metal-eco-pieces`, a few seconds). It took 16 to
 33 minutes, depending on the machine's load (17.3 minutes at commit dbd8a58
 on an idle machine, 22.8 minutes at c0f43b7 beside a flow run, 20.4 minutes
-at be3bbf5 beside sign-off runs).
+at be3bbf5 beside sign-off runs, 18.3 minutes and 6 of 6 steps at 9e80d44
+from a clean clone with an empty HOME, beside a flow and a sign-off run).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
