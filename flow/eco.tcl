@@ -219,4 +219,8 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
-orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
+# The round changes no constraint, and this session ends in the shift-mode
+# view, which a written SDC would carry into the next round (r13's second
+# extraction found both test clock mux inputs disabled): the round's SDC is
+# its input's.
+file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN).sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
