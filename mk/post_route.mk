@@ -166,12 +166,14 @@ test-ir-bist:
 	    IR_NETS=VDD IR_PADS=u_pad_south_vdd_0 $(POST_OPENROAD) -exit scripts/check_ir_bist.tcl,"^FAIL  ir bist: VDD drop [0-9.]+ % above")
 
 # irq_n's inner net rerouted on TopMetal1, and a bist_done pin in the core
+# The net into irq_n's pad is raised, whatever the flow named it (r10
+# irq_n_out, r12 net2289, after a flow buffer).
 test-signal-layers:
 	@mkdir -p $(POST_WORK)/tests
 	@$(POST_PYTHON) tests/post_route/raise_signal.py --odb $(POST_ODB) --out $(POST_WORK)/tests/raised_signal.odb \
 	    > $(POST_WORK)/test_signal_layers_copy.log 2>&1 || { cat $(POST_WORK)/test_signal_layers_copy.log; exit 1; }
 	@$(call post_expect,test_signal_layers,$(POST_PYTHON) scripts/check_signal_layers.py \
-	    --odb $(POST_WORK)/tests/raised_signal.odb,"^FAIL  signal wires on Metal5 and below: 1 nets: irq_n_out" \
+	    --odb $(POST_WORK)/tests/raised_signal.odb,"^FAIL  signal wires on Metal5 and below: 1 nets: [^ ]* on TopMetal1" \
 	    "^FAIL  ports above Metal5 only on bond pads: 1: bist_done")
 
 # Three damaged copies of the integration notes: two pads' orders swapped,
