@@ -18,11 +18,23 @@ and a metal-only ECO stage to release 1.0, and is not released.
 
 The release run is r12 (``runs/r12_release.rst``): ``make signoff
 SIGNOFF_ARGS=--record`` once and uninterrupted, from a clean checkout of
-commit 8dd4f4d with an empty build folder, on 8 threads. Its verdict is SIGNOFF FAIL: rebuilt,
-electrical and slack failed, each at a cause in the project that the
-committed flow now removes (the run's record gives each with its figures),
-and the routing check's ``tool:`` row stays open as in 1.0. A new release
-run of the fixed flow is needed.
+commit 8dd4f4d with an empty build folder, on 8 threads, in 6 h 25 min.
+Its verdict is SIGNOFF FAIL, so 1.1 is not released and has no tag. 26
+checks passed, drc with the kit's extra rules among them (no marker,
+13,495 s), and the routing check's ``tool:`` row stays open as in 1.0.
+
+=============================================  ==============================  ==============================
+Figure                                         r10 (1.0)                       r12 (1.1)
+=============================================  ==============================  ==============================
+Setup, slow, func and bist / shift             +0.373 / +11.226 ns             +0.526 / +12.357 ns
+Hold, func, fast / shift, fast                 +0.030 / +0.030 ns              +0.007 / -0.035 ns
+Clock pin slew at typical                      98.66 ps                        130.02 ps
+Power at the workload, clock network           52.66 mW, 25.49 mW              53.99 mW, 26.13 mW
+Static IR drop at the workload, VDD            0.29 %                          0.26 %
+Cell area, utilization                         874,354 um2, 54.16 %            914,106 um2, 55.24 %
+Spare groups, spare cell area                  none                            178, 36,172 um2
+Scan chains                                    1,760 to 1,761                  1,805 each, 5 lockup latches
+=============================================  ==============================  ==============================
 
 1.2 What changed from 1.0, and why
 ----------------------------------
@@ -45,10 +57,31 @@ run of the fixed flow is needed.
 1.3 Open items
 --------------
 
-- The release run of the fixed flow, with ``views/`` taken from a
-  development run of the same flow inputs (r13).
-- ``cru_chip:routing:top_layer`` (``tool:``), as in 1.0 (section 2.3).
-- Two mutant survivors, as in 1.0.
+``cru_chip:rebuilt`` (failed)
+   ``views/`` held 1.0's views; 121 Liberty entries differ by more than 1 %
+   (core_clk's arc 0.834 against 0.731 ns at fast). The views must come
+   from a development run of the release's own flow inputs.
+
+``cru_chip:electrical`` (failed)
+   ``u_core/u_es_ctrl/_11834_`` (nand3_1) into bank 3's ``pin_addr_q[8]``:
+   4.12 ns of slew against 2.507 ns and 305.1 fF against 300 fF at slow, in
+   every mode, and a second net at 3.72 ns. The ECO stage's miss count read
+   0 (a capture fault, fixed in c8b00eb); with the fix its ``repair_design``
+   still leaves both nets (r13). A repair of the listed pins is the next
+   step.
+
+``cru_chip:slack`` (failed)
+   Hold in shift at fast, -0.035 ns from the SPI acknowledge toggle into its
+   synchronizer, which in shift takes core_clk through the SPI test clock
+   mux. The ECO stage now repairs hold in a shift-mode view; r13 reads
+   +0.051 ns there (the flow's own timing, not sign-off's).
+
+``cru_chip:routing:top_layer`` (``tool:``)
+   As in 1.0 (section 2.3): the same 54 bond-pad ports in r12.
+
+Known weaknesses
+   Hold in func at fast is +0.007 ns (r10 +0.030 ns). Two mutant survivors,
+   as in 1.0. A release run with the extra rules takes about 6.5 hours.
 
 
 2 Release 1.0

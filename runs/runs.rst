@@ -162,7 +162,7 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - 0 (func); shift fast -0.035
      - +0.007 (fast, func); -0.035 (fast, shift)
      - 0
-     - router 0; DRC (extra rules) still running at this commit; LVS clean
+     - router 0; DRC clean with the extra rules (Metal2 42.44 %); LVS clean
      - 914,106 (utilization 55.24 %, 178 spare groups)
      - r12_release.rst
    * - r12 ECO
@@ -176,3 +176,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - DRC clean (main rules and density); LVS clean
      - 914,106
      - r12_eco_rehearsal.rst
+   * - r13
+     - c8b00eb and ef4dc15, development run from a clean clone
+     - 28
+     - base flow to the routed database (identical to r12's), then the fixed ECO stage: shift hold repaired, 5 slew and 1 capacitance misses left (flow's extraction); no sign-off run
+     - +0.524 (flow)
+     - 
+     - +0.051 (flow), shift view +0.051
+     - 0
+     - router 0
+     - 
+     - r12_release.rst (r13 section)

@@ -19,17 +19,32 @@ metal-only ECO stage (below) to the 1.0 design, with the same function,
 clocks, modes, pads, outline and locked limits. Its release run, r12
 (`runs/r12_release.rst`), one uninterrupted `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 8dd4f4d with an
-empty build folder on 8 threads, failed three checks, each at a cause in the project: rebuilt
-(`views/` held 1.0's views), electrical (one `es_ctrl` nand3_1 into bank 3's
-pin register: 4.12 ns of slew and 305.1 fF at slow, which the ECO stage's
-count read as 0 because of a capture fault) and slack (hold in shift at the
-fast corner, -0.035 ns into the SPI acknowledge synchronizer, a path that
-the flow never timed). At this commit its drc, with the kit's extra rules, is still running. Fixes are in the committed flow (c8b00eb)
-and a development run of them, r13, is under way. The ECO rehearsal on r12's
-database passed sign-off's frozen check (0 changes outside the listed
-spares and the changed nets' own wiring on Via1 to Metal4) and its equiv
-check against the resynthesized rehearsal RTL; its verdict, SIGNOFF FAIL,
-carries only the base's misses.
+empty build folder on 8 threads (6 h 25 min), gave SIGNOFF FAIL: 26 checks
+passed, among them drc with the kit's extra rules (no marker, 13,495 s),
+lvs, gatesim, ir and power, and the routing `tool:` row stays open as in
+1.0. Three checks failed, each at a cause in the project:
+
+- rebuilt: `views/` held 1.0's views, since no run of the 1.1 flow had
+  written views before r12 (core_clk arcs 0.834 against 0.731 ns at fast).
+- electrical: one `es_ctrl` nand3_1 into bank 3's pin register, 4.12 ns of
+  slew and 305.1 fF at slow (and 3.72 ns on a second net). The ECO stage's
+  count of such misses read 0 in every run because of a capture fault;
+  it is fixed (c8b00eb), but its repair still leaves the two nets (r13).
+- slack: hold in shift at the fast corner, -0.035 ns into the SPI
+  acknowledge synchronizer, a path that the flow never timed. The ECO
+  stage now repairs hold in a shift-mode view (c8b00eb, ef4dc15); in r13 it
+  reads +0.051 ns there.
+
+Setup is met everywhere (+0.526 ns at slow), hold in func at fast is
++0.007 ns, utilization 55.24 %, the die 7,191,200 um2 (the goal). The ECO
+rehearsal on r12's database passed sign-off's frozen check (0 changes
+outside the listed spares and the changed nets' wiring on Via1 to Metal4)
+and its equiv check against the resynthesized rehearsal RTL; its verdict,
+SIGNOFF FAIL, carries only the base's misses (`runs/r12_eco_rehearsal.rst`).
+A release of 1.1 needs the ECO repair of the two nets, a development run
+whose views are committed, and then a release run of the same flow inputs
+(the flow repeats exactly at 8 threads: r13's routed database equals
+r12's).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -64,7 +79,8 @@ of macros) the core of 1,299.84 x 2,835 um gives 54.16 %, inside the 50 to
 ## Targets and results
 
 Figures come from r10 (`runs/runs.rst`, `runs/r10_release.rst`), the release
-run, at commit 5af9150.
+run of 1.0, at commit 5af9150. Revision 1.1's figures from r12, its failed
+release run, stand against r10's in `runs/r12_release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -113,15 +129,18 @@ and all eight runs passed, with all eight banks passing, each bank's
 injected failure reported in `BIST_STATUS` over SPI and on `bist_fail`, and
 10,309 cycles.
 
-Open for revision 1.1: the release run and the ECO rehearsal have not run.
-r11's first extraction after routing read setup 2.5 ns below the global-route
-estimate on one net (an `es_ctrl` gate driving bank 3's pin register through
-0.319 pF), which the ECO stage buffered. The spare flops far from other
-flops took 12 clock buffers in the ECO stage to meet 150 ps of clock slew.
-The bank regions drawn 45 um deep are not yet tried to the routed database.
-The kit's extra DRC rules, now on, found no marker on 1.0's sealed GDS, but
-their drc run took 14,734 s, 14,044 s of it in one part on one thread, so a
-release run will take longer than r10's 4 hours.
+Open for revision 1.1: the release (Status). In r12 the long `es_ctrl`
+nets into bank 3's pin registers again set the misses (as in r11's first
+extraction, where setup read 2.5 ns below the global-route estimate): the
+ECO stage's `repair_design` leaves 4.12 ns of slew on one of them. The
+spare flops far from other flops took 15 clock buffers in r12's ECO stage
+to meet 150 ps of clock slew, and the clock pin slew at typical rose from
+98.66 ps (r10) to 130.02 ps. Hold in func at the fast corner is +0.007 ns
+(r10 +0.030 ns). A release run with the kit's extra rules takes about
+6.5 hours on 8 threads (r12), more than a working session leaves after the
+development run that must write its views first. The 45 um bank regions,
+the revision pairs placed after the grid and the tie-net names passed on
+r12's routed database (floorplan check 76 of 76).
 
 Open: the routing check's `tool:` row (above). The global-route estimate
 of setup is still 0.33 ns above the extraction of the
@@ -178,7 +197,10 @@ halves, resized 0, moved 0, nets rerouted 23), equiv 6 of 6 (7,043 of
 drc (main rules and density) and lvs clean, every setup and hold figure
 equal to r12's. Its three failed checks, electrical, slack and routing,
 are the base's own misses with r12's figures (the routing row is the
-product's `tool:` row, which had no entry for the rehearsal's name then).
+product's `tool:` row, which had no entry for the rehearsal's name then;
+`signoff/pending` has one now). The bench's `rehearsal` and `spi` runs pass
+on the ECO netlist at gate level (`make gatesim-rehearsal`, Icarus with
+cell delays).
 The kit's extra rules were left out of the rehearsal, with the reason in
 its configuration.
 
@@ -209,7 +231,7 @@ for the seal ring and fill), writes the hand-off views (`make views`), runs
 `signoff run signoff/cru_chip.toml` with every check, with the scan checks
 and their failing cases beside it, and then the post-route checks and their
 failing cases. It took 4 h 0 min on 8 threads (r10), before the kit's extra
-DRC rules were turned on, and over 6 hours with them (r12).
+DRC rules were turned on, and 6 h 25 min with them (r12).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
@@ -259,6 +281,6 @@ simulations. Only `SIGNOFF PASS` from `signoff` counts as signed off. Its
 routing check counts the 54 signal ports, which lie on the kit's bond pads
 on TopMetal2, as signal nets above Metal5. That item stays open as a fault
 of the command (a `tool:` row in `signoff/pending`; signoff 1.6d, tried
-again on r09's database and in r10, counts the same 54), and
+again on r09's database, in r10 and in r12, counts the same 54), and
 `make check-signal-layers` stands in for it. The
 chip is one flat level, so the sign-off run of `cru_chip` is its flat timing.
