@@ -228,6 +228,8 @@ them apart from the findings above.
        they drive, in the routed database. ``make test-floorplan-routed``
        and ``make test-floorplan-check`` show it failing on a group without
        a NAND gate, a pair pulled apart and a bit moved to its other tie.
+       On r12's routed database: 76 of 76, 178 groups, the pairs reading
+       0x0100.
    * - 1.1-R12
      - Detailed routing a few nets on a routed database also reroutes
        neighbours and clock trunks, whatever their wire type or dont_touch.
@@ -239,7 +241,9 @@ them apart from the findings above.
        the DEF, only changed nets are routed, and their wiring is spliced
        into the patched database.
      - Sign-off's frozen check on the rehearsal database with the clock
-       tree and the held layers, and its timing in every mode and corner
+       tree and the held layers, and its timing in every mode and corner:
+       on r12's database 14 of 14, 23 nets rerouted on Via1 to Metal4, every
+       setup and hold figure equal to the base's (``runs/r12_eco_rehearsal.rst``)
    * - 1.1-R13
      - Metal-only checks of the project's own, which compare instance lists
        and take an XOR of the layers below Metal1, copy sign-off's frozen
@@ -251,7 +255,8 @@ them apart from the findings above.
        tree, held layers, used spares as exceptions with a reason), and its
        equivalence check compares the ECO netlist with the resynthesized
        changed RTL.
-     - The rehearsal's sign-off run
+     - The rehearsal's sign-off run: frozen 14 of 14 and equiv 6 of 6
+       (7,043 registers) on r12's database
    * - 1.1-R14
      - A square grid at 100 um pitch over the 2.47 mm2 logic area needs
        about 250 groups of 188.7 um2, 5.3 % of the 1.0 cell area, which with
@@ -260,7 +265,8 @@ them apart from the findings above.
      - A staggered grid, whose points are every other point of a grid of at
        most 100 um steps. The macro field's edges need more groups than a
        tiling of the logic area alone: r11 placed 179 groups of 203 um2
-       (36,375 um2, 4.0 % of the cell area) at 55.41 % utilization.
+       (36,375 um2, 4.0 % of the cell area) at 55.41 % utilization, and r12
+       178 groups (36,172 um2, 3.96 %) at 55.24 %.
      - ``make check-utilization`` prints the group count and the spare area
        with the utilization
    * - 1.1-R15
@@ -274,4 +280,5 @@ them apart from the findings above.
        them in their clock's segment with lockup latches at each change.
      - The chain check of ``make check-floorplan-routed`` (ports, balance
        within 5 %, a lockup latch at each clock change, spare flops on all
-       three clocks) and ``make scan-shift`` on the 1.1 netlist
+       three clocks) and ``make scan-shift`` on the 1.1 netlist: in r12
+       four chains of 1,805, 5 lockup latches, every pattern through
