@@ -73,14 +73,16 @@ Scan chains                                    1,760 to 1,761                  1
 ``cru_chip:slack`` (failed)
    Hold in shift at fast, -0.035 ns from the SPI acknowledge toggle into its
    synchronizer, which in shift takes core_clk through the SPI test clock
-   mux. The ECO stage now repairs hold in a shift-mode view; r13 reads
-   +0.051 ns there (the flow's own timing, not sign-off's).
+   mux. The ECO stage now repairs hold in a shift-mode view: on r13's
+   database sign-off's slack check passed 63 of 63, hold +0.049 ns at fast
+   in every mode.
 
 ``cru_chip:routing:top_layer`` (``tool:``)
    As in 1.0 (section 2.3): the same 54 bond-pad ports in r12.
 
 Known weaknesses
-   Hold in func at fast is +0.007 ns (r10 +0.030 ns). Two mutant survivors,
+   Hold in func at fast is +0.007 ns in r12 (r10 +0.030 ns, r13 +0.049
+   ns). Two mutant survivors,
    as in 1.0. A release run with the extra rules takes about 6.5 hours.
 
 

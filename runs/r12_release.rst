@@ -293,3 +293,12 @@ times them without their routed wire (each round warns EST-0027). The next fix i
 listed misses by pin (a stronger driver or a buffer at the far loads,
 ``insert_buffer -load_pins``) in the ECO round. r13's views were not
 committed, since that fix changes the layout again.
+
+Sign-off's slack and electrical checks alone (``signoff run
+signoff/cru_chip.toml --only slack,electrical -j 4``, own output folder, in
+r13's checkout, 316 s) on r13's final database: slack 63 of 63, TNS 0
+everywhere, setup +0.524 ns (slow, func and bist), shift +12.366 ns; hold
+func and bist +0.167 / +0.101 / +0.049 ns and shift +0.215 / +0.114 /
++0.049 ns (slow / typical / fast). The shift-mode repair thus holds at
+sign-off, and func hold at fast rose from +0.007 to +0.049 ns. Electrical
+failed with r12's items (4.124 ns and 305.3 fF on the same nets).

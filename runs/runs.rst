@@ -179,10 +179,10 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
    * - r13
      - c8b00eb and ef4dc15, development run from a clean clone
      - 28
-     - base flow to the routed database (identical to r12's), then the fixed ECO stage: shift hold repaired, 5 slew and 1 capacitance misses left (flow's extraction); no sign-off run
-     - +0.524 (flow)
-     - 
-     - +0.051 (flow), shift view +0.051
+     - base flow to the routed database (identical to r12's), then the fixed ECO stage: shift hold repaired, 5 slew and 1 capacitance misses left; sign-off --only slack,electrical: slack 63 of 63, electrical fails as in r12
+     - +0.524 / +0.524 / +12.37
+     - 0
+     - +0.049 (fast, func and shift)
      - 0
      - router 0
      - 

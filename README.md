@@ -32,8 +32,9 @@ lvs, gatesim, ir and power, and the routing `tool:` row stays open as in
   it is fixed (c8b00eb), but its repair still leaves the two nets (r13).
 - slack: hold in shift at the fast corner, -0.035 ns into the SPI
   acknowledge synchronizer, a path that the flow never timed. The ECO
-  stage now repairs hold in a shift-mode view (c8b00eb, ef4dc15); in r13 it
-  reads +0.051 ns there.
+  stage now repairs hold in a shift-mode view (c8b00eb, ef4dc15); on r13's
+  database sign-off's slack check passed 63 of 63 with hold +0.049 ns at
+  fast in every mode.
 
 Setup is met everywhere (+0.526 ns at slow), hold in func at fast is
 +0.007 ns, utilization 55.24 %, the die 7,191,200 um2 (the goal). The ECO
@@ -224,7 +225,8 @@ metal-only ECO stage's connection check finds split and unreached nets
 33 minutes, depending on the machine's load (17.3 minutes at commit dbd8a58
 on an idle machine, 22.8 minutes at c0f43b7 beside a flow run, 20.4 minutes
 at be3bbf5 beside sign-off runs, 18.3 minutes and 6 of 6 steps at 9e80d44
-from a clean clone with an empty HOME, beside a flow and a sign-off run).
+and 18.9 minutes at 14348fc, from a clean clone with an empty HOME, beside
+flow and sign-off runs).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
