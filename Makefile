@@ -87,7 +87,7 @@ $(RESULTS)/5_route.odb: $(FLOW_INPUTS)
 
 # The routed base run goes in as 5_eco_in, the repaired database comes out
 # as the eco variant's 6_1_fill, and the flow's own final steps follow.
-ECO_SCRIPTS    := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco_clock_fix.tcl flow/eco_shift.tcl
+ECO_SCRIPTS    := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_checks.tcl flow/eco_slew_fix.tcl flow/eco_clock_slew.tcl flow/eco_clock_fix.tcl flow/eco_shift.tcl
 
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	rm -rf $(ECO_RESULTS)

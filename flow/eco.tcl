@@ -76,6 +76,10 @@ eco_clock_fix ${stem}_clock_pins.txt
 # RepairAntennas::setDiodeLoc).
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 25 -cap_margin 25 -verbose
+# Nets that repair_design leaves over the limits get a buffer at their
+# driver (flow/eco_slew_fix.tcl).
+source $::env(PROJECT_DIR)/flow/eco_slew_fix.tcl
+eco_slew_fix
 set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose

@@ -46,38 +46,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
-# The tributary and level output pads drive the board's 10 pF, beyond their
-# Liberty limits, which sign-off replaces by their delay tables. Their outside
-# pins are left out of the counts.
-# The report is read through sta's string redirect. with_output_to_variable
-# captured nothing inside a procedure (tried on a two-gate design), so that
-# every count read 0 up to revision 1.1's release run. The report without
-# -violators must hold its heading, which shows that the capture works; a
-# violator line that is not read stops the round.
-proc check_report {check violators} {
-    sta::redirect_string_begin
-    if {$violators} {
-        report_check_types $check -violators -digits 3
-    } else {
-        report_check_types $check -digits 3
-    }
-    return [sta::redirect_string_end]
-}
+# The violators are read by flow/eco_checks.tcl, which leaves out the
+# output pads' outside pins.
+source $::env(PROJECT_DIR)/flow/eco_checks.tcl
 
 proc count_misses {check heading} {
-    if {[string first $heading [check_report $check 0]] < 0} {
-        error "eco_extract: report_check_types $check gave no '$heading' section"
-    }
     set misses 0
-    foreach line [split [check_report $check 1] "\n"] {
-        if {![string match "*(VIOLATED)*" $line]} continue
-        # PIN LIMIT VALUE SLACK, where a fanout line may have no slack
-        if {![regexp {^(\S+)(?:\s+-?[0-9.]+){2,3}\s+\(VIOLATED\)} $line -> pin]} {
-            error "eco_extract: cannot read the line '$line'"
-        }
-        if {[string match */pad $pin]} continue
+    foreach violator [eco_violators $check $heading] {
+        lassign $violator pin limit value
         # Sign-off counts fanout without antenna diodes, as here.
-        if {$check eq "-max_fanout" && [fanout_without_diodes $pin] <= [lindex $line 1]} continue
+        if {$check eq "-max_fanout" && [fanout_without_diodes $pin] <= $limit} continue
         incr misses
     }
     return $misses
