@@ -22,9 +22,15 @@ extract() {
         | grep '^eco_clock_slew: .* clock pins' | tail -1
 }
 
-# A round is clean when setup, hold and hold with test_mode high are met
-# with no slew, capacitance, fanout or clock slew miss. The fields are those
-# of the two lines that extract prints, joined.
+# A round is clean when setup is met, hold and hold with test_mode high
+# keep HOLD_CLEAN_NS, and no slew, capacitance, fanout or clock slew miss is
+# left. The fields are those of the two lines that extract prints, joined.
+# Sign-off's hold at the fast corner read up to 8 ps below this extraction's
+# (r12: +0.015 against +0.007 ns; r14a: +0.012 against +0.0045 ns, a stage
+# that stopped on hold >= 0 after one round), so a round that leaves less
+# than HOLD_CLEAN_NS is followed by another, whose hold repair aims at the
+# flow's HOLD_SLACK_MARGIN of 0.05 ns.
+HOLD_CLEAN_NS=0.03
 readable() {
     awk '{ exit !($1 == "eco_extract:" && $3 == "setup" && $13 == "shift_hold" && $15 == "eco_clock_slew:" && $18 == "pins") }' \
         <<< "$1" || { echo "eco: cannot read the figures '$1'"; exit 1; }
@@ -32,7 +38,7 @@ readable() {
 
 clean() {
     local figures=$1
-    awk '{ exit !($4 >= 0 && $6 >= 0 && $8 == 0 && $10 == 0 && $12 == 0 && $14 >= 0 && $19 == 0) }' <<< "$figures"
+    awk -v hold="$HOLD_CLEAN_NS" '{ exit !($4 >= 0 && $6 >= hold && $8 == 0 && $10 == 0 && $12 == 0 && $14 >= hold && $19 == 0) }' <<< "$figures"
 }
 
 input=5_eco_in
