@@ -35,3 +35,27 @@ metal-eco:
 
 test-metal-eco-pieces:
 	openroad -no_splash -exit tests/metal_eco/net_pieces.tcl
+
+# ============================================================================
+# The ECO rehearsal on the released database
+# ============================================================================
+#
+# make rehearsal: the rehearsal RTL (CRU_ECO_REHEARSAL) synthesized as the
+# flow does, the meaning of the nets that eco/rehearsal.toml reads proved on
+# the base netlist, and the stage run with that change. Its sign-off is
+# signoff run signoff/cru_chip_rehearsal.toml, and make gatesim-rehearsal
+# runs the bench on its netlist. The rehearsal routes up to Metal4, since
+# Via4 and the layers above it are held (signoff/cru_chip_rehearsal.toml).
+REHEARSAL_SYNTH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+                       FLOORPLAN_DIR=$(FLOORPLAN_DIR) FLOW_VARIANT=rehearsal \
+                       NUM_CORES=$(METAL_ECO_THREADS) VERILOG_DEFINES=-DCRU_ECO_REHEARSAL $(ORFS_ARGS)
+
+.PHONY: rehearsal rehearsal-synth
+
+rehearsal-synth: floorplan-data
+	$(REHEARSAL_SYNTH_ORFS) synth
+
+rehearsal: rehearsal-synth rehearsal-nets
+	$(MAKE) --no-print-directory metal-eco ECO_CHANGE=eco/rehearsal.toml METAL_ECO_VARIANT=rehearsal_eco \
+	    METAL_ECO_TOP_LAYER=Metal4 METAL_ECO_THREADS=$(METAL_ECO_THREADS)
