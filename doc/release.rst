@@ -51,37 +51,45 @@ Scan chains                                    1,760 to 1,761                  1
 - The kit's extra DRC rules are on (``decks.extra_rules``).
 - The metal-only ECO stage (``make metal-eco``) and its rehearsal
   (``runs/r12_eco_rehearsal.rst``).
-- After r12, in c8b00eb: the ECO stage's electrical count and its
-  shift-mode hold view (r12's faults).
+- After r12, in c8b00eb, 298f878 and b86965c: the ECO stage's electrical
+  count, its shift-mode hold view, a buffer at the driver of each net that
+  its repair leaves over the slew or capacitance limit, and a hold bound of
+  0.03 ns for a clean round (r12's faults).
 
 1.3 Open items
 --------------
 
-``cru_chip:rebuilt`` (failed)
-   ``views/`` held 1.0's views; 121 Liberty entries differ by more than 1 %
-   (core_clk's arc 0.834 against 0.731 ns at fast). The views must come
-   from a development run of the release's own flow inputs.
+The three checks that failed in r12 have fixes in the flow, which
+development run r14 (``runs/r14_eco_fix.rst``, commit b86965c, from a
+routed base identical to r12's) showed with sign-off's own checks in
+parts; a release run of r14's flow inputs has not been made.
 
-``cru_chip:electrical`` (failed)
+``cru_chip:rebuilt`` (failed in r12)
+   ``views/`` held 1.0's views; 121 Liberty entries differ by more than 1 %
+   (core_clk's arc 0.834 against 0.731 ns at fast). r14's views are
+   committed (960b49a), and sign-off's rebuilt check passed 7 of 7 on
+   r14's build.
+
+``cru_chip:electrical`` (failed in r12)
    ``u_core/u_es_ctrl/_11834_`` (nand3_1) into bank 3's ``pin_addr_q[8]``:
    4.12 ns of slew against 2.507 ns and 305.1 fF against 300 fF at slow, in
    every mode, and a second net at 3.72 ns. The ECO stage's miss count read
-   0 (a capture fault, fixed in c8b00eb); with the fix its ``repair_design``
-   still leaves both nets (r13). A repair of the listed pins is the next
-   step.
+   0 (a capture fault, fixed in c8b00eb), and its ``repair_design`` left
+   both nets (r13). Since 298f878 the stage buffers such nets at their
+   driver: in r14 electrical passed 28 of 28.
 
-``cru_chip:slack`` (failed)
+``cru_chip:slack`` (failed in r12)
    Hold in shift at fast, -0.035 ns from the SPI acknowledge toggle into its
    synchronizer, which in shift takes core_clk through the SPI test clock
-   mux. The ECO stage now repairs hold in a shift-mode view: on r13's
-   database sign-off's slack check passed 63 of 63, hold +0.049 ns at fast
-   in every mode.
+   mux. The ECO stage repairs hold in a shift-mode view (c8b00eb) and runs
+   until hold keeps 0.03 ns in its own extraction (b86965c): in r14 slack
+   passed 63 of 63, hold +0.049 ns at fast in every mode.
 
 ``cru_chip:routing:top_layer`` (``tool:``)
    As in 1.0 (section 2.3): the same 54 bond-pad ports in r12.
 
 Known weaknesses
-   Hold in func at fast is +0.007 ns in r12 (r10 +0.030 ns, r13 +0.049
+   Hold in func at fast is +0.007 ns in r12 (r10 +0.030 ns, r14 +0.049
    ns). Two mutant survivors,
    as in 1.0. A release run with the extra rules takes about 6.5 hours.
 

@@ -187,3 +187,36 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - router 0
      - 
      - r12_release.rst (r13 section)
+   * - r14a
+     - 298f878, development run from r13's checkout (routed base kept)
+     - 28
+     - ECO stage with slew buffers at the drivers of the nets that repair leaves: ended after one round; sign-off --only slack,electrical,clocks: all pass, hold +0.0045 at fast
+     - +0.522 / +0.522 / +12.37
+     - 0
+     - +0.0045 (fast, every mode)
+     - 0
+     - router 0
+     - 
+     - r14_eco_fix.rst
+   * - r14
+     - b86965c, development run from r13's checkout (routed base kept)
+     - 28
+     - ECO stage run until hold keeps 0.03 ns (3 extractions, 2 rounds), GDS and views (committed); sign-off in parts: every check run passed (lvs, rebuilt, slack, electrical, clocks, ...), routing tool: row open, decks and bench checks not run
+     - +0.522 / +0.522 / +12.37
+     - 0
+     - +0.049 (fast, every mode)
+     - 0
+     - router 0; LVS clean
+     - 914,249 (utilization 55.24 %)
+     - r14_eco_fix.rst
+   * - r14 ECO
+     - f7932ab, make rehearsal on r14's database
+     - 28
+     - metal-only ECO rehearsal: the same 23 nets on Via1 to Metal4, stage 1,104 s; sign-off of the rehearsal configuration: SIGNOFF OPEN, 29 passed, the routing tool: row open; frozen 14 of 14, equiv 6 of 6
+     - +0.522 / +0.522 / +12.37
+     - 0
+     - +0.049 (fast, every mode)
+     - 
+     - DRC clean (main rules and density); LVS clean
+     - 914,249
+     - r14_eco_fix.rst

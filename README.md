@@ -28,24 +28,33 @@ lvs, gatesim, ir and power, and the routing `tool:` row stays open as in
   written views before r12 (core_clk arcs 0.834 against 0.731 ns at fast).
 - electrical: one `es_ctrl` nand3_1 into bank 3's pin register, 4.12 ns of
   slew and 305.1 fF at slow (and 3.72 ns on a second net). The ECO stage's
-  count of such misses read 0 in every run because of a capture fault;
-  it is fixed (c8b00eb), but its repair still leaves the two nets (r13).
+  count of such misses read 0 in every run because of a capture fault
+  (fixed in c8b00eb), and its `repair_design` left the two nets (r13).
 - slack: hold in shift at the fast corner, -0.035 ns into the SPI
-  acknowledge synchronizer, a path that the flow never timed. The ECO
-  stage now repairs hold in a shift-mode view (c8b00eb, ef4dc15); on r13's
-  database sign-off's slack check passed 63 of 63 with hold +0.049 ns at
-  fast in every mode.
+  acknowledge synchronizer, a path that the flow never timed.
 
-Setup is met everywhere (+0.526 ns at slow), hold in func at fast is
-+0.007 ns, utilization 55.24 %, the die 7,191,200 um2 (the goal). The ECO
-rehearsal on r12's database passed sign-off's frozen check (0 changes
-outside the listed spares and the changed nets' wiring on Via1 to Metal4)
-and its equiv check against the resynthesized rehearsal RTL; its verdict,
-SIGNOFF FAIL, carries only the base's misses (`runs/r12_eco_rehearsal.rst`).
-A release of 1.1 needs the ECO repair of the two nets, a development run
-whose views are committed, and then a release run of the same flow inputs
-(the flow repeats exactly at 8 threads: r13's routed database equals
-r12's).
+Each has a fix in the ECO stage, and development run r14
+(`runs/r14_eco_fix.rst`, commit b86965c, from a routed base identical to
+r12's) shows them with sign-off's own checks run in parts: the stage
+repairs hold in a shift-mode view (c8b00eb), buffers each net that its
+repair leaves over the slew or capacitance limit at its driver (298f878),
+and runs until hold keeps 0.03 ns (b86965c). On r14's database slack
+passed 63 of 63 (setup +0.522 ns at slow, hold +0.049 ns at fast in every
+mode), electrical 28 of 28, clocks, lvs, rebuilt (r14's views, committed
+in 960b49a), equiv, rtl and the rest that were run; the kit's decks, the
+bench checks and gatesim were not run on r14.
+
+Setup is met everywhere, utilization 55.24 %, the die 7,191,200 um2 (the
+goal). The ECO rehearsal on r12's database passed sign-off's frozen check
+(0 changes outside the listed spares and the changed nets' wiring on Via1
+to Metal4) and its equiv check against the resynthesized rehearsal RTL;
+its verdict, SIGNOFF FAIL, carries only the base's misses
+(`runs/r12_eco_rehearsal.rst`). On r14's database the rehearsal
+(`make rehearsal`) changed the same 23 nets, and its sign-off gave SIGNOFF
+OPEN with 29 checks passed, the routing `tool:` row the one open item
+(`runs/r14_eco_fix.rst`). A release of 1.1 now needs
+one release run of r14's flow inputs (the flow repeats exactly at 8
+threads: r13's routed database equals r12's).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -205,6 +214,15 @@ cell delays).
 The kit's extra rules were left out of the rehearsal, with the reason in
 its configuration.
 
+On r14's database (`make rehearsal`, `runs/r14_eco_fix.rst`) the stage took
+1,104 s on 4 threads and changed the same 23 nets with the same wiring
+figures within 1 um; sign-off on the rehearsal configuration (64 min on 4
+cores) gave SIGNOFF OPEN with 29 checks passed: frozen 14 of 14 (added 1,
+removed 1, resized 0, moved 0, rerouted 23), equiv 6 of 6, slack 63 of 63
+(hold +0.049 ns), electrical 28 of 28, drc (main rules and density), lvs
+and gatesim clean, the routing `tool:` row the one open item.
+`make gatesim-rehearsal` passed (586 s and 3,618 s).
+
 ## Use
 
 The test command, which CI runs:
@@ -224,8 +242,8 @@ metal-only ECO stage's connection check finds split and unreached nets
 (`make test-metal-eco-pieces`, a few seconds). It took 16 to
 33 minutes, depending on the machine's load (17.3 minutes at commit dbd8a58
 on an idle machine, 22.8 minutes at c0f43b7 beside a flow run, 20.4 minutes
-at be3bbf5 beside sign-off runs, 18.3 minutes and 6 of 6 steps at 9e80d44
-and 18.9 minutes at 14348fc, from a clean clone with an empty HOME, beside
+at be3bbf5 beside sign-off runs, 18.3 minutes and 6 of 6 steps at 9e80d44,
+18.9 minutes at 14348fc and 17.2 minutes at b86965c, from a clean clone with an empty HOME, beside
 flow and sign-off runs).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
@@ -240,6 +258,7 @@ DRC rules were turned on, and 6 h 25 min with them (r12).
 |---|---|
 | `make check-floorplan-routed` | floorplan, chains, every spare group's cells, ties and places, the 16 revision pairs, in the routed database |
 | `make check-utilization` | core utilization within 50 to 56 %, with the spare group count and area |
+| `make rehearsal` | the ECO rehearsal on the released database: the rehearsal RTL's synthesis, `make rehearsal-nets`, and `make metal-eco` with `eco/rehearsal.toml` up to Metal4 (variant `rehearsal_eco`, which `signoff/cru_chip_rehearsal.toml` reads) |
 | `make bench-rehearsal` | the ECO rehearsal's bench runs in the rehearsal and product builds (Icarus) |
 | `make rehearsal-nets` | the meaning, connections and fanout of each existing net that `eco/rehearsal.toml` reads, on the base netlist |
 | `make gatesim-rehearsal` | the rehearsal bench's `rehearsal` and `spi` runs on the rehearsal's ECO netlist (Icarus, cell delays) |
