@@ -410,7 +410,9 @@ Procedure for a metal-only fix
 
 The chip is not signed off. Revision 1.1, whose figures these notes give
 where they name r12, is not released: its release run r12 failed three
-checks (frauenfeld-cru Release Notes, section 1). For release 1.0, the
+checks (frauenfeld-cru Release Notes, section 1), which the ECO stage now
+meets in development run r14 by sign-off's own checks run in parts; a
+release run of r14's flow inputs is still to be made. For release 1.0, the
 release run r10 gave SIGNOFF OPEN, with
 one open item: the sign-off command counts the 54 signal ports, which lie on
 the kit's bond pads on TopMetal2, as nets above the Metal5 routing limit.

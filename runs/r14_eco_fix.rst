@@ -89,9 +89,8 @@ Sign-off on r14's database
 
 Sign-off's checks in parts, each part in its own output folder in r14's
 checkout (``signoff run signoff/cru_chip.toml --only ...``). The kit's decks
-(drc with the extra rules, 3.7 h in r12) and the bench, coverage, mutants,
-gatesim, frozen and faults checks were not run on r14; the release run
-runs them all.
+(drc with the extra rules, 3.7 h in r12) were not run on r14; the
+release run runs them with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +111,12 @@ runs them all.
        an error, 1 of 3: the die area goal passed, and the two bench
        figures (modem_bytes_per_clock, bist_cycles) were not measured,
        since the bench was not in this part.
+   * - bench, coverage, mutants, gatesim, faults, frozen, goals (-j 8)
+     - bench 17 of 17, coverage 3 of 3, gatesim 24 of 24 (665 s),
+       mutants 2 of 2 (the two known survivors); faults and frozen not
+       applicable; goals ended in an error, 2 of 3: both bench figures
+       passed (bist_cycles 10,309, modem_bytes_per_clock 1), and the die
+       area, which the second part passed, was not measured here.
 
 Figures of the second part: cell area 914,249 um2 (r12 914,106),
 utilization 55.24 %, placed cells 50,157 (r12 50,145), power 53.99 mW

@@ -201,7 +201,7 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
    * - r14
      - b86965c, development run from r13's checkout (routed base kept)
      - 28
-     - ECO stage run until hold keeps 0.03 ns (3 extractions, 2 rounds), GDS and views (committed); sign-off in parts: every check run passed (lvs, rebuilt, slack, electrical, clocks, ...), routing tool: row open, decks and bench checks not run
+     - ECO stage run until hold keeps 0.03 ns (3 extractions, 2 rounds), GDS and views (committed); sign-off in parts: every check but drc run and passed (lvs, rebuilt, slack, electrical, clocks, gatesim, bench, ...), routing tool: row open, the kit's decks not run
      - +0.522 / +0.522 / +12.37
      - 0
      - +0.049 (fast, every mode)

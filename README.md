@@ -41,8 +41,9 @@ repair leaves over the slew or capacitance limit at its driver (298f878),
 and runs until hold keeps 0.03 ns (b86965c). On r14's database slack
 passed 63 of 63 (setup +0.522 ns at slow, hold +0.049 ns at fast in every
 mode), electrical 28 of 28, clocks, lvs, rebuilt (r14's views, committed
-in 960b49a), equiv, rtl and the rest that were run; the kit's decks, the
-bench checks and gatesim were not run on r14.
+in 960b49a), equiv, rtl, gatesim, bench, mutants and every other check
+but drc and routing, whose `tool:` row stays open; the kit's decks (drc
+with the extra rules, 3.7 h in r12) were not run on r14.
 
 Setup is met everywhere, utilization 55.24 %, the die 7,191,200 um2 (the
 goal). The ECO rehearsal on r12's database passed sign-off's frozen check
