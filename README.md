@@ -244,7 +244,8 @@ metal-only ECO stage's connection check finds split and unreached nets
 33 minutes, depending on the machine's load (17.3 minutes at commit dbd8a58
 on an idle machine, 22.8 minutes at c0f43b7 beside a flow run, 20.4 minutes
 at be3bbf5 beside sign-off runs, 18.3 minutes and 6 of 6 steps at 9e80d44,
-18.9 minutes at 14348fc and 17.2 minutes at b86965c, from a clean clone with an empty HOME, beside
+18.9 minutes at 14348fc, 17.2 minutes at b86965c and 13.8 minutes at
+9d81d47, from a clean clone with an empty HOME, beside
 flow and sign-off runs).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
