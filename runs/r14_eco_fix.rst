@@ -164,6 +164,20 @@ Timing at sign-off (ns; TNS 0 everywhere):
      - +0.036
      - -0.035
 
+The project's post-route checks (``make -k post-route`` in r14's
+checkout, with ``POST_SPEF_DIR`` and ``POST_CURRENTS`` pointed at the
+parts' output folders; only VDD's current file was written there, so
+electromigration was judged on VDD's currents alone): floorplan 76 of 76
+(178 spare groups, 2,848 cells, 36,172 um2, worst distance 119.8 um,
+99.5 % within 100 um; 16 revision pairs reading 0x0100), chains 1,805 x 4,
+utilization 55.24 %, pair skew worst 1.362 ns slow and 0.734 ns fast
+(limit 2.00 ns), read capture 8 banks, EM worst 0.250 and 0.653 of the
+limit in the two reports, BIST IR drop 1.26 % VDD and 0.78 % VSS (an
+estimate on the typical corner), signal layers 2 of 2 (47,516 routed nets
+on Metal5 and below, 54 port shapes above it, on bond pads). Run without
+those variables the checks that read sign-off's own output folder fail,
+as they must, for want of its files.
+
 The views
 ---------
 
