@@ -220,3 +220,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - DRC clean (main rules and density); LVS clean
      - 914,249
      - r14_eco_fix.rst
+   * - r15
+     - 37a0465, release run of 1.1: make signoff from a clean clone with an empty build folder
+     - 28
+     - every stage to the sealed GDS and the views: every database identical to r14's; sign-off command running when recorded (every check but drc and goals passed, routing open on its tool: row)
+     - +0.522 / +0.522 / +12.37
+     - 0
+     - +0.049 (fast, every mode)
+     - 0
+     - router 0; LVS clean
+     - 
+     - r15_release.rst

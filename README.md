@@ -57,6 +57,11 @@ OPEN with 29 checks passed, the routing `tool:` row the one open item
 one release run of r14's flow inputs (the flow repeats exactly at 8
 threads: r13's routed database equals r12's).
 
+The release run of 1.1, r15 (`runs/r15_release.rst`), a clean checkout of
+37a0465 with an empty build folder, was running when this was written: its
+flow rebuilt r14's databases byte for byte, and every sign-off check that
+had ended passed but routing, open on its `tool:` row alone.
+
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 5af9150 (tag `v1.0`) | r10 | SIGNOFF OPEN, 29 passed, the routing `tool:` row open |
