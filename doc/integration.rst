@@ -243,7 +243,7 @@ frauenfeld-cru Interface Specification, section 6.
 The same sequence runs at gate level in sign-off's gatesim check, as the
 testbench's ``bist`` run, on the final routed netlist and on the synthesis
 netlist, with cells from Liberty and no delays, from three random starts and
-from all ones. In r10 all eight runs passed: every bank passed with no
+from all ones. In r15 (and in r10 for 1.0) all eight runs passed: every bank passed with no
 fault, INJECT 0x55, 0xAA and each bank's bit alone gave exactly those banks
 in ``BIST_STATUS`` and raised ``bist_fail``, and ``BIST_CYCLES`` read 10,309
 cycles.
@@ -274,11 +274,11 @@ Chain  Scan in            Ball  Scan out            Ball
 5. Pull ``rst_n`` low, set ``test_mode`` low and release ``rst_n`` after at
    least 100 ns to return to functional use.
 
-In r12's final netlist, revision 1.1 with its 178 spare flops, each of the
+In r15's final netlist, release 1.1 with its 178 spare flops, each of the
 four chains holds 1,805 flip-flops (0.00 % apart) with 5 lockup latches (1,
 1, 2 and 1), and an alternating and a random pattern shifted through each
 chain came out unchanged (``make scan-chains`` and ``make scan-shift`` in
-r12's ``make signoff``). Release 1.0 (r10) had 1,760, 1,761, 1,760 and 1,761.
+r15's ``make signoff``). Release 1.0 (r10) had 1,760, 1,761, 1,760 and 1,761.
 
 9 Hand-off files
 ================
@@ -289,9 +289,10 @@ GDS into ``build/views``, and ``make signoff`` runs it ahead of the sign-off
 command. The small views are also committed in ``views/``, and sign-off's
 ``rebuilt`` check holds them equal to the ones just built. The files are
 listed below; each is built in ``build/views/``, and the LEF, Liberty and
-SDC files are committed in ``views/`` as well. The files of release 1.0 come
-from run r10 at commit 5af9150, and the committed ones equal r10's build
-(sign-off's ``rebuilt`` check, 7 of 7). Every Liberty file is timed with the
+SDC files are committed in ``views/`` as well. The files of release 1.1 come
+from run r15 at commit 37a0465, and the committed ones (written by r14,
+960b49a) equal r15's build byte for byte (sign-off's ``rebuilt`` check, 7
+of 7). Release 1.0's came from run r10 at commit 5af9150. Every Liberty file is timed with the
 ``func`` constraints without the board's driving cell, so each arc holds the
 chip's own delay.
 
@@ -324,12 +325,13 @@ generated from the same sign-off run.
 10 Power, decoupling and loads
 ==============================
 
-In r10 the core draws 52.66 mW at the typical corner in the testbench's
-workload run (all channels in traffic), and an estimated 131 mW during BIST
-with every bank written each cycle (53.4 mW in the macros and 77.5 mW of
-logic at an assumed activity of 0.10). The static drop on the die is 0.29 %
-of VDD and 0.22 % of VSS at the workload, and 1.48 % of VDD and 0.70 % of
-VSS during BIST,
+In r15 (release 1.1) the core draws 53.99 mW at the typical corner in the
+testbench's workload run (all channels in traffic), and an estimated 130 mW
+during BIST with every bank written each cycle (52.9 mW in the macros and
+77.6 mW of logic at an assumed activity of 0.10). The static drop on the die
+is 0.26 % of VDD and 0.20 % of VSS at the workload, and 1.26 % of VDD and
+0.78 % of VSS during BIST (r10: 52.66 mW, 0.29 % and 0.22 %, 1.48 % and
+0.70 %),
 against 3 % for the die alone. The package, the bond wires and the board's
 decoupling lie outside that figure. Each edge's VDD and VSS pads should be
 decoupled at their balls, and the east edge's IOVDD close to balls F7 and
@@ -350,7 +352,7 @@ needs new metal masks only, and a revision field that a metal change can
 set (frauenfeld-cru Specification, sections 12.5 and 12.6).
 
 Spare groups
-   In the release run r12 the die holds 178 groups (170 on a staggered grid
+   In the release run r15 the die holds 178 groups (170 on a staggered grid
    over the standard-cell area, 8 added where the grid left the logic area
    too far from a group), 2,848 cells and 36,172 um2 of cell area (3.96 % of
    the standard-cell area). Each group has two inv_2, two nand2_1, two
@@ -358,7 +360,7 @@ Spare groups
    one scan flop, with inputs tied through the group's own tie cells and
    outputs open. 99.5 % of the logic area lies within 100 um (Manhattan)
    of a group, and no point is farther than 119.8 um (``make
-   check-floorplan-routed`` on r12's database). The spare flops are clocked
+   check-floorplan-routed`` on r15's database). The spare flops are clocked
    from the tree and stitched into the scan chains: 168 on ``core_clk``, 3
    on ``modem_clk`` beside the modem interface and 7 on ``spi_sclk`` in the
    SPI slave's band. Gates, ties and diodes are FIXED and dont_touch.
@@ -375,7 +377,7 @@ Revision field
 Scan after a fix
    The spare flops stay on their chains in the base. A fix that uses a spare
    flop keeps its clock, scan data and scan enable, so the chain lengths
-   (1,805 flops on each of the four chains in r12) and the scan protocol of
+   (1,805 flops on each of the four chains in r15) and the scan protocol of
    section 8 do not change, and the new function is tested by the patterns
    like any other flop.
 
@@ -408,13 +410,10 @@ Procedure for a metal-only fix
 12 Open items
 =============
 
-The chip is not signed off. Revision 1.1, whose figures these notes give
-where they name r12, is not released: its release run r12 failed three
-checks (frauenfeld-cru Release Notes, section 1), which the ECO stage now
-meets in development run r14 by sign-off's own checks run in parts; a
-release run of r14's flow inputs is still to be made. For release 1.0, the
-release run r10 gave SIGNOFF OPEN, with
-one open item: the sign-off command counts the 54 signal ports, which lie on
-the kit's bond pads on TopMetal2, as nets above the Metal5 routing limit.
-Every routed signal wire lies on Metal2 to Metal5. The figures of the
-release are listed in the frauenfeld-cru Release Notes, section 2.
+The chip is not signed off. Release 1.1, whose figures these notes give
+where they name r15, has the verdict SIGNOFF OPEN from its release run r15,
+with one open item, as release 1.0 (run r10) had: the sign-off command
+counts the 54 signal ports, which lie on the kit's bond pads on TopMetal2,
+as nets above the Metal5 routing limit. Every routed signal wire lies on
+Metal2 to Metal5. The figures of each release are listed in the
+frauenfeld-cru Release Notes, sections 1 and 2.

@@ -1455,10 +1455,11 @@ macro field leaves the west strip, the 20 um gap between the macro columns
 and the bank channels narrower than a diamond, so more groups stand there
 than a tiling of the logic area alone would need.
 
-The figures below are from the routed database of run r12, the release
-run of the 1.1 base, as ``make check-floorplan-routed`` and ``make
-check-utilization`` measure them (r11, a development run, had 179 groups,
-9 of them added, and 165, 3 and 11 spare flops).
+The figures below are from the routed database of run r15, the release
+run of revision 1.1, as ``make check-floorplan-routed`` and ``make
+check-utilization`` measure them; r12 and r14 gave the same (r11, a
+development run, had 179 groups, 9 of them added, and 165, 3 and 11 spare
+flops).
 
 .. list-table::
    :header-rows: 1

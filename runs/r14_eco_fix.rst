@@ -263,3 +263,7 @@ r14 holds the flow inputs for the release run of revision 1.1. That run
 must rebuild everything from a clean checkout with an empty build folder;
 its layout equals r14's only if the flow repeats exactly, as it did from
 r12 to r13 (and from r09 to r10).
+
+r15, the release run of 37a0465 (``runs/r15_release.rst``), rebuilt every
+database of r14 identically, byte for byte, from an empty build folder, and
+its views equal those committed from r14.

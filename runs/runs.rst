@@ -223,11 +223,11 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
    * - r15
      - 37a0465, release run of 1.1: make signoff from a clean clone with an empty build folder
      - 28
-     - every stage to the sealed GDS and the views: every database identical to r14's; sign-off command running when recorded (every check but drc and goals passed, routing open on its tool: row)
+     - every stage to the sealed GDS, views, whole sign-off run with --record and the project's checks; every database identical to r14's; SIGNOFF OPEN, 29 passed, routing open on its tool: row alone; every project check and case passed
      - +0.522 / +0.522 / +12.37
      - 0
      - +0.049 (fast, every mode)
      - 0
-     - router 0; LVS clean
-     - 
+     - router 0; DRC clean with the kit's extra rules; LVS clean
+     - 914,249 (utilization 55.24 %)
      - r15_release.rst

@@ -9,63 +9,48 @@ The core runs at 100 MHz. Configuration, counters and the memory BIST are
 reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 (76 pads), so the sign-off run of `cru_chip` is its flat timing.
 
-![Routed cru_chip, r10: the units in colour, the eight SRAMs (blue, with their Metal5 stripes) in two blocks with the bank logic in the channel between each pair, the NCO column on the east edge, the top-metal grid, clock buffers in pale yellow and the pad ring in grey (make routed-image)](runs/cru_chip_routed.png)
+![Routed cru_chip, r15 (release 1.1): the units in colour, the eight SRAMs (blue, with their Metal5 stripes) in two blocks with the bank logic in the channel between each pair, the NCO column on the east edge, the 178 spare cell groups in magenta, the top-metal grid, clock buffers in pale yellow and the pad ring in grey (make routed-image)](runs/cru_chip_routed.png)
 
 ## Status
 
-Revision 1.1 is not released. It adds 178 spare cell groups, a
+Revision 1.1 is released: commit 37a0465, tag `v1.1`
+(`doc/release.rst`, section 1). It adds 178 spare cell groups, a
 metal-programmable revision field in the ID register (0x4352_0100) and a
 metal-only ECO stage (below) to the 1.0 design, with the same function,
-clocks, modes, pads, outline and locked limits. Its release run, r12
-(`runs/r12_release.rst`), one uninterrupted `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 8dd4f4d with an
-empty build folder on 8 threads (6 h 25 min), gave SIGNOFF FAIL: 26 checks
-passed, among them drc with the kit's extra rules (no marker, 13,495 s),
-lvs, gatesim, ir and power, and the routing `tool:` row stays open as in
-1.0. Three checks failed, each at a cause in the project:
+clocks, modes, pads, outline and locked limits. It is not signed off: its
+release run r15 (`runs/r15_release.rst`), one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of 37a0465 with an empty
+build folder on 8 threads (6 h 18 min), gave SIGNOFF OPEN. 29 checks
+passed, among them lock, rebuilt (the committed views), slack (63 of 63),
+electrical (28 of 28), clocks, drc with the kit's extra rules (3 of 3, no marker, 12,376 s),
+lvs, gatesim, ir and power in every mode and corner, and every project
+check and failing case of `make signoff` passed. The one open item, as in
+1.0, is the routing check's count of the 54 bond-pad ports on TopMetal2, a
+fault of the command (a `tool:` row in `signoff/pending`, see Tools).
 
-- rebuilt: `views/` held 1.0's views, since no run of the 1.1 flow had
-  written views before r12 (core_clk arcs 0.834 against 0.731 ns at fast).
-- electrical: one `es_ctrl` nand3_1 into bank 3's pin register, 4.12 ns of
-  slew and 305.1 fF at slow (and 3.72 ns on a second net). The ECO stage's
-  count of such misses read 0 in every run because of a capture fault
-  (fixed in c8b00eb), and its `repair_design` left the two nets (r13).
-- slack: hold in shift at the fast corner, -0.035 ns into the SPI
-  acknowledge synchronizer, a path that the flow never timed.
+r15 repeated development run r14 (`runs/r14_eco_fix.rst`) exactly: every
+database from synthesis to the final one is identical byte for byte, so the
+figures of r14 and of the rehearsal on r14's database hold for 1.1. Setup
+is met everywhere (+0.522 ns at slow in func and bist), hold keeps +0.049
+ns at fast in every mode, TNS is 0 in every mode and corner, utilization is
+55.24 % and the die 7,191,200 um2 (the goal).
 
-Each has a fix in the ECO stage, and development run r14
-(`runs/r14_eco_fix.rst`, commit b86965c, from a routed base identical to
-r12's) shows them with sign-off's own checks run in parts: the stage
-repairs hold in a shift-mode view (c8b00eb), buffers each net that its
-repair leaves over the slew or capacitance limit at its driver (298f878),
-and runs until hold keeps 0.03 ns (b86965c). On r14's database slack
-passed 63 of 63 (setup +0.522 ns at slow, hold +0.049 ns at fast in every
-mode), electrical 28 of 28, clocks, lvs, rebuilt (r14's views, committed
-in 960b49a), equiv, rtl, gatesim, bench, mutants and every other check
-but drc and routing, whose `tool:` row stays open; the kit's decks (drc
-with the extra rules, 3.7 h in r12) were not run on r14.
+The ECO rehearsal on the 1.1 database (`make rehearsal`, below) changed 23
+nets on Via1 to Metal4 only, and sign-off on its configuration gave SIGNOFF
+OPEN with 29 checks passed: frozen 14 of 14 (cells added 1, removed 1,
+resized 0, moved 0, nets rerouted 23) and equiv 6 of 6 against the
+resynthesized rehearsal RTL, the routing `tool:` row the one open item.
 
-Setup is met everywhere, utilization 55.24 %, the die 7,191,200 um2 (the
-goal). The ECO rehearsal on r12's database passed sign-off's frozen check
-(0 changes outside the listed spares and the changed nets' wiring on Via1
-to Metal4) and its equiv check against the resynthesized rehearsal RTL;
-its verdict, SIGNOFF FAIL, carries only the base's misses
-(`runs/r12_eco_rehearsal.rst`). On r14's database the rehearsal
-(`make rehearsal`) changed the same 23 nets, and its sign-off gave SIGNOFF
-OPEN with 29 checks passed, the routing `tool:` row the one open item
-(`runs/r14_eco_fix.rst`). A release of 1.1 now needs
-one release run of r14's flow inputs (the flow repeats exactly at 8
-threads: r13's routed database equals r12's).
-
-The release run of 1.1, r15 (`runs/r15_release.rst`), a clean checkout of
-37a0465 with an empty build folder, was running when this was written: its
-flow rebuilt r14's databases byte for byte, and every sign-off check that
-had ended passed but routing, open on its `tool:` row alone.
+The first release run of 1.1, r12 (`runs/r12_release.rst`, commit
+8dd4f4d), gave SIGNOFF FAIL on rebuilt (1.0's views), electrical (two
+`es_ctrl` nets into bank 3 at 4.12 ns of slew) and slack (shift hold at
+fast, -0.035 ns); the ECO stage's fixes for them (c8b00eb, 298f878,
+b86965c) and r14's views (960b49a) are in 1.1.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 5af9150 (tag `v1.0`) | r10 | SIGNOFF OPEN, 29 passed, the routing `tool:` row open |
-| 1.1 | not released | r12 (release run at 8dd4f4d) | SIGNOFF FAIL: rebuilt, electrical, slack |
+| 1.1 | 37a0465 (tag `v1.1`) | r15 | SIGNOFF OPEN, 29 passed, the routing `tool:` row open |
 
 Release 1.0 is commit 5af9150 (tag `v1.0`, `doc/release.rst`). It is
 not signed off: run r10, one uninterrupted `make signoff SIGNOFF_ARGS=--record`
@@ -87,46 +72,49 @@ routed runs r04 to r10 asked for no RTL change, since their misses were met
 by the flow (buffering, repair margins, fill), and every later change is in
 the flow, the constraints, the bench and the checks.
 
-From the cell area of r10 (874,354 um2 of standard cells and 1,121,462 um2
-of macros) the core of 1,299.84 x 2,835 um gives 54.16 %, inside the 50 to
-56 % window, in the die outline of 2,020 x 3,560 um (die_area_um2 =
-7,191,200).
+From the cell area of r15 (914,249 um2 of standard cells, the spare groups'
+36,172 um2 among them, and 1,121,462 um2 of macros) the core of 1,299.84 x
+2,835 um gives 55.24 %, inside the 50 to 56 % window, in the die outline
+of 2,020 x 3,560 um (die_area_um2 = 7,191,200); r10 gave 874,354 um2 and
+54.16 %.
 
 ## Targets and results
 
-Figures come from r10 (`runs/runs.rst`, `runs/r10_release.rst`), the release
-run of 1.0, at commit 5af9150. Revision 1.1's figures from r12, its failed
-release run, stand against r10's in `runs/r12_release.rst`.
+Figures come from r15 (`runs/runs.rst`, `runs/r15_release.rst`), the release
+run of 1.1, at commit 37a0465; r15's figures stand against r10's, the release
+run of 1.0, in `runs/r15_release.rst` and in the release notes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | r10 bench, +test=workload |
-| BIST cycles, all eight banks | at most 12,000 | 10,309 | r10 bench, +test=bist |
-| Bench runs passing | all | 12 of 12; 24 of 24 at gate level (synthesis and final routed netlists, zero delay) | r10 bench, gatesim |
-| Bench time | at most 40 s, past which sign-off notes that gatesim and mutants slow down | 35.0 s, no note | r10 bench |
-| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 99.0 % | r10 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | r10 mutants |
-| Setup, every mode and corner | met | met: +0.373 ns (func and bist, slow), +11.226 ns (shift, slow), TNS 0 | r10 sign-off slack |
-| Hold, recovery and removal, every mode and corner | met | met: hold +0.030 ns (fast), removal +0.506 ns (fast) | r10 sign-off slack |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner | r10 sign-off electrical |
-| Clock pin slew at typical | at most 150 ps | 98.66 ps, 0 of 7,047 pins over | r10 sign-off clocks |
-| Core utilization | 50 to 56 % | 54.16 % (core 1,299.84 x 2,835 um) | r10, `make check-utilization` |
-| Scan chains | 4, within 5 % | 1,760 to 1,761 flops, 0.06 % spread, 5 lockup latches | r10, `make scan-chains` |
-| Control outputs known after reset (four-state) | all | all, netlist and RTL | r10, `make four-state` |
-| Read capture within 50 um of the pin edge | all banks | 26.5 to 42.7 um | r10, `make check-read-capture` |
-| Tributary data to clock skew into 10 pF | at most 2 ns | 1.260 ns slow, 0.685 ns fast (tributary 8) | r10, `make check-pair-skew` |
-| Scan shift through every chain | unchanged pattern out | every chain, 0 mismatches | r10, `make scan-shift` |
-| Router markers | none | none | r10 sign-off routing |
-| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (46,339 nets); the 54 ports on the kit's TopMetal2 bond pads | r10, `make check-signal-layers` |
-| LVS | clean | clean | r10 sign-off lvs |
-| DRC, density included | clean | clean; Metal2 42.94 %, worst 800 um window 30.39 % (Metal3 25.76 %) | r10 sign-off drc, `make density-map` on r10's GDS |
-| Static IR drop, workload | at most 3 % | VDD 0.29 % (3.45 mV), VSS 0.22 % (2.66 mV) at 52.66 mW | r10 sign-off ir and power |
-| DC electromigration of the grid | at most the LEF's limits | worst 0.280 of the limit (workload), 0.656 (BIST) | r10, `make check-em-dc` |
-| Static IR drop during BIST, every bank written each cycle | at most 3 % | VDD 1.48 % (17.8 mV), VSS 0.70 % (8.4 mV) at 130.96 mW; logic activity 0.10 assumed, typical corner, an estimate | r10, `make check-ir-bist` |
-| Bond list and ball map against the pad ring | all pads | 76 pads, 76 bonded balls, 24 NC | r10, `make check-bond-list` |
-| Hand-off views equal to a fresh build | all | 7 of 7 | r10 sign-off rebuilt |
-| Die area | at most 7,191,200 um2 | 7,191,200 um2 | r10 sign-off goals |
-| Cells at first synthesis | about 31,000 | 39,265 | r10 |
+| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | r15 bench, +test=workload |
+| BIST cycles, all eight banks | at most 12,000 | 10,309 | r15 bench, +test=bist |
+| Bench runs passing | all | 12 of 12; 24 of 24 at gate level (synthesis and final routed netlists, zero delay) | r15 bench, gatesim |
+| Bench time | at most 40 s, past which sign-off notes that gatesim and mutants slow down | 24.6 s, no note | r15 bench |
+| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 99.0 % | r15 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | r15 mutants |
+| Setup, every mode and corner | met | met: +0.522 ns (func and bist, slow), +12.368 ns (shift, slow), TNS 0 | r15 sign-off slack |
+| Hold, recovery and removal, every mode and corner | met | met: hold +0.049 ns (fast, every mode), removal +0.526 ns (fast), recovery +0.824 ns (slow) | r15 sign-off slack |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner | r15 sign-off electrical |
+| Clock pin slew at typical | at most 150 ps | 130.02 ps, 0 of 7,225 pins over (spare_157_flop the worst) | r15 sign-off clocks |
+| Core utilization | 50 to 56 % | 55.24 % (core 1,299.84 x 2,835 um) | r15, `make check-utilization` |
+| Spare cell groups | within 125 um of the logic area | 178 groups, 2,848 cells, 36,172 um2; worst 119.8 um, 99.5 % within 100 um | r15, `make check-floorplan-routed` |
+| Revision field | ID 0x4352_0100 | 16 tie pairs read 0x0100 | r15, `make check-floorplan-routed` |
+| Scan chains | 4, within 5 % | 1,805 flops each, 0.00 % spread, 5 lockup latches | r15, `make scan-chains` |
+| Control outputs known after reset (four-state) | all | all, netlist and RTL | r15, `make four-state` |
+| Read capture within 50 um of the pin edge | all banks | 20.7 to 38.7 um | r15, `make check-read-capture` |
+| Tributary data to clock skew into 10 pF | at most 2 ns | 1.362 ns slow, 0.734 ns fast (tributary 4) | r15, `make check-pair-skew` |
+| Scan shift through every chain | unchanged pattern out | every chain, 0 mismatches | r15, `make scan-shift` |
+| Router markers | none | none | r15 sign-off routing |
+| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (47,516 nets); the 54 ports on the kit's TopMetal2 bond pads | r15, `make check-signal-layers` |
+| LVS | clean | clean (482,560 instances, 50,250 nets, 58 ports compared) | r15 sign-off lvs |
+| DRC, density included | clean | clean, with the kit's extra rules (991 markers where a bond pad meets its I/O cell, inside the kit's black boxes, noted and not counted, as in r10 and r12); Metal2 42.44 %, worst 800 um window 30.01 % (Metal3 25.95 %) | r15 sign-off drc, `make density-map` on r15's GDS |
+| Static IR drop, workload | at most 3 % | VDD 0.26 % (3.18 mV), VSS 0.20 % (2.36 mV) at 53.99 mW | r15 sign-off ir and power |
+| DC electromigration of the grid | at most the LEF's limits | worst 0.276 of the limit (workload), 0.653 (BIST) | r15, `make check-em-dc` |
+| Static IR drop during BIST, every bank written each cycle | at most 3 % | VDD 1.26 % (15.1 mV), VSS 0.78 % (9.4 mV) at 130.46 mW; logic activity 0.10 assumed, typical corner, an estimate | r15, `make check-ir-bist` |
+| Bond list and ball map against the pad ring | all pads | 76 pads, 76 bonded balls, 24 NC | r15, `make check-bond-list` |
+| Hand-off views equal to a fresh build | all | 7 of 7 | r15 sign-off rebuilt |
+| Die area | at most 7,191,200 um2 | 7,191,200 um2 | r15 sign-off goals |
+| Cells at first synthesis | about 31,000 | 39,322 (39,265 in 1.0; the spare cells are placed, not synthesized) | r15 |
 
 ## What is closed and what is open
 
@@ -134,37 +122,34 @@ Closed: the specification (`doc/`), the reference model and its generated
 cases, the complete RTL at full size, the self-checking testbench with its
 twelve runs, the constraints of the three modes, and the flow from synthesis
 through detailed routing, an ECO stage, the seal ring and metal fill to the
-GDS, with the designed floorplan, pad ring, power grid, pin-edge regions and
-stitched scan chains. The hand-off views, the timing report
+GDS, with the designed floorplan, pad ring, power grid, pin-edge regions,
+spare cell groups, revision field and stitched scan chains, and the
+metal-only ECO stage with its rehearsal. The hand-off views in `views/`
+were written by r14 and equal r15's build byte for byte; the timing report
 (`doc/timing_report.rst`) and the IR drop report (`doc/ir_report.rst`) are
-generated from r10. The project's own checks are written, each with a
-failing case, and pass on r10. BIST at gate level: sign-off's gatesim ran
-the testbench's `bist` run on r10's final routed netlist and its synthesis
-netlist (zero delay, cells from Liberty, three random starts and all ones),
-and all eight runs passed, with all eight banks passing, each bank's
-injected failure reported in `BIST_STATUS` over SPI and on `bist_fail`, and
-10,309 cycles.
+generated from r15. The project's own checks are
+written, each with a failing case, and pass on r15. BIST at gate level:
+sign-off's gatesim ran the testbench's `bist` run on r15's final routed
+netlist and its synthesis netlist (zero delay, cells from Liberty, three
+random starts and all ones), and all eight runs passed (10,309 cycles).
 
-Open for revision 1.1: the release (Status). In r12 the long `es_ctrl`
-nets into bank 3's pin registers again set the misses (as in r11's first
-extraction, where setup read 2.5 ns below the global-route estimate): the
-ECO stage's `repair_design` leaves 4.12 ns of slew on one of them. The
-spare flops far from other flops took 15 clock buffers in r12's ECO stage
-to meet 150 ps of clock slew, and the clock pin slew at typical rose from
-98.66 ps (r10) to 130.02 ps. Hold in func at the fast corner is +0.007 ns
-(r10 +0.030 ns). A release run with the kit's extra rules takes about
-6.5 hours on 8 threads (r12), more than a working session leaves after the
-development run that must write its views first. The 45 um bank regions,
-the revision pairs placed after the grid and the tie-net names passed on
-r12's routed database (floorplan check 76 of 76).
+Closed in 1.1 from r12's misses: the views (rebuilt 7 of 7), the two
+`es_ctrl` nets into bank 3 (a buffer at each driver in the ECO stage;
+electrical 28 of 28), and shift hold at fast (the ECO stage's shift-mode
+view; +0.049 ns). Hold in func at fast is +0.049 ns (r10 +0.030 ns, r12
++0.007 ns).
 
-Open: the routing check's `tool:` row (above). The global-route estimate
-of setup is still 0.33 ns above the extraction of the
-routed base (+0.212 against -0.116 ns), against an aim of 0.2 ns, and the
-ECO stage repairs the difference. The bench took 35.0 s in r10 (2.92
-million core cycles); r09 had noted 41 s, 1 s over the 40 s that sign-off
-notes, with the other checks running beside it. Two mutants stay survivors, with the
-reasons in the specification's verification section.
+Open: the routing check's `tool:` row (above). The spare flops far from
+other flops took 15 clock buffers in the ECO stage to meet 150 ps of clock
+slew, and the clock pin slew at typical is 130.02 ps (r10 98.66 ps), under
+the 150 ps limit. A release run with the kit's extra rules takes 6 h 18 min
+on 8 threads (r15), of which the extra rules' longest part ran 3.2
+hours on one thread. The bench took 24.6 s in r15 (40 s is where sign-off
+notes that gatesim and mutants slow down). Two mutants stay survivors, with
+the reasons in the specification's verification section. The global-route
+estimate of setup (+0.271 ns in r15, as in r12) now lies below the
+extraction of the routed base (+0.361 ns), and the ECO stage meets the
+rest.
 
 ## Metal-only ECO stage
 
@@ -220,7 +205,8 @@ cell delays).
 The kit's extra rules were left out of the rehearsal, with the reason in
 its configuration.
 
-On r14's database (`make rehearsal`, `runs/r14_eco_fix.rst`) the stage took
+On r14's database (`make rehearsal`, `runs/r14_eco_fix.rst`), which is the
+released 1.1 database byte for byte (r15 rebuilt it identically), the stage took
 1,104 s on 4 threads and changed the same 23 nets with the same wiring
 figures within 1 um; sign-off on the rehearsal configuration (64 min on 4
 cores) gave SIGNOFF OPEN with 29 checks passed: frozen 14 of 14 (added 1,
@@ -258,7 +244,7 @@ for the seal ring and fill), writes the hand-off views (`make views`), runs
 `signoff run signoff/cru_chip.toml` with every check, with the scan checks
 and their failing cases beside it, and then the post-route checks and their
 failing cases. It took 4 h 0 min on 8 threads (r10), before the kit's extra
-DRC rules were turned on, and 6 h 25 min with them (r12).
+DRC rules were turned on, and 6 h 25 min (r12) and 6 h 18 min (r15) with them.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
@@ -309,6 +295,6 @@ simulations. Only `SIGNOFF PASS` from `signoff` counts as signed off. Its
 routing check counts the 54 signal ports, which lie on the kit's bond pads
 on TopMetal2, as signal nets above Metal5. That item stays open as a fault
 of the command (a `tool:` row in `signoff/pending`; signoff 1.6d, tried
-again on r09's database, in r10 and in r12, counts the same 54), and
+again on r09's database, in r10, r12 and r15, counts the same 54), and
 `make check-signal-layers` stands in for it. The
 chip is one flat level, so the sign-off run of `cru_chip` is its flat timing.
