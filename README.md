@@ -52,6 +52,9 @@ b86965c) and r14's views (960b49a) are in 1.1.
 | 1.0 | 5af9150 (tag `v1.0`) | r10 | SIGNOFF OPEN, 29 passed, the routing `tool:` row open |
 | 1.1 | 37a0465 (tag `v1.1`) | r15 | SIGNOFF OPEN, 29 passed, the routing `tool:` row open |
 
+The tags are annotated; the commits above name each release where a
+checkout carries no tags.
+
 Release 1.0 is commit 5af9150 (tag `v1.0`, `doc/release.rst`). It is
 not signed off: run r10, one uninterrupted `make signoff SIGNOFF_ARGS=--record`
 from a clean checkout of the release commit with an empty build folder (8
@@ -231,12 +234,12 @@ revision pairs, and that check's failing cases)
 runs `signoff run --early` on the placed database, and shows that the timing
 triage fails on its bad inputs (`make test-timing-triage`) and that the
 metal-only ECO stage's connection check finds split and unreached nets
-(`make test-metal-eco-pieces`, a few seconds). It took 16 to
+(`make test-metal-eco-pieces`, a few seconds). It took 14 to
 33 minutes, depending on the machine's load (17.3 minutes at commit dbd8a58
 on an idle machine, 22.8 minutes at c0f43b7 beside a flow run, 20.4 minutes
 at be3bbf5 beside sign-off runs, 18.3 minutes and 6 of 6 steps at 9e80d44,
-18.9 minutes at 14348fc, 17.2 minutes at b86965c and 13.8 minutes at
-9d81d47, from a clean clone with an empty HOME, beside
+18.9 minutes at 14348fc, 17.2 minutes at b86965c, 13.8 minutes at
+9d81d47, 16.3 minutes at 86b5b5a and 14.0 minutes at b8bf718, from a clean clone with an empty HOME, beside
 flow and sign-off runs).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
