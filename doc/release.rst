@@ -19,7 +19,8 @@ once and uninterrupted from a clean checkout of 37a0465 with an empty
 build folder, on 8 threads, in 6 h 18 min. r15 repeated development run r14
 (commit b86965c, the same flow inputs) exactly: every database from
 synthesis to the final one is identical byte for byte. The commits after
-37a0465 add only r15's record and the reports rebuilt from it: the
+37a0465 add only text: r15's record, the README, the pending rows'
+wording, and the reports rebuilt from r15: the
 frauenfeld-cru Timing Report and the frauenfeld-cru IR Drop and
 Electromigration Report, made in r15's checkout after the run by ``make
 timing-triage clock-report timing-report RUN=r15`` and ``make ir-report
