@@ -282,3 +282,78 @@ them apart from the findings above.
        within 5 %, a lockup latch at each clock change, spare flops on all
        three clocks) and ``make scan-shift`` on the 1.1 netlist: in r12
        four chains of 1,805, 5 lockup latches, every pattern through
+
+3 Revision 2.0 findings
+=======================
+
+Revision 2.0 gates register clocks and rebuilds the clock tree for them, to
+bring the core from the 49.66 mW of release 1.1 to at most 40 mW at the
+workload. That plan was read against the as-built 1.1 design in one round
+before any work on it. Its findings carry the numbers R16 to R19 of that
+round, shown here as 2.0-R16 to 2.0-R19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 2.0-R16
+     - A write to bank 3 issued in cycle 0 must load the pin registers at
+       edge 1. The only registered enable at the bank, ``pin_men_q``, loads
+       at that same edge and is still 0, so a gate on it stays shut, A_MEN
+       rises with the previous address and data, and the byte is never
+       written. The combinational access enable instead ends the design's
+       worst path (read request into the pin registers, -2.3 ns before the
+       1.1 ECO stage), and a gate's CLK to GCLK delay of 0.26 to 0.36 ns at
+       slow would come on top.
+     - high
+     - The write data and mask (64 of the bank's 74 pin bits) are gated on
+       a valid write entry for the bank, from the store controller's entry
+       flops, in eight gates of eight registers. The address stays ungated,
+       and the read capture is gated on its sample flop.
+     - The locked testbench's recovered-bit checks at RTL and on both gate
+       netlists, and sign-off's gating check in every mode and corner, with
+       the slack of this enable at slow recorded in the 2.0 run records
+   * - 2.0-R17
+     - A serializer gated on its bit strobe alone never loads the word on
+       ``take_read``, so every channel sends stale bits or AIS. A slip
+       counter gated on its count alone is not cleared by its clearing read,
+       so a host reads 3 and then 3 again. ``next_word_q`` has four causes.
+     - medium
+     - Each enable is the OR of every condition under which the RTL changes
+       its registers (specification, section 13.8).
+     - Sign-off's equivalence check of the gated netlist against the RTL,
+       and the locked testbench's ``spi``, ``slips`` and ``workload`` runs
+   * - 2.0-R18
+     - The ``spi`` and ``resets`` cases read the ID with a full mask and
+       expect 0x4352_0100 (37 reads), the rehearsal case expects
+       0x4352_0101, and the floorplan holds the revision pairs at 0x0100, so
+       2.0 fails the bench, gate-level simulation and mutants until they
+       change.
+     - medium
+     - The model's two ID constants, the cases generated from them and the
+       floorplan's revision value are the only test and flow inputs that
+       change for the ID, each with its reason in its commit. The testbench
+       is locked unchanged.
+     - Sign-off's lock check, and the case check in CI (cases current with
+       the model)
+   * - 2.0-R19
+     - A gate driving its registers directly replaces a leaf buffer and
+       saves only its registers' clock pins and its leaf net. Estimated at
+       about 25 fJ per register and cycle less 22 fJ per gate, gating every
+       listed group saves about 7 mW, short of the 9.66 mW needed, and the
+       1,872 registers already behind the 28 gates of 1.1 were counted as
+       free-running.
+     - medium
+     - The saving is measured before the RTL changes: sign-off's
+       per-instance power of the 1.1 database, summed by class, unit and
+       register group, with each group's share of loading edges in the
+       workload (run r16). The clock pins measure 4.31 uW per register at
+       100 MHz, and the plan's 195 gates save an estimated 14.7 mW without
+       any leaf buffer and 25.3 mW with them.
+     - The breakdown record r16, and sign-off's power figure against the
+       core power goal of ``signoff/cru_chip.toml`` on the 2.0 database

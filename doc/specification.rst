@@ -1709,6 +1709,139 @@ cycle. BIST therefore sets the grid's current, about 75 mA at 1.2 V. The east
 edge has one IOVDD and IOVSS pair, so the 32 east outputs also draw on the
 I/O supply through the pad ring from the other edges.
 
+Core power is sign-off's power less its pad power, at the typical corner on
+the testbench's workload run. Release 1.1 draws 49.66 mW in the core, of
+which 25.0 mW is in the 1,902 clock buffers and 19.5 mW in the registers'
+clock pins (run r16). Most registers hold in most cycles, so revision 2.0
+gates their clocks.
+
+13.8 Clock gating
+-----------------
+
+Each gate is an ``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper. Its test
+enable is ``test_mode``, so every gated clock runs in scan shift, scan
+capture and BIST exactly as the free clock does. The enable of a gate is the
+OR of every condition under which the RTL changes its registers, so that
+each register takes the same value in every cycle as without the gate. Each
+enable also holds an in-reset flop of its unit, which is set by the
+asynchronous reset and cleared at the first clock edge after its release.
+The gate is therefore open while reset is asserted, and a register that
+starts in reset still sees clock edges there. Resets themselves are those of
+the ungated design.
+
+The gates of revision 2.0 are listed below with the share of clock edges at
+which each group loads in the workload run, measured on the 1.1 RTL (run
+r16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 8 30 8
+
+   * - Unit and gates
+     - Registers
+     - Width
+     - Enable (with the in-reset flop)
+     - Share (%)
+   * - NCO slice, 1 each
+     - ``shift_q``, ``arrived_q``, ``bit_count_q``, ``real_q``, ``trib_data``, ``word``
+     - 68
+     - phase wrap or ``take_read``
+     - 1.83
+   * - NCO slice, 1 each
+     - ``pending_word_q``
+     - 28
+     - broadcast for the channel
+     - 1.37
+   * - store bank, 8 each
+     - ``pin_din_q``, ``pin_bm_q``
+     - 8 each
+     - a valid write entry for the bank, from the store controller's entry flops
+     - 0.46
+   * - store bank, 1 each
+     - read capture ``capture_q``
+     - 32
+     - ``sampled_q``
+     - 0.10
+   * - store controller, 1 per channel
+     - ``wr_ptr_q``
+     - 14
+     - pointer update for the channel
+     - 0.21
+   * - store controller, 1 per channel
+     - ``next_word_q``
+     - 9
+     - refill cause, empty slip, full slip or read grant
+     - 0.32
+   * - store controller, 1 per channel
+     - ``unsent_q``
+     - 6
+     - read grant or bit pulse
+     - 1.63
+   * - store controller, 1 per entry
+     - entry channel, word, data, masks and straddle flag
+     - 86
+     - byte placed in the entry
+     - 1.68
+   * - register file, 1
+     - configuration registers
+     - 101
+     - register write
+     - 0.00
+   * - register file, 1 per channel
+     - slip counter
+     - 16
+     - slip or clearing read
+     - 0.00
+   * - register file, 1 each
+     - alignment and justification error counters
+     - 16
+     - event or clearing read
+     - 0.00
+   * - register file, 1
+     - modem byte counter
+     - 32
+     - byte
+     - 24.07
+   * - register file, 1
+     - interrupt status
+     - 18
+     - event or write to ``IRQ_STATUS``
+     - 0.00
+   * - deframer, 1
+     - control flags C1, C2 and S1
+     - 48
+     - sof, control byte or soft reset
+     - 0.13
+   * - DPLL, 1
+     - broadcast channel and word
+     - 32
+     - visit phase 3
+     - 25.00
+   * - SPI slave, 2
+     - access registers, and read data
+     - 40 and 32
+     - new request, and read access
+     - 0.01
+   * - modem interface, 1 per entry
+     - FIFO entry (``modem_clk``)
+     - 9
+     - write to the entry
+     - 6.02
+
+The write data and mask of a bank are gated on its write entries rather
+than on its registered access enable, which loads at the same edge as the
+pin registers and would leave the gate shut for the first write. Their
+enable ends in eight gates per bank, each driving eight registers directly,
+and no logic lies between the pin registers and the macro. The pin address
+and the access bits stay ungated. Never gated are the NCO phase, the
+synchronizers and reset synchronizers, the spare flops, the revision field
+and the macros' clock pins. The DPLL's 20 gates and the BIST collars' eight
+are those of 1.1.
+
+From the breakdown of r16 these gates save an estimated 14.7 mW in clock
+pins alone, and 25.3 mW if the leaf buffers under each gate stop with it.
+The measured figure is sign-off's power on the 2.0 database.
+
 14 Verification
 ===============
 

@@ -231,3 +231,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - router 0; DRC clean with the kit's extra rules; LVS clean
      - 914,249 (utilization 55.24 %)
      - r15_release.rst
+   * - r16
+     - 37a0465's database (r15), power check alone and the breakdown scripts
+     - 28
+     - sign-off's power alone, 53.993 mW (core 49.66 mW): clock buffers 25.0 mW, register clock pins 19.5 mW; candidate groups' shares from the workload; estimated saving of 195 gates 14.7 to 25.3 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 914,249
+     - r16_power_breakdown.rst
