@@ -39,6 +39,9 @@ clock-report:
 	    status=$$?; grep -v '^\[INFO\|^\[WARNING' $(REPORTS_WORK)/clock_$$corner.log; \
 	    test $$status -eq 0 || exit 1; \
 	done
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(SIGNOFF_DIR) POWER_OUT=$(REPORTS_WORK)/power > /dev/null
+	@echo "Clock power by class and by tree, sign-off's per-instance figures (mW)"
+	@grep -E '^(TOTAL|CLASS|TREE)' $(REPORTS_WORK)/power/breakdown.txt | tee $(REPORTS_WORK)/clock_power.txt
 
 # ============================================================================
 # Failing cases

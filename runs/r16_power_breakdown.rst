@@ -303,6 +303,73 @@ the margin, so the tree keeps its cluster size of 8 (the kit's fanout
 limit) and its buffer distance, and its buffers are judged again from the
 2.0 breakdown.
 
+Clock trees of 1.1
+------------------
+
+``make clock-report`` on the same database gives the trees below at the
+slow corner (sign-off's parasitics and its func-mode session). Every tree
+uses ``sg13g2_buf_16``. The gated trees of the DPLL and the BIST collars
+arrive 0.3 to 0.7 ns ahead of the free-running tree, so gated and free
+registers of ``core_clk`` are 1.075 ns apart at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 10 8 10 12 12
+
+   * - Tree
+     - Trees
+     - Buffers
+     - Gates
+     - Sinks
+     - Mean insertion (ns)
+     - Worst skew (ns)
+   * - ``core_clk``, free-running
+     - 1
+     - 1,054
+     - 28
+     - 4,793
+     - 3.529
+     - 0.547
+   * - DPLL channel state
+     - 16
+     - 518
+     -
+     - 1,392
+     - 3.078
+     - 0.038
+   * - DPLL fetch and stages A, B, C
+     - 4
+     - 92
+     -
+     - 297
+     - 2.81 to 3.18
+     - 0.020
+   * - BIST collars
+     - 8
+     - 168
+     -
+     - 480
+     - 3.015
+     - 0.023
+   * - ``modem_clk``
+     - 1
+     - 37
+     -
+     - 182
+     - 1.606
+     - 0.111
+   * - ``spi_sclk``
+     - 1
+     - 33
+     -
+     - 81
+     - 1.963
+     - 0.073
+
+The worst gating slack of the 28 gates is +6.909 ns for setup (a DPLL
+channel state gate, slow) and +0.433 ns for hold (a BIST collar gate,
+fast).
+
 Left out
 --------
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_report.tcl
-# Clock arrivals at the macros, tree skew, hold buffers
+# Clock arrivals, trees, skew and hold buffers
 # ============================================================================
 #
 # openroad -exit scripts/clock_report.tcl with CLOCK_ODB, CLOCK_CORNER (slow,
@@ -57,6 +57,7 @@ foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
 sta::set_analysis_type_cmd on_chip_variation
+sta::set_gated_clk_checks_enabled 1
 
 # Loads set by the constraints are timed correctly only once the SPEF is read after them
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -222,6 +223,133 @@ foreach clock [lsort [dict keys $by_clock]] {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers, gates, sinks, insertion delay and skew of each tree
+# ----------------------------------------------------------------------------
+
+# A tree starts at a clock source or at a clock gate's output. Gated trees of
+# the same kind (names equal but for their indices) share one line, with the
+# worst skew of any of them.
+proc tree_root {net} {
+    set steps 0
+    while {$net ne "NULL" && $steps < 64} {
+        incr steps
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "*slgcp*" $master]} { return [$inst getName] }
+        if {[regexp {sg13g2_(buf|inv)_} $master]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        return [$inst getName]
+    }
+    return "?"
+}
+
+proc tree_kind {root} {
+    set root [string map {\\ {}} $root]
+    if {$root eq "u_pad_core_clk"} { return "core_clk" }
+    if {[string match "*modem_clk_mux*" $root]} { return "modem_clk" }
+    if {[string match "*spi_clk_mux*" $root]} { return "spi_sclk" }
+    regsub -all {\[\d+\]} $root {[*]} root
+    regsub {/u_icg$} $root {} root
+    return $root
+}
+
+set tree_sinks [dict create]
+set tree_buffers [dict create]
+set tree_gates [dict create]
+set tree_parent [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match "*slgcp*" $master]} {
+        set root [tree_root [[$inst findITerm CLK] getNet]]
+        dict incr tree_gates [tree_kind $root]
+        dict set tree_parent [$inst getName] $root
+    } elseif {[regexp {sg13g2_(buf|inv)_} $master]} {
+        set clock_output [$inst findITerm [expr {[string match "*inv*" $master] ? "Y" : "X"}]]
+        set net [$clock_output getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict incr tree_buffers [tree_root [[$inst findITerm A] getNet]]
+        }
+    }
+}
+dict for {instance pin} $clock_pins {
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$db_inst getMaster] isBlock]} continue
+    set found [arrival $pin]
+    if {![llength $found]} continue
+    set clock_iterm [$db_inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} { set clock_iterm [$db_inst findITerm GATE_N] }
+    if {$clock_iterm eq "NULL"} continue
+    dict lappend tree_sinks [tree_root [$clock_iterm getNet]] [lindex $found 2]
+}
+set families [dict create]
+foreach root [lsort -unique [concat [dict keys $tree_sinks] [dict keys $tree_buffers]]] {
+    set kind [tree_kind $root]
+    set times [expr {[dict exists $tree_sinks $root] ? [dict get $tree_sinks $root] : {}}]
+    set buffers [expr {[dict exists $tree_buffers $root] ? [dict get $tree_buffers $root] : 0}]
+    if {![dict exists $families $kind]} { dict set families $kind [list 0 0 {} 0.0] }
+    lassign [dict get $families $kind] count buffer_count all_times worst
+    if {[llength $times]} {
+        set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+    }
+    dict set families $kind [list [expr {$count + 1}] [expr {$buffer_count + $buffers}] [concat $all_times $times] $worst]
+}
+set family_lines {}
+lappend family_lines [format "%-52s %5s %7s %6s %6s %7s %7s %7s %7s" tree trees buffers gates sinks min mean max skew]
+set total_buffers 0
+set total_gates 0
+set total_sinks 0
+foreach kind [lsort [dict keys $families]] {
+    lassign [dict get $families $kind] count buffer_count times worst
+    set gates [expr {[dict exists $tree_gates $kind] ? [dict get $tree_gates $kind] : 0}]
+    incr total_buffers $buffer_count
+    incr total_gates $gates
+    incr total_sinks [llength $times]
+    if {[llength $times]} {
+        lassign [spread $times] low average high
+        lappend family_lines [format "%-52s %5d %7d %6d %6d %7.3f %7.3f %7.3f %7.3f" $kind $count $buffer_count \
+            $gates [llength $times] $low $average $high $worst]
+    } else {
+        lappend family_lines [format "%-52s %5d %7d %6d %6d %7s %7s %7s %7s" $kind $count $buffer_count $gates 0 - - - -]
+    }
+}
+lappend family_lines [format "%-52s %5s %7d %6d %6d" total "" $total_buffers $total_gates $total_sinks]
+
+# ----------------------------------------------------------------------------
+# Gating slack of each kind of gate
+# ----------------------------------------------------------------------------
+set gating [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*slgcp*" [[$inst getMaster] getName]]} continue
+    set kind [tree_kind [$inst getName]]
+    set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/GATE"]
+    if {![llength $pin]} { fail "no GATE pin on [$inst getName]" }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+        fail "no gating slack at [$inst getName]/GATE"
+    }
+    if {![dict exists $gating $kind]} {
+        dict set gating $kind [list 0 $setup [$inst getName] $hold]
+    }
+    lassign [dict get $gating $kind] count worst_setup worst_name worst_hold
+    if {$setup < $worst_setup} { set worst_setup $setup; set worst_name [$inst getName] }
+    dict set gating $kind [list [expr {$count + 1}] $worst_setup $worst_name [expr {min($worst_hold, $hold)}]]
+}
+set gating_lines {}
+lappend gating_lines [format "%-52s %5s %8s %8s  %s" gate count setup hold "worst setup at"]
+foreach kind [lsort [dict keys $gating]] {
+    lassign [dict get $gating $kind] count worst_setup worst_name worst_hold
+    lappend gating_lines [format "%-52s %5d %8.3f %8.3f  %s" $kind $count $worst_setup $worst_hold $worst_name]
+}
+
+# ----------------------------------------------------------------------------
 # Hold buffers by endpoint class
 # ----------------------------------------------------------------------------
 set hold_pattern {^hold\d+$}
@@ -314,6 +442,15 @@ puts $report ""
 puts $report "Late arrival at the register clock pins, macros left out ($unclocked pins without a single clock)."
 puts $report ""
 puts $report [join $tree_lines \n]
+puts $report ""
+puts $report "Trees from each clock source and each clock gate, by kind: buffers in the tree, gates whose"
+puts $report "clock input it drives, register sinks and their late arrival, and the worst skew of one tree."
+puts $report ""
+puts $report [join $family_lines \n]
+puts $report ""
+puts $report "Gating checks at the GATE pin of each kind of clock gate, worst setup and hold slack in ns."
+puts $report ""
+puts $report [join $gating_lines \n]
 if {[llength $hold_lines]} {
     puts $report ""
     puts $report "Hold buffers (instances named hold<N>): total, new at the stage, still in the final database."
