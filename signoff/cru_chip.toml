@@ -61,6 +61,16 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 extra_rules = true
 
 # ============================================================================
+# Goals
+# ============================================================================
+
+# Core power at the workload: sign-off's power less the pads' own
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - pad_power_mw"
+max    = 40
+
+# ============================================================================
 # Timing
 # ============================================================================
 
