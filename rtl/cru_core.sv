@@ -303,6 +303,7 @@ module cru_core #(
         ) u_nco (
             .clk         (core_clk),
             .rst_n       (core_rst_n),
+            .test_mode   (test_mode),
             .ch_type     (ch_type[c]),
             .ch_active   (ch_active[c]),
             .bcast_valid (bcast_valid),

@@ -9,6 +9,7 @@ module nco_slice #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 test_mode,
     input  logic                 ch_type,
     input  logic                 ch_active,
     input  logic                 bcast_valid,
@@ -37,27 +38,72 @@ module nco_slice #(
     localparam logic [3:0] CHANNEL_ID = 4'(CHANNEL);
 
     // ========================================================================
+    // Clock gates
+    // ========================================================================
+
+    // Both gates are held open while reset is asserted, so the gated
+    // registers see clock edges in reset. A simulation that starts with
+    // rst_n already low has no reset edge for them otherwise.
+    logic in_reset_q;
+    logic wrap;
+    logic take_read;
+    logic serial_clk;
+    logic pending_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_reset_q <= 1'b1;
+        else
+            in_reset_q <= 1'b0;
+    end
+
+    clock_gate u_serial_gate (
+        .clk         (clk),
+        .enable      (wrap || take_read || in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (serial_clk)
+    );
+
+    clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      ((bcast_valid && bcast_chan == CHANNEL_ID) || in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (pending_clk)
+    );
+
+    // ========================================================================
     // Phase accumulator and frequency word
     // ========================================================================
 
     logic [ACC_WIDTH-1:0] phase_q;
     logic [ACC_WIDTH-1:0] pending_word_q;
     logic [ACC_WIDTH:0]   phase_sum;
-    logic                 wrap;
 
     assign phase_sum = {1'b0, phase_q} + {1'b0, word};
     assign wrap      = phase_sum[ACC_WIDTH];
 
-    // A new word and a channel reset take effect only at a wrap
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase_q        <= '0;
-            word           <= E1_NOMINAL;
-            pending_word_q <= E1_NOMINAL;
+            phase_q <= '0;
         end else begin
             phase_q <= phase_sum[ACC_WIDTH-1:0];
+        end
+    end
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_word_q <= E1_NOMINAL;
+        end else begin
             if (bcast_valid && bcast_chan == CHANNEL_ID)
                 pending_word_q <= bcast_word;
+        end
+    end
+
+    // A new word and a channel reset take effect only at a wrap
+    always_ff @(posedge serial_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word <= E1_NOMINAL;
+        end else begin
             if (wrap && !ch_active)
                 word <= ch_type ? T1_NOMINAL : E1_NOMINAL;
             else if (wrap)
@@ -103,25 +149,30 @@ module nco_slice #(
     logic        arrived_q;
     logic        real_q;
     logic        boundary;
-    logic        take_read;
     logic        real_next;
 
     assign take_read = rd_valid && (rd_chan == CHANNEL_ID[0]);
     assign boundary  = wrap && last_bit;
     assign real_next = ch_active && (boundary ? arrived_q : real_q);
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bit_pulse <= 1'b0;
+        end else begin
+            bit_pulse <= wrap && real_next;
+        end
+    end
+
     // The read word lands in the shift register during the last bit of the
     // word before, when no bit of that word is left in it. A boundary with
     // no word sends all ones.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge serial_clk or negedge rst_n) begin
         if (!rst_n) begin
             shift_q     <= '0;
             arrived_q   <= 1'b0;
             real_q      <= 1'b0;
             bit_count_q <= '0;
-            bit_pulse   <= 1'b0;
         end else begin
-            bit_pulse <= wrap && real_next;
             if (take_read) begin
                 shift_q   <= rd_data;
                 arrived_q <= 1'b1;
@@ -143,10 +194,16 @@ module nco_slice #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            trib_clk  <= 1'b0;
-            trib_data <= 1'b0;
+            trib_clk <= 1'b0;
         end else begin
             trib_clk <= phase_sum[ACC_WIDTH-1];
+        end
+    end
+
+    always_ff @(posedge serial_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trib_data <= 1'b0;
+        end else begin
             if (wrap)
                 trib_data <= real_next ? shift_q[31] : 1'b1;
         end
