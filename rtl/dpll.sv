@@ -451,17 +451,30 @@ module dpll #(
             word = {1'b0, word_floor[ACC_WIDTH-2:0]};
     end
 
+    logic broadcast_clk;
+
+    clock_gate u_broadcast_gate (
+        .clk         (clk),
+        .enable      (phase == 2'd3 || in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (broadcast_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bcast_valid <= 1'b0;
-            bcast_chan  <= '0;
-            bcast_word  <= E1_NOMINAL;
         end else begin
             bcast_valid <= (phase == 2'd3) && (a_mode == MODE_RESET || a_mode == MODE_TRACK);
-            if (phase == 2'd3) begin
-                bcast_chan <= chan;
-                bcast_word <= word;
-            end
+        end
+    end
+
+    always_ff @(posedge broadcast_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bcast_chan <= '0;
+            bcast_word <= E1_NOMINAL;
+        end else if (phase == 2'd3) begin
+            bcast_chan <= chan;
+            bcast_word <= word;
         end
     end
 
