@@ -18,6 +18,7 @@ module es_bank #(
     input  logic [31:0] acc_din,
     input  logic [31:0] acc_bm,
     input  logic        acc_rd_chan,
+    input  logic        acc_write_pending,
 
     // Read data to the slices
     output logic        rd_valid,
@@ -42,6 +43,21 @@ module es_bank #(
     logic [31:0] sram_dout;
 
     // ------------------------------------------------------------------------
+    // Reset hold for the gates
+    // ------------------------------------------------------------------------
+    // The data, mask and capture gates are held open while reset is
+    // asserted, so their registers see clock edges in reset. A simulation
+    // that starts with rst_n already low has no reset edge for them otherwise.
+    logic in_reset_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_reset_q <= 1'b1;
+        else
+            in_reset_q <= 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
     // Pin registers
     // ------------------------------------------------------------------------
     logic        pin_men_q;
@@ -51,6 +67,7 @@ module es_bank #(
     logic [31:0] pin_din_q;
     logic [31:0] pin_bm_q;
     logic        issue_chan_q;
+    logic        write_enable;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -58,31 +75,68 @@ module es_bank #(
             pin_wen_q    <= 1'b0;
             pin_ren_q    <= 1'b0;
             pin_addr_q   <= '0;
-            pin_din_q    <= '0;
-            pin_bm_q     <= '0;
             issue_chan_q <= 1'b0;
         end else begin
             pin_men_q    <= acc_men;
             pin_wen_q    <= acc_wen;
             pin_ren_q    <= acc_ren;
             pin_addr_q   <= acc_addr;
-            pin_din_q    <= acc_din;
-            pin_bm_q     <= acc_bm;
             issue_chan_q <= acc_rd_chan;
+        end
+    end
+
+    // Write data and mask load only while an entry for this bank is valid,
+    // which holds in the cycle before every write. The enable comes from
+    // es_ctrl's entry flops with little slack, so each gate drives one byte.
+    assign write_enable = acc_write_pending | in_reset_q;
+
+    for (genvar k = 0; k < 4; k++) begin : gen_write_byte
+        logic data_clk;
+        logic mask_clk;
+
+        clock_gate u_data_gate (
+            .clk         (clk),
+            .enable      (write_enable),
+            .test_enable (test_mode),
+            .gated_clk   (data_clk)
+        );
+
+        clock_gate u_mask_gate (
+            .clk         (clk),
+            .enable      (write_enable),
+            .test_enable (test_mode),
+            .gated_clk   (mask_clk)
+        );
+
+        always_ff @(posedge data_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pin_din_q[8*k +: 8] <= '0;
+            end else begin
+                pin_din_q[8*k +: 8] <= acc_din[8*k +: 8];
+            end
+        end
+
+        always_ff @(posedge mask_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pin_bm_q[8*k +: 8] <= '0;
+            end else begin
+                pin_bm_q[8*k +: 8] <= acc_bm[8*k +: 8];
+            end
         end
     end
 
     // ------------------------------------------------------------------------
     // Read capture
     // ------------------------------------------------------------------------
-    // capture_q loads A_DOUT on every edge so that nothing but the flop sits
-    // on the macro output. The macro holds A_DOUT between reads, so the word
-    // is still in place when rd_valid is raised two edges after the pins.
+    // Nothing but the flop sits on the macro output. The macro holds A_DOUT
+    // between reads, so capture_q loads only at the edge that finds
+    // sampled_q high, which is the edge at which rd_valid rises.
     logic        sampled_q;
     logic        sampled_chan_q;
     logic        rd_valid_q;
     logic        rd_chan_q;
     logic [31:0] capture_q;
+    logic        capture_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -90,13 +144,26 @@ module es_bank #(
             sampled_chan_q <= 1'b0;
             rd_valid_q     <= 1'b0;
             rd_chan_q      <= 1'b0;
-            capture_q      <= '0;
         end else begin
             sampled_q      <= pin_men_q & pin_ren_q & ~pin_wen_q;
             sampled_chan_q <= issue_chan_q;
             rd_valid_q     <= sampled_q;
             rd_chan_q      <= sampled_chan_q;
-            capture_q      <= sram_dout;
+        end
+    end
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (sampled_q | in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_q <= '0;
+        end else begin
+            capture_q <= sram_dout;
         end
     end
 

@@ -6,6 +6,7 @@
 module es_ctrl (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
 
     // Deframer
     input  logic         wr_valid,
@@ -34,6 +35,7 @@ module es_ctrl (
     output logic [255:0] acc_din,
     output logic [255:0] acc_bm,
     output logic [7:0]   acc_rd_chan,
+    output logic [7:0]   acc_write_pending,
 
     // DPLL, with fill_bits and fill_track registered one cycle after
     // fill_chan
@@ -83,6 +85,21 @@ module es_ctrl (
     logic [15:0] track_q;
     logic [15:0] empty_q;
     logic [15:0] ready_q;
+
+    // ------------------------------------------------------------------------
+    // Reset hold for the gates
+    // ------------------------------------------------------------------------
+    // Every gate below is held open while reset is asserted, so the gated
+    // registers see clock edges in reset. A simulation that starts with
+    // rst_n already low has no reset edge for them otherwise.
+    logic in_reset_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_reset_q <= 1'b1;
+        else
+            in_reset_q <= 1'b0;
+    end
 
     // ------------------------------------------------------------------------
     // Control inputs and store idle
@@ -172,13 +189,22 @@ module es_ctrl (
 
     assign advance_next_ptr = advance_ptr_q + {10'd0, advance_count_q};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int c = 0; c < CHANNELS; c++) begin
+    for (genvar c = 0; c < CHANNELS; c++) begin : gen_pointer
+        logic pointer_clk;
+
+        clock_gate u_pointer_gate (
+            .clk         (clk),
+            .enable      ((advance_valid_q && advance_chan_q == 4'(c)) || in_reset_q),
+            .test_enable (test_mode),
+            .gated_clk   (pointer_clk)
+        );
+
+        always_ff @(posedge pointer_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 wr_ptr_q[c] <= '0;
+            end else if (advance_valid_q && advance_chan_q == 4'(c)) begin
+                wr_ptr_q[c] <= advance_next_ptr;
             end
-        end else if (advance_valid_q) begin
-            wr_ptr_q[advance_chan_q] <= advance_next_ptr;
         end
     end
 
@@ -213,14 +239,8 @@ module es_ctrl (
         if (!rst_n) begin
             slot_q <= 1'b0;
             for (int k = 0; k < 2; k++) begin
-                entry_valid_q[k]    <= 1'b0;
-                entry_straddle_q[k] <= 1'b0;
-                entry_second_q[k]   <= 1'b0;
-                entry_chan_q[k]     <= '0;
-                entry_word_q[k]     <= '0;
-                entry_data_q[k]     <= '0;
-                entry_first_q[k]    <= '0;
-                entry_rest_q[k]     <= '0;
+                entry_valid_q[k]  <= 1'b0;
+                entry_second_q[k] <= 1'b0;
             end
         end else begin
             if (wr_valid) begin
@@ -228,14 +248,8 @@ module es_ctrl (
             end
             for (int k = 0; k < 2; k++) begin
                 if (wr_valid && slot_q == 1'(k)) begin
-                    entry_valid_q[k]    <= place_write;
-                    entry_straddle_q[k] <= (place_end > 6'd32);
-                    entry_second_q[k]   <= 1'b0;
-                    entry_chan_q[k]     <= wr_chan;
-                    entry_word_q[k]     <= place_ptr[13:5];
-                    entry_data_q[k]     <= place_bits_rotated;
-                    entry_first_q[k]    <= place_mask_rotated & place_first;
-                    entry_rest_q[k]     <= place_mask_rotated & ~place_first;
+                    entry_valid_q[k]  <= place_write;
+                    entry_second_q[k] <= 1'b0;
                 end else if (entry_issue[k]) begin
                     if (entry_straddle_q[k] && !entry_second_q[k]) begin
                         entry_second_q[k] <= 1'b1;
@@ -243,6 +257,36 @@ module es_ctrl (
                         entry_valid_q[k] <= 1'b0;
                     end
                 end
+            end
+        end
+    end
+
+    // Entry contents, loaded only with a byte
+    for (genvar k = 0; k < 2; k++) begin : gen_entry
+        logic entry_clk;
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      ((wr_valid && slot_q == 1'(k)) || in_reset_q),
+            .test_enable (test_mode),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_straddle_q[k] <= 1'b0;
+                entry_chan_q[k]     <= '0;
+                entry_word_q[k]     <= '0;
+                entry_data_q[k]     <= '0;
+                entry_first_q[k]    <= '0;
+                entry_rest_q[k]     <= '0;
+            end else if (wr_valid && slot_q == 1'(k)) begin
+                entry_straddle_q[k] <= (place_end > 6'd32);
+                entry_chan_q[k]     <= wr_chan;
+                entry_word_q[k]     <= place_ptr[13:5];
+                entry_data_q[k]     <= place_bits_rotated;
+                entry_first_q[k]    <= place_mask_rotated & place_first;
+                entry_rest_q[k]     <= place_mask_rotated & ~place_first;
             end
         end
     end
@@ -400,6 +444,9 @@ module es_ctrl (
         end
     end
 
+    // Opens the data and mask gates of the banks
+    assign acc_write_pending = candidate[0] | candidate[1];
+
     // ------------------------------------------------------------------------
     // Full check
     // ------------------------------------------------------------------------
@@ -441,37 +488,66 @@ module es_ctrl (
             track_q <= '0;
             empty_q <= '0;
             ready_q <= '0;
-            for (int c = 0; c < CHANNELS; c++) begin
-                next_word_q[c] <= 9'd1;
-                unsent_q[c]    <= 6'd32;
-            end
         end else begin
             for (int c = 0; c < CHANNELS; c++) begin
                 if (cause_q[c] || slip_empty[c]) begin
-                    run_q[c]       <= 1'b0;
-                    track_q[c]     <= 1'b0;
-                    next_word_q[c] <= refill_word[c];
+                    run_q[c]   <= 1'b0;
+                    track_q[c] <= 1'b0;
                 end else begin
                     if (!run_q[c] && ready_q[c]) begin
                         run_q[c] <= 1'b1;
                     end
                     if (full_slip[c]) begin
-                        track_q[c]     <= 1'b0;
-                        next_word_q[c] <= resync_word_q;
+                        track_q[c] <= 1'b0;
                     end else if (read_go[c]) begin
-                        track_q[c]     <= 1'b1;
-                        next_word_q[c] <= read_word_next[c/2];
+                        track_q[c] <= 1'b1;
                     end
                 end
 
                 empty_q[c] <= empty_now[c] & ~full_slip[c];
                 ready_q[c] <= ready_now[c] & ~cause_q[c] & ~slip_empty[c] & ~full_slip[c];
+            end
+        end
+    end
 
-                if (read_go[c]) begin
-                    unsent_q[c] <= 6'd32;
-                end else if (bit_pulse[c]) begin
-                    unsent_q[c] <= unsent_q[c] - 6'd1;
-                end
+    // Next word and unsent count, each on the OR of its causes
+    for (genvar c = 0; c < CHANNELS; c++) begin : gen_read
+        logic next_word_clk;
+        logic unsent_clk;
+
+        clock_gate u_next_word_gate (
+            .clk         (clk),
+            .enable      (cause_q[c] || slip_empty[c] || full_slip[c] || read_go[c] || in_reset_q),
+            .test_enable (test_mode),
+            .gated_clk   (next_word_clk)
+        );
+
+        clock_gate u_unsent_gate (
+            .clk         (clk),
+            .enable      (read_go[c] || bit_pulse[c] || in_reset_q),
+            .test_enable (test_mode),
+            .gated_clk   (unsent_clk)
+        );
+
+        always_ff @(posedge next_word_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                next_word_q[c] <= 9'd1;
+            end else if (cause_q[c] || slip_empty[c]) begin
+                next_word_q[c] <= refill_word[c];
+            end else if (full_slip[c]) begin
+                next_word_q[c] <= resync_word_q;
+            end else if (read_go[c]) begin
+                next_word_q[c] <= read_word_next[c/2];
+            end
+        end
+
+        always_ff @(posedge unsent_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                unsent_q[c] <= 6'd32;
+            end else if (read_go[c]) begin
+                unsent_q[c] <= 6'd32;
+            end else if (bit_pulse[c]) begin
+                unsent_q[c] <= unsent_q[c] - 6'd1;
             end
         end
     end
