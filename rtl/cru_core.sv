@@ -380,6 +380,7 @@ module cru_core #(
     ) u_regs (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .test_mode       (test_mode),
         .acc_valid       (reg_valid),
         .acc_write       (reg_write),
         .acc_addr        (reg_addr),

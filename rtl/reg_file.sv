@@ -8,6 +8,7 @@ module reg_file #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     test_mode,
 
     // Access from the SPI slave
     input  logic                     acc_valid,
@@ -95,6 +96,21 @@ module reg_file #(
     assign page         = acc_addr[6:4];
 
     // ------------------------------------------------------------------------
+    // Reset hold for the gates
+    // ------------------------------------------------------------------------
+    // Every gate below is held open while reset is asserted, so the gated
+    // registers see clock edges in reset. A simulation that starts with
+    // rst_n already low has no reset edge for them otherwise.
+    logic in_reset_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_reset_q <= 1'b1;
+        else
+            in_reset_q <= 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
     // Configuration registers
     // ------------------------------------------------------------------------
     logic        modem_reset_q;
@@ -108,8 +124,16 @@ module reg_file #(
     logic [17:0] irq_enable_q;
     logic [7:0]  bist_inject_q;
     logic        bist_start_q;
+    logic        config_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (write_strobe | in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             modem_reset_q <= 1'b0;
             ch_enable_q   <= 16'hFFFF;
@@ -226,8 +250,37 @@ module reg_file #(
     logic [15:0] align_errors_q;
     logic [15:0] just_errors_q;
     logic [15:0] slip_count_q [16];
+    logic        align_clear;
+    logic        just_clear;
+    logic        bytes_clk;
+    logic        align_clk;
+    logic        just_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign align_clear = read_strobe & (acc_addr == ADDR_ALIGN_ERRORS);
+    assign just_clear  = read_strobe & (acc_addr == ADDR_JUST_ERRORS);
+
+    clock_gate u_bytes_gate (
+        .clk         (clk),
+        .enable      (byte_valid | in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (bytes_clk)
+    );
+
+    clock_gate u_align_gate (
+        .clk         (clk),
+        .enable      (ev_align_error | align_clear | in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (align_clk)
+    );
+
+    clock_gate u_just_gate (
+        .clk         (clk),
+        .enable      (ev_just_error | just_clear | in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (just_clk)
+    );
+
+    always_ff @(posedge bytes_clk or negedge rst_n) begin
         if (!rst_n) begin
             modem_bytes_q <= '0;
         end else if (byte_valid) begin
@@ -235,22 +288,40 @@ module reg_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge align_clk or negedge rst_n) begin
         if (!rst_n) begin
             align_errors_q <= '0;
-            just_errors_q  <= '0;
         end else begin
-            align_errors_q <= counter_next(align_errors_q, ev_align_error, read_strobe & (acc_addr == ADDR_ALIGN_ERRORS));
-            just_errors_q  <= counter_next(just_errors_q, ev_just_error, read_strobe & (acc_addr == ADDR_JUST_ERRORS));
+            align_errors_q <= counter_next(align_errors_q, ev_align_error, align_clear);
+        end
+    end
+
+    always_ff @(posedge just_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            just_errors_q <= '0;
+        end else begin
+            just_errors_q <= counter_next(just_errors_q, ev_just_error, just_clear);
         end
     end
 
     for (genvar c = 0; c < 16; c++) begin : gen_slip_count
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic slip_clear;
+        logic slip_clk;
+
+        assign slip_clear = read_strobe & (page == PAGE_SLIP_COUNT) & (channel == c);
+
+        clock_gate u_slip_gate (
+            .clk         (clk),
+            .enable      (slip[c] | slip_clear | in_reset_q),
+            .test_enable (test_mode),
+            .gated_clk   (slip_clk)
+        );
+
+        always_ff @(posedge slip_clk or negedge rst_n) begin
             if (!rst_n) begin
                 slip_count_q[c] <= '0;
             end else begin
-                slip_count_q[c] <= counter_next(slip_count_q[c], slip[c], read_strobe & (page == PAGE_SLIP_COUNT) & (channel == c));
+                slip_count_q[c] <= counter_next(slip_count_q[c], slip[c], slip_clear);
             end
         end
     end
@@ -262,17 +333,33 @@ module reg_file #(
     logic [17:0] irq_events;
     logic [17:0] irq_clear;
     logic        irq_n_q;
+    logic        irq_write;
+    logic        irq_clk;
 
     assign irq_events = {bist_done_pulse, ev_lof, slip};
-    assign irq_clear  = (write_strobe & (acc_addr == ADDR_IRQ_STATUS)) ? acc_wdata[17:0] : 18'd0;
+    assign irq_write  = write_strobe & (acc_addr == ADDR_IRQ_STATUS);
+    assign irq_clear  = irq_write ? acc_wdata[17:0] : 18'd0;
+
+    clock_gate u_irq_gate (
+        .clk         (clk),
+        .enable      ((|irq_events) | irq_write | in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (irq_clk)
+    );
+
+    always_ff @(posedge irq_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_status_q <= '0;
+        end else begin
+            irq_status_q <= (irq_status_q & ~irq_clear) | irq_events;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            irq_status_q <= '0;
-            irq_n_q      <= 1'b1;
+            irq_n_q <= 1'b1;
         end else begin
-            irq_status_q <= (irq_status_q & ~irq_clear) | irq_events;
-            irq_n_q      <= ~(|(irq_status_q & irq_enable_q));
+            irq_n_q <= ~(|(irq_status_q & irq_enable_q));
         end
     end
 
