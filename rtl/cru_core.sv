@@ -184,6 +184,7 @@ module cru_core #(
     deframer u_deframer (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .test_mode      (test_mode),
         .soft_reset     (modem_reset),
         .byte_valid     (byte_valid),
         .byte_sof       (byte_sof),

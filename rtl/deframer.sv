@@ -6,6 +6,7 @@
 module deframer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        soft_reset,
     input  logic        byte_valid,
     input  logic        byte_sof,
@@ -117,12 +118,31 @@ module deframer (
     logic [15:0] s1_q;
     logic        c1_vote;
     logic        c2_vote;
+    logic        in_reset_q;
+    logic        control_clk;
 
     assign c1_vote = (plain[7] && plain[6]) || (plain[7] && plain[5]) || (plain[6] && plain[5]);
     assign c2_vote = (plain[4] && plain[3]) || (plain[4] && plain[2]) || (plain[3] && plain[2]);
 
-    // Both flags set is an error and counts as no justification
+    // The gate is held open while reset is asserted, so the flags see clock
+    // edges in reset. A simulation that starts with rst_n already low has no
+    // reset edge for them otherwise.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_reset_q <= 1'b1;
+        else
+            in_reset_q <= 1'b0;
+    end
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (soft_reset || take_sof || take_control || in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (control_clk)
+    );
+
+    // Both flags set is an error and counts as no justification
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             c1_q <= '0;
             c2_q <= '0;
