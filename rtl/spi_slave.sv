@@ -58,6 +58,9 @@ module spi_slave (
     logic [6:0]  acc_addr_q;
     logic [31:0] acc_wdata_q;
     logic [31:0] rdata_q;
+    logic        in_reset_q;
+    logic        request_clk;
+    logic        rdata_clk;
 
     // ------------------------------------------------------------------------
     // Bit counter and shift register
@@ -163,7 +166,24 @@ module spi_slave (
         end
     end
 
+    // Both core gates are held open while reset is asserted, so their
+    // registers see clock edges in reset. A simulation that starts with
+    // rst_n already low has no reset edge for them otherwise.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_reset_q <= 1'b1;
+        else
+            in_reset_q <= 1'b0;
+    end
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (req_new | in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_write_q <= 1'b0;
             acc_addr_q  <= '0;
@@ -181,7 +201,14 @@ module spi_slave (
     assign acc_wdata = acc_wdata_q;
 
     // Read data and acknowledge
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      ((acc_valid_q & ~acc_write_q) | in_reset_q),
+        .test_enable (test_mode),
+        .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata_q <= '0;
         end else if (acc_valid_q & ~acc_write_q) begin
