@@ -170,6 +170,7 @@ module cru_core #(
     modem_if u_modem_if (
         .modem_clk   (modem_clk_muxed),
         .modem_rst_n (modem_rst_n),
+        .test_mode   (test_mode),
         .modem_data  (modem_data),
         .modem_sof   (modem_sof),
         .modem_valid (modem_valid),

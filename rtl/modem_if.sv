@@ -6,6 +6,7 @@
 module modem_if (
     input  logic       modem_clk,
     input  logic       modem_rst_n,
+    input  logic       test_mode,
     input  logic [7:0] modem_data,
     input  logic       modem_sof,
     input  logic       modem_valid,
@@ -65,12 +66,26 @@ module modem_if (
         end
     end
 
-    // Storage, 16 x {sof, data}
+    // Storage, 16 x {sof, data}, one gate per entry
     logic [8:0] entry_q [16];
 
-    always_ff @(posedge modem_clk) begin
-        if (write)
-            entry_q[write_binary_q[3:0]] <= {sof_q, data_q};
+    for (genvar k = 0; k < 16; k++) begin : gen_entry
+        logic entry_write;
+        logic entry_clk;
+
+        assign entry_write = write && (write_binary_q[3:0] == 4'(k));
+
+        clock_gate u_entry_gate (
+            .clk         (modem_clk),
+            .enable      (entry_write),
+            .test_enable (test_mode),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (entry_write)
+                entry_q[k] <= {sof_q, data_q};
+        end
     end
 
     synchronizer #(
