@@ -162,7 +162,7 @@ test-floorplan-check:
 	    echo "test-floorplan-check: the check passed a damaged spare group and revision pairs"; failed=$$((failed + 1)); \
 	elif grep -q "^FAIL  spare group cells and masters: group 3:" $(REPORTS)/floorplan_break_spares.log && \
 	     grep -q "^FAIL  16 revision pairs: bit 5: pair not abutting" $(REPORTS)/floorplan_break_spares.log && \
-	     grep -q "^FAIL  revision field reads 0x0100: 0x0000" $(REPORTS)/floorplan_break_spares.log; then \
+	     grep -q "^FAIL  revision field reads 0x0200: 0x0000" $(REPORTS)/floorplan_break_spares.log; then \
 	    echo "test-floorplan-check: damaged spare group and revision pairs caught"; passed=$$((passed + 1)); \
 	else \
 	    echo "test-floorplan-check: damaged spare case failed for another reason"; \

@@ -432,7 +432,8 @@ The registers are listed below and detailed in section 5.2.
 -------------------
 
 ``ID`` (0x00) identifies the chip and its revision with the fields below.
-Revision 1.1 reads 0x4352_0100. Revision 1.0 read 0x4352_0001.
+Revision 2.0 reads 0x4352_0200. Revision 1.1 read 0x4352_0100 and revision
+1.0 read 0x4352_0001.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +452,7 @@ Revision 1.1 reads 0x4352_0100. Revision 1.0 read 0x4352_0001.
    * - 15:8
      - BASE_REVISION
      - RO
-     - 0x01
+     - 0x02
      - base-layer revision
    * - 7:0
      - METAL_REVISION
@@ -477,7 +478,7 @@ Revision 1.1 reads 0x4352_0100. Revision 1.0 read 0x4352_0001.
      - 1 holds the modem interface, its FIFO and the deframer in reset
 
 The ECO rehearsal build, made with the Verilog define ``CRU_ECO_REHEARSAL``,
-adds the bit below and reads ``ID`` as 0x4352_0101. It serves only to
+adds the bit below and reads ``ID`` as 0x4352_0201. It serves only to
 rehearse a metal-only ECO and is not part of the product, in which bit 1
 reads 0 and ignores writes.
 

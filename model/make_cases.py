@@ -44,11 +44,11 @@ FREQ         = 0x20
 FREQ_HI      = 0x30
 FILL         = 0x40
 
-ID_VALUE     = 0x43520100     # chip 0x4352, base layer 0x01, metal 0x00
+ID_VALUE     = 0x43520200     # chip 0x4352, base layer 0x02, metal 0x00
 LOOP_RESET   = 0x0005140A
 
 # ECO rehearsal build (CRU_ECO_REHEARSAL)
-ID_REHEARSAL = 0x43520101
+ID_REHEARSAL = 0x43520201
 MODEM_RESET  = 1 << 0
 SCRATCH      = 1 << 1
 

@@ -12,7 +12,7 @@ module rev_id (
     output logic [15:0] revision
 );
 
-    localparam logic [7:0] BASE_REVISION  = 8'h01;
+    localparam logic [7:0] BASE_REVISION  = 8'h02;
 `ifdef CRU_ECO_REHEARSAL
     // The metal-only ECO rehearsal's revision
     localparam logic [7:0] METAL_REVISION = 8'h01;
