@@ -266,6 +266,7 @@ def plan(settings, pads):
         "region_registers": settings["regions"]["registers"],
         "region_depth": settings["regions"]["depth"],
         "region_limit": settings["regions"]["limit"],
+        "spares": {"sample": settings["spares"]["sample"], "target": settings["spares"]["target"]},
     }
 
 
@@ -429,6 +430,15 @@ def write_rows(layout, path):
                      f"cut_rows -halo_width_x {halo_x:g} -halo_width_y {halo_y:g}\n")
 
 
+def write_spares(layout, path):
+    spares = layout["spares"]
+    write_if_changed(path, "# Spare group measure from floorplan.py\n"
+                     "namespace eval spares {\n"
+                     f"    variable sample {spares['sample']:g}\n"
+                     f"    variable target {spares['target']:g}\n"
+                     "}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", default="flow/floorplan.toml")
@@ -445,6 +455,7 @@ def main():
     write_pads(layout, settings, os.path.join(args.out, "pads.tcl"))
     write_macros(layout, settings, os.path.join(args.out, "macros.tcl"))
     write_rows(layout, os.path.join(args.out, "rows.tcl"))
+    write_spares(layout, os.path.join(args.out, "spares.tcl"))
     write_if_changed(os.path.join(args.out, "plan.json"), json.dumps(layout, indent=1))
 
     die = layout["die"]

@@ -10,9 +10,7 @@
 
 namespace eval spares {
     variable step     100.0     ;# um, grid step; groups on every other point
-    variable radius   110.0     ;# um, Manhattan, farthest point of the logic area from a group
     variable snap     50.0      ;# um, farthest a group moves from its grid point
-    variable sample   20.0      ;# um, spacing of the points whose distance is measured
     variable domain_margin 0.0  ;# um, around a unit's cells, for its flip-flop clock
     variable min_domain 2       ;# groups at least, for each of modem_clk and spi_sclk
     # Cells of a group, west to east in its lower and upper row: role master
@@ -27,6 +25,10 @@ namespace eval spares {
     }
     variable flop_master sg13g2_sdfrbp_1
 }
+
+# Sample spacing and target radius, from [spares] in floorplan.toml, where
+# check_floorplan.py reads the spacing too
+source $::env(FLOORPLAN_DIR)/spares.tcl
 
 proc spares::um {value} { return [ord::microns_to_dbu $value] }
 
@@ -125,6 +127,18 @@ proc spares::cells_of {names} {
     return $box
 }
 
+# Each point's distance to its nearest group, once the group centred on
+# (x, y) is added
+proc spares::nearer {distances xs ys x y} {
+    set result {}
+    foreach distance $distances px $xs py $ys {
+        set candidate [expr {abs($px - $x) + abs($py - $y)}]
+        if {$candidate < $distance} { set distance $candidate }
+        lappend result $distance
+    }
+    return $result
+}
+
 # The clock net with most scan flip-flops among those driven by an instance
 # whose name matches the pattern, or by a pad (pattern "pad")
 proc spares::clock_net {block pattern} {
@@ -160,7 +174,7 @@ proc spares::clock_net {block pattern} {
 
 proc spares::place {} {
     variable step
-    variable radius
+    variable target
     variable sample
     variable lower
     variable upper
@@ -222,47 +236,65 @@ proc spares::place {} {
     }
     set on_grid [llength $corners]
 
-    # Points of the logic area: row sites on a sample grid, off the macros
-    set points {}
+    # Points of the logic area: along every row at the sample spacing from
+    # its west end, and its last site. The last site goes in because rows end
+    # at macro halos and at the core edge, where the worst point usually lies.
+    set xs {}
+    set ys {}
     dict for {y spans} $rows {
-        if {($y - [$core yMin]) % [um $sample] >= $height} continue
         foreach span $spans {
             lassign $span low high
-            for {set x $low} {$x < $high} {incr x [um $sample]} { lappend points [list $x $y] }
+            set last [expr {$high - $site_width}]
+            for {set x $low} {$x < $last} {incr x [um $sample]} {
+                lappend xs $x
+                lappend ys $y
+            }
+            lappend xs $last
+            lappend ys $y
         }
     }
 
-    # Add groups where the logic area is farther than the radius from any
+    # Distance from each point to the centre of the nearest group's box. The
+    # wider row spans the box, so it is the bounding box of the fixed cells
+    # that check_floorplan.py measures to.
+    set distances [lrepeat [llength $xs] [expr {[$core dx] + [$core dy]}]]
+    foreach spot $corners {
+        lassign $spot tx ty
+        set distances [nearer $distances $xs $ys [expr {$tx + $group_width / 2}] [expr {$ty + $height}]]
+    }
+
+    # Add groups where the logic area is farther than the target from any.
+    # A point with no room for a group is passed over, yet still measured.
     set added 0
+    set crowded [dict create]
     while {1} {
-        set worst -1
-        set worst_point ""
-        foreach point $points {
-            lassign $point px py
-            set nearest -1
-            foreach spot $corners {
-                lassign $spot tx ty
-                set d [expr {abs($px - ($tx + $group_width / 2)) + abs($py - ($ty + $height))}]
-                if {$nearest < 0 || $d < $nearest} { set nearest $d }
+        set worst 0
+        set farthest -1
+        set farthest_distance -1
+        set index 0
+        foreach distance $distances {
+            if {$distance > $worst} { set worst $distance }
+            if {$distance > $farthest_distance && ![dict exists $crowded $index]} {
+                set farthest $index
+                set farthest_distance $distance
             }
-            if {$nearest > $worst} {
-                set worst $nearest
-                set worst_point $point
-            }
+            incr index
         }
-        if {$worst <= [um $radius] || $added >= 20} break
-        lassign $worst_point px py
+        if {$farthest_distance <= [um $target] || $added >= 20} break
+        set px [lindex $xs $farthest]
+        set py [lindex $ys $farthest]
         set spot [fit [expr {$px - $group_width / 2}] [expr {$py - $height}] $rows $blocked $regions \
                       $core $group_width $height $site_width]
         if {$spot eq ""} {
             utl::warn FLW 422 "no room for a group near ([ord::dbu_to_microns $px], [ord::dbu_to_microns $py])"
-            set points [lsearch -all -inline -not -exact $points $worst_point]
+            dict set crowded $farthest 1
             continue
         }
         lassign $spot tx ty
         lappend corners $spot
         lappend blocked [list [expr {$tx - $site_width}] [expr {$ty - $height}] \
                               [expr {$tx + $group_width + $site_width}] [expr {$ty + 3 * $height}]]
+        set distances [nearer $distances $xs $ys [expr {$tx + $group_width / 2}] [expr {$ty + $height}]]
         incr added
     }
     utl::info FLW 423 "[llength $corners] spare groups ($on_grid on the grid, $added added), worst distance [format %.1f [ord::dbu_to_microns $worst]] um"

@@ -455,15 +455,14 @@ def driver_of(net):
 
 
 def logic_points(block, spacing):
-    """Row sites on a grid of the given spacing: the area that cells can take."""
+    """Points at the given spacing along every row, and each row's last site."""
     step = int(spacing * block.getDbUnitsPerMicron())
-    core = block.getCoreArea()
     points = []
     for row in block.getRows():
         box = row.getBBox()
-        if (box.yMin() - core.yMin()) % step >= row.getSite().getHeight():
-            continue
-        points += [(x, box.yMin()) for x in range(box.xMin(), box.xMax(), step)]
+        last = box.xMax() - row.getSite().getWidth()
+        points += [(x, box.yMin()) for x in range(box.xMin(), last, step)]
+        points.append((last, box.yMin()))
     return points
 
 
@@ -542,7 +541,7 @@ def check_spares(check, block, settings):
                  sum(domains.values()) == domains.get("core", 0) + domains.get("modem", 0) + domains.get("spi", 0),
                  "spare flip-flops on core_clk, modem_clk and spi_sclk", f"{domains}")
 
-    # Distance from the logic area to the nearest group
+    # Distance from the logic area to the nearest group, as flow/spare_cells.tcl measures it
     dbu = block.getDbUnitsPerMicron()
     worst = 0.0
     within = 0
