@@ -297,6 +297,9 @@ proc spares::place {} {
         set distances [nearer $distances $xs $ys [expr {$tx + $group_width / 2}] [expr {$ty + $height}]]
         incr added
     }
+    if {$worst > [um $target]} {
+        utl::warn FLW 424 "the logic area is [format %.1f [ord::dbu_to_microns $worst]] um from a group, over the target of $target um, after $added groups added"
+    }
     utl::info FLW 423 "[llength $corners] spare groups ($on_grid on the grid, $added added), worst distance [format %.1f [ord::dbu_to_microns $worst]] um"
 
     # Flip-flop clocks: modem_clk and spi_sclk in those units' areas, core_clk elsewhere

@@ -66,8 +66,10 @@ module modem_if (
         end
     end
 
-    // Storage, 16 x {sof, data}, one gate per entry
-    logic [8:0] entry_q [16];
+    // Storage, 16 x {sof, data}, one gate per entry. A packed array, since
+    // synthesis leaves an unpacked one written from 16 clocks as an
+    // unmapped memory.
+    logic [15:0][8:0] entry_q;
 
     for (genvar k = 0; k < 16; k++) begin : gen_entry
         logic entry_write;
