@@ -1450,7 +1450,14 @@ core exactly, so that the Manhattan diamonds of 100 um around them tile the
 core. A group stands wherever it fits on the rows that the macros and their
 halos leave, within 50 um of its point, and points over a macro are dropped.
 Groups are then added at the points of the logic area farthest from any group
-until none is farther than 110 um (as the placement hook measures it). The
+until none is farther than 110 um. The placement hook and the floorplan check
+measure alike: the Manhattan distance from points every 10 um along every
+row, and the last site of each row, to the centre of each group's fixed
+cells. The last site counts because rows end at macro halos and at the core
+edge, where the worst point usually lies. The hook of 1.1 sampled every
+20 um and the check every 10 um, neither with the row ends, and read 109.8
+and 119.8 um on the groups of 1.1, which by this measure leave a point
+129.0 um from the nearest group. The
 macro field leaves the west strip, the 20 um gap between the macro columns
 and the bank channels narrower than a diamond, so more groups stand there
 than a tiling of the logic area alone would need.
