@@ -116,14 +116,14 @@ check-ir-bist:
 # Failing cases
 # ============================================================================
 
-# Group 3 without a NAND gate, bit 5's pair apart and bit 8 moved to its tielo
+# Group 3 without a NAND gate, bit 5's pair apart and bit 9 moved to its tielo
 test-floorplan-routed:
 	@mkdir -p $(POST_WORK)/tests
 	@$(POST_PYTHON) tests/floorplan/break_spares.py --odb $(POST_ODB) --out $(POST_WORK)/tests/broken_spares.odb \
 	    > $(POST_WORK)/test_floorplan_copy.log 2>&1 || { cat $(POST_WORK)/test_floorplan_copy.log; exit 1; }
 	@$(call post_expect,test_floorplan_routed,$(POST_PYTHON) scripts/check_floorplan.py \
 	    --odb $(POST_WORK)/tests/broken_spares.odb,"^FAIL  spare group cells and masters: group 3:" \
-	    "^FAIL  16 revision pairs: bit 5: pair not abutting" "^FAIL  revision field reads 0x0100: 0x0000")
+	    "^FAIL  16 revision pairs: bit 5: pair not abutting" "^FAIL  revision field reads 0x0200: 0x0000")
 
 # A core 150 um narrower than the floorplan's puts utilization above 56%
 test-utilization:

@@ -45,17 +45,17 @@ low.setPlacementStatus("PLACED")
 low.setLocation(x + 480, y)
 low.setPlacementStatus("FIRM")
 
-# Bit 8 moved from its tiehi to its tielo
-high = find("rev_pair_8_hi")
+# Bit 9 moved from its tiehi to its tielo
+high = find("rev_pair_9_hi")
 net = high.findITerm("L_HI").getNet()
 if net is None:
-    print("break_spares: bit 8 is not on its tiehi")
+    print("break_spares: bit 9 is not on its tiehi")
     sys.exit(1)
 high.findITerm("L_HI").disconnect()
-find("rev_pair_8_lo").findITerm("L_LO").connect(net)
+find("rev_pair_9_lo").findITerm("L_LO").connect(net)
 
 # The damaged cells keep their dont_touch
-for name in ("rev_pair_5_lo", "rev_pair_8_hi", "rev_pair_8_lo"):
+for name in ("rev_pair_5_lo", "rev_pair_9_hi", "rev_pair_9_lo"):
     block.findInst(name).setDoNotTouch(True)
 
 odb.write_db(database, args.out)
