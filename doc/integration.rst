@@ -180,8 +180,8 @@ A host brings the chip up as follows. Each step is one SPI transfer, and
 successive writes are at least 4 us apart, which meets every soft reset's
 minimum length.
 
-1. Read ``ID`` (0x00) and check 0x4352_0100, the value of revision 1.1
-   (revision 1.0 reads 0x4352_0001).
+1. Read ``ID`` (0x00) and check 0x4352_0200, the value of revision 2.0
+   (revision 1.1 reads 0x4352_0100 and revision 1.0 0x4352_0001).
 2. Write ``CH_RESET`` = 0xFFFF.
 3. Write ``CH_TYPE``, ``START_FILL``, ``LOOP`` and ``IRQ_ENABLE`` as the
    application needs.
@@ -367,7 +367,7 @@ Spare groups
 
 Revision field
    ID[15:8] is the base layer revision and ID[7:0] the metal revision, so
-   revision 1.1 reads 0x4352_0100. Each of the 16 bits comes from one cell
+   revision 2.0 reads 0x4352_0200. Each of the 16 bits comes from one cell
    of an abutting tiehi and tielo pair (``rev_pair_N_hi`` and
    ``rev_pair_N_lo`` for bit N), and a metal revision flips a bit by moving
    its net to the other cell, on Metal1 and Metal2 alone. A metal fix must

@@ -1490,7 +1490,7 @@ flops).
 
 The ID register's low 16 bits are a revision field (Interface Specification,
 section 5.2). ID[15:8] gives the base layer revision and ID[7:0] the metal
-revision, so revision 1.1 reads 0x4352_0100. In the RTL the 16 bits come from
+revision, so revision 2.0 reads 0x4352_0200 (1.1 read 0x4352_0100). In the RTL the 16 bits come from
 ``rev_id`` under ``reg_file``, which synthesis keeps as a boundary, so they
 stay 16 nets and are not folded into the read multiplexer as constants.
 
@@ -1942,8 +1942,8 @@ Every case plays in the product and in the ECO rehearsal build
 (``CRU_ECO_REHEARSAL``). A read of ``ID`` or ``CONTROL`` that the builds
 answer differently is made twice in one slot, once with each build's
 expectation, and the testbench makes the one for the build that it was
-compiled for. The rehearsal build reads ``ID`` as 0x4352_0101 and ``SCRATCH``
-as last written since ``rst_n``, and the product reads 0x4352_0100 and
+compiled for. The rehearsal build reads ``ID`` as 0x4352_0201 and ``SCRATCH``
+as last written since ``rst_n``, and the product reads 0x4352_0200 and
 ``CONTROL`` bit 1 as 0. The ``spi`` run sets and clears ``SCRATCH``, writes
 ``CH_ENABLE`` and the seven addresses one bit away from ``CONTROL`` beside it,
 and reads it after ``rst_n``. The ``rehearsal`` run, not one of the twelve,

@@ -19,7 +19,7 @@ gatesim-rehearsal:
 	    --netlist $(REHEARSAL_NETLIST) --work $(REHEARSAL_GATESIM) \
 	    --tests $(REHEARSAL_GATE_TESTS) --jobs $(REHEARSAL_GATE_JOBS)
 
-# Failing case: the rehearsal bench on the base netlist (ID 0x4352_0100, no
+# Failing case: the rehearsal bench on the base netlist (ID 0x4352_0200, no
 # SCRATCH flop) must fail its own run.
 REHEARSAL_BASE_NETLIST ?= build/flow/results/ihp-sg13g2/cru_chip/eco/6_final.v
 REHEARSAL_GATESIM_TEST ?= build/gatesim_rehearsal_test
