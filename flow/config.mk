@@ -125,6 +125,13 @@ export SKIP_REPORT_METRICS = 1
 # The Liberty fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE    = 8
 export CTS_BUF_DISTANCE    = 100
+
+# Left to itself the builder takes sg13g2_buf_16 for every buffer, 45 um2
+# and 150 fJ a cycle each, for leaves of at most eight 3 fF clock pins and
+# 100 um segments. With clock gates the tree has about 2,500 buffers, which
+# took 1.1 points of utilization and most of the clock power, so the tree is
+# built from buf_4 and buf_8 (15 and 24 um2, 38 and 80 fJ).
+export CTS_BUF_LIST        = sg13g2_buf_4 sg13g2_buf_8
 export PRE_CTS_TCL         = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(PROJECT_DIR)/flow/post_cts.tcl
