@@ -242,3 +242,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - 
      - 914,249
      - r16_power_breakdown.rst
+   * - r17
+     - 31765d5, first run of the gated RTL (195 new gates, ID 0x4352_0200)
+     - 28
+     - every stage to the ECO stage; sign-off's power, slack, clocks and electrical alone: power 30.008 mW (core 25.67 mW); 2,443 clock buffers (all buf_16), 1,613 hold buffers; fails: utilization 56.42 %, 15 clock nets at fanout 16, removal in shift at slow
+     - +0.684 / +0.684 / +12.33
+     - 0
+     - +0.053 (fast); removal shift slow -0.541
+     - 0
+     - router 0; DRC and LVS not run
+     - 957,756 (utilization 56.42 %)
+     - r17_first_gated_run.rst
