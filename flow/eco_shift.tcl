@@ -12,14 +12,19 @@
 # synchronizer, which the flow never timed).
 #
 # eco_shift_view turns the muxes to core_clk with test_mode at 1. Input
-# ports are left out of hold there: the flow's constraints bound their
-# minimum delays for shift already, and the functional input delays that
+# ports but rst_n are left out of hold there: the flow's constraints bound
+# their minimum delays for shift already, and the functional input delays that
 # they carry read up to -0.742 ns of hold against core_clk in this view, a
 # miss that sign-off's shift constraints do not have. On r12 the view read
 # the acknowledge path -0.001 ns, 0.034 ns better than sign-off, so the
 # registers behind the muxes get 0.05 ns more hold uncertainty, and repair
 # to the flow's hold margin leaves sign-off a margin too. The view stays
 # until the session ends: call it after every other timing step.
+#
+# rst_n keeps its removal checks in the view, with the 2.0 ns minimum delay
+# that both the flow's and sign-off's shift constraints give it. In shift it
+# reaches the modem and SPI reset synchronizers, whose clock comes through
+# the test clock muxes: r17 missed that removal by 0.541 ns at slow.
 
 proc eco_shift_view {} {
     set muxes [get_cells -quiet {*/u_modem_clk_mux/u_mux */u_spi_clk_mux/u_mux}]
@@ -31,7 +36,11 @@ proc eco_shift_view {} {
     unset_disable_timing -from A1 -to X $muxes
     set_disable_timing -from A0 -to X $muxes
     set_case_analysis 1 [get_ports test_mode]
-    set_false_path -hold -from [all_inputs]
+    set held_inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ne "rst_n"} { lappend held_inputs $port }
+    }
+    set_false_path -hold -from $held_inputs
     set_clock_uncertainty -hold 0.10 $behind
     puts "eco_shift: shift view, [llength $behind] register clock pins behind the test clock muxes"
 }
