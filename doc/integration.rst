@@ -155,6 +155,13 @@ Interface Specification, section 2). ``spi_sclk`` (ball B4) runs at up to 10 MHz
 held low between transfers. The three clocks are unrelated, and none needs a
 fixed phase to another.
 
+From revision 2.0, 223 clock gates inside the core stop the clocks of
+register groups that hold, 195 of them new (frauenfeld-cru Specification,
+section 13.8). They change nothing at the pins: every register takes the
+same value in every cycle as in 1.1, the clock inputs keep their limits, and
+with ``test_mode`` high every gate is open, so scan and BIST see free-running
+clocks as before.
+
 ``rst_n`` (ball A6) is asynchronous and must stay low for at least 100 ns
 after the supplies and ``core_clk`` are stable, with ``spi_cs_n`` high and
 ``spi_sclk`` low. ``core_clk`` must keep running after release, since the core
