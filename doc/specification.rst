@@ -1849,6 +1849,16 @@ From the breakdown of r16 these gates save an estimated 14.7 mW in clock
 pins alone, and 25.3 mW if the leaf buffers under each gate stop with it.
 The measured figure is sign-off's power on the 2.0 database.
 
+Each gate is moved to the mean position of the cells that it clocks before
+the tree is built, and becomes the root of its own subtree. The tree is
+built from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with clusters of at most
+eight sinks (the kit's fanout limit) and a buffer every 100 um. A leaf
+drives at most eight 3 fF clock pins, which a buf_8 drives with a slew well
+inside the 150 ps bound, while a buf_16 costs 45 um2 and 150 fJ a cycle
+against 24 um2 and 80 fJ. A clock net that the builder leaves with more
+than eight loads, as at the root of a compact gated subtree, is split by
+position behind new buffers after the tree is built.
+
 14 Verification
 ===============
 
