@@ -2020,3 +2020,34 @@ No behaviour at the ports shows the two mutants below, which stay survivors.
        word or on words written in full since. When a channel reset stops the
        writes, reading resumes after the word in which the reset ended. The
        extra 0 is therefore never read.
+
+On the gated RTL of revision 2.0 the check caught 28 of 30 mutants of all
+modules and 17 of 20 of the control logic (CI's run at commit 1a01c24),
+against 28 of 30 and 20 of 20 for 1.1. The survivors are listed below. Two
+of them come from the gates' redundancy: a gate's enable and its registers'
+own load condition each hide a fault in the other, and the locked testbench
+cannot be changed to reach them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run shows it
+   * - ``clock_gate`` clock inverted at one bank write-data gate
+     - In a simulation without delays the byte loads half a cycle early,
+       with the same value, so only timing would show it.
+   * - ``modem_if``: an entry's write decode stuck at 1
+     - Every byte is also written into entry 3. The FIFO drains within a
+       ``modem_clk`` cycle in every run, so entry 3 is never read while it
+       holds a wrong byte.
+   * - ``nco_slice``: ``bcast_chan == CHANNEL_ID`` stuck at 1 in the
+       pending word's load (two draws)
+     - The pending-word gate opens only on a broadcast for the channel, so
+       the register's own condition, now always true, changes nothing while
+       ``test_mode`` is low.
+   * - ``nco_slice``: the hold path of ``trib_data`` stuck at 0
+     - The gate opens on ``take_read`` as well as on the phase wrap, and only
+       there does the hold path act: ``trib_data`` falls for one cycle in the
+       last bit of a word, while ``trib_clk`` is high, and the checker samples
+       it on the rising edge only.

@@ -253,3 +253,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - router 0; DRC and LVS not run
      - 957,756 (utilization 56.42 %)
      - r17_first_gated_run.rst
+   * - r18
+     - 3c89465, from r17's placement: tree of buf_8, clock nets over 8 loads split, rst_n removal in the ECO stage's shift view
+     - 28
+     - clock tree to detailed routing, then the first ECO round; stopped in it at the end of the session, not signed off
+     - -0.251 (ECO stage input, func slow)
+     - 
+     - +0.014; shift hold with rst_n removal -0.963 (ECO stage input)
+     - 0
+     - router 0
+     - 900,173 at routing (utilization 54.86 %)
+     - r18_small_buffer_tree.rst

@@ -13,6 +13,23 @@ reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 
 ## Status
 
+Revision 2.0 is in development and not released. It gates the clocks of
+register groups that hold (195 new gates, 223 in all, specification section
+13.8) and rebuilds the clock tree for them, to bring the core from the
+49.66 mW of 1.1 to at most 40 mW at the workload, with the same function,
+clocks, modes, pads, outline, spare groups, metal-only ECO stage and locked
+limits; the ID reads 0x4352_0200. The power breakdown of 1.1 that planned
+the gates is run r16 (`runs/r16_power_breakdown.rst`). The first gated
+run, r17 (`runs/r17_first_gated_run.rst`), drew 30.01 mW (core 25.67 mW)
+but missed utilization (56.42 %), fanout on 15 clock nets and removal in
+shift mode; r18 (`runs/r18_small_buffer_tree.rst`) rebuilds the tree from
+buf_8 with those fixes and routed clean at 54.86 % utilization, but had not
+ended its ECO stage (setup -0.251 ns and shift hold -0.963 ns before its
+first round) when work stopped, so no 2.0 database is signed off or
+measured for power yet. The 2.0 release run has not been made, and the
+rehearsal of the metal-only ECO stage on 2.0 is not done. Release 1.1 stays
+buildable from its tag.
+
 Revision 1.1 is released: commit 37a0465, tag `v1.1`
 (`doc/release.rst`, section 1). It adds 178 spare cell groups, a
 metal-programmable revision field in the ID register (0x4352_0100) and a
@@ -153,6 +170,20 @@ the reasons in the specification's verification section. The global-route
 estimate of setup (+0.271 ns in r15, as in r12) now lies below the
 extraction of the routed base (+0.361 ns), and the ECO stage meets the
 rest.
+
+Open for 2.0: the ECO stage and sign-off of r18; the core power goal
+(`signoff/cru_chip.toml`, power_mw less pad_power_mw at most 40 mW), met by
+r17 at 25.67 mW but not yet measured on r18; the rehearsal of the
+metal-only ECO stage with the 2.0 netlist; the release run. The control
+mutants fell from 20 of 20 to 17 of 20 on the gated RTL, since each gate's
+enable and its registers' own load condition mask a fault in either (the
+specification's verification section lists the survivors). The bench's
+twelve runs take about 70 s with the gated clocks (31 s before), over the
+40 s at which sign-off notes that gatesim and mutants slow down, and CI
+took 29.0 min at 1a01c24 on a loaded machine (6 of 6). By the spare
+groups' one measure the 1.1 groups leave a point 129.0 um from the
+nearest group, over the 125 um bound, which the 10 um grid of 1.1's check
+missed (119.8 um); the 2.0 groups read 109.7 um.
 
 ## Metal-only ECO stage
 
