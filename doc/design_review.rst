@@ -315,9 +315,10 @@ round, shown here as 2.0-R16 to 2.0-R19.
        a valid write entry for the bank, from the store controller's entry
        flops, in eight gates of eight registers. The address stays ungated,
        and the read capture is gated on its sample flop.
-     - The locked testbench's recovered-bit checks at RTL and on both gate
-       netlists, and sign-off's gating check in every mode and corner, with
-       the slack of this enable at slow recorded in the 2.0 run records
+     - The locked testbench's recovered-bit checks at RTL (12 of 12) and on
+       both gate netlists (to run on the 2.0 database), and the gate's checks
+       in every mode and corner: in r17 the write-entry enable meets setup
+       by +4.840 ns at slow (``make clock-report``)
    * - 2.0-R17
      - A serializer gated on its bit strobe alone never loads the word on
        ``take_read``, so every channel sends stale bits or AIS. A slip

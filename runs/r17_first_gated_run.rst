@@ -101,3 +101,47 @@ The gates' enabled shares in the workload, counted on the 2.0 RTL by
 loading shares that r16 counted on the 1.1 RTL for the same groups, for
 example 1.832 % for the serializer gates, 0.461 % for the bank write gates
 and 24.070 % for the modem byte counter.
+
+Trees and gating slack
+----------------------
+
+``make clock-report`` on r17's sign-off folder gives, at slow, the
+free-running ``core_clk`` tree with 559 buffers, 207 gates and 1,313
+register sinks (mean insertion 3.241 ns, skew 0.357 ns), against 1,054
+buffers and 4,793 sinks in 1.1, and 222 gated trees below it with 1,901
+buffers. Every gate's enable meets its setup and hold checks in func mode
+at every corner. The worst setup slack at the GATE pin of each kind at
+slow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Gates
+     - Setup (ns)
+     - Hold (ns)
+   * - NCO serializer (wrap or take_read), 16
+     - +1.191
+     - +0.693
+   * - slip counters, 16
+     - +1.567
+     - +1.385
+   * - DPLL channel state (1.1), 16
+     - +2.521
+     - +1.388
+   * - store controller next word and unsent bits, 32
+     - +3.256
+     - +1.404
+   * - NCO pending word, 16
+     - +3.879
+     - +0.690
+   * - bank write data and mask on the write entries, 64
+     - +4.840
+     - +1.446
+   * - every other kind
+     - +2.841 or more
+     - +0.917 or more
+
+At typical the worst setup is +4.612 ns and the worst hold +0.384 ns, at
+fast +6.466 ns and +0.224 ns.
+
