@@ -32,21 +32,26 @@ SIGNALS = {f"addr[{bit}]": f"u_core/reg_addr[{bit}]" for bit in range(7)} | {
 # stands for the net's value.
 CLAIMS = [
     ("u_core/u_regs/_1247_", "NET == (addr[3:0] == 4'h1)"),
-    ("u_core/u_regs/_1659_", "NET == (valid & write & (addr[6:4] == 3'h0))"),
-    ("u_core/u_regs/_0548_", "NET == (!addr[4] & !addr[6])"),
-    ("u_core/u_regs/_0384_", "NET == ((valid & write & (addr == 7'h01)) ? wdata0 : modem_reset)"),
+    ("u_core/u_regs/_1666_", "NET == (valid & write & (addr[6:4] == 3'h0))"),
+    ("u_core/u_regs/_0561_", "NET == (!addr[4] & !addr[6])"),
+    ("u_core/u_regs/_0400_", "NET == ((valid & write & (addr == 7'h01)) ? wdata0 : modem_reset)"),
     ("u_core/reg_rdata[1]", "!(addr == 7'h01) | !NET"),
 ]
+
+# Cells whose connections the change relies on
+SPARE_FLOP    = "spare_110_flop"
+CAPTURE_MUX   = "u_core/u_spi/_795_"
+RESET_BUFFER  = "u_core/net4107"
 
 # Loads that the change adds to existing nets, against the Liberty limit
 ADDED_LOADS = {
     "u_core/u_regs/_1247_": 2,
-    "u_core/u_regs/_1659_": 1,
-    "u_core/u_regs/_0548_": 1,
+    "u_core/u_regs/_1666_": 1,
+    "u_core/u_regs/_0561_": 1,
     "u_core/reg_addr[5]": 1,
     "u_core/reg_wdata[1]": 1,
-    "u_core/u_regs/net3772": 1,
-    "spare_88_flop_Q": 1,
+    RESET_BUFFER: 1,
+    f"{SPARE_FLOP}_Q": 1,
 }
 FANOUT_LIMIT = 8
 
@@ -160,8 +165,8 @@ def main():
         failed += not proved
 
     # Connections of the data, reset and clock nets
-    reset = root(instances, drivers, "u_core/u_regs/net3772")
-    clock = root(instances, drivers, instances["spare_88_flop"][1].get("CLK", ""))
+    reset = root(instances, drivers, RESET_BUFFER)
+    clock = root(instances, drivers, instances[SPARE_FLOP][1].get("CLK", ""))
     facts = [
         ("u_core/reg_addr[5] is Q of acc_addr[5]",
          drivers.get("u_core/reg_addr[5]", ("", ""))[0].startswith("u_core/u_spi/acc_addr[5]")
@@ -170,11 +175,11 @@ def main():
          drivers.get("u_core/reg_wdata[1]", ("", ""))[0].startswith("u_core/u_spi/acc_wdata[1]")
          and drivers["u_core/reg_wdata[1]"][1] == "Q"),
         ("u_core/reg_rdata[1] has one load, the capture mux before rdata_q[1]",
-         [(name, pin) for name, pin in loads.get("u_core/reg_rdata[1]", [])] == [("u_core/u_spi/_841_", "A0")]
+         [(name, pin) for name, pin in loads.get("u_core/reg_rdata[1]", [])] == [(CAPTURE_MUX, "A0")]
          and any(name.startswith("u_core/u_spi/rdata_q[1]") and pin == "D"
-                 for name, pin in loads.get(instances["u_core/u_spi/_841_"][1].get("X", ""), []))),
-        ("u_core/u_regs/net3772 is core_rst_n through buffers", reset[0] == "u_core/core_rst_n"),
-        ("spare_88_flop is clocked from the core_clk pad through buffers", clock == ("core_clk_in", "port")),
+                 for name, pin in loads.get(instances[CAPTURE_MUX][1].get("X", ""), []))),
+        (f"{RESET_BUFFER} is core_rst_n through buffers", reset[0] == "u_core/core_rst_n"),
+        (f"{SPARE_FLOP} is clocked from the core_clk pad through buffers", clock == ("core_clk_in", "port")),
     ]
     facts += [(f"{net}: {len(loads.get(net, []))} loads and {added} added, at most {FANOUT_LIMIT}",
                len(loads.get(net, [])) + added <= FANOUT_LIMIT) for net, added in ADDED_LOADS.items()]
