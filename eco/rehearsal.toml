@@ -22,16 +22,18 @@
 # The write logic takes the nand2, a nor2 and the a21oi of group 110 beside
 # the flop. The decode nets reach the group within about 80 um (_1247_)
 # and 170 um (_1666_), and a nand2 nearer the decode would carry its output
-# about 200 um to the flop instead. The read logic takes the a21oi, a nor2
-# and the mux of group 103, the group nearest the read decode, the read
-# data's driver and the SPI slave's capture mux.
+# about 200 um to the flop instead. The loop takes the inverse of Q from
+# the group's first inverter, since the flop's Q_N lies under base Metal2
+# of u_core/u_regs/_2775_ in the routed 2.0 database. The read logic takes
+# the a21oi, a nor2 and the mux of group 103, the group nearest the read
+# decode, the read data's driver and the SPI slave's capture mux.
 #
 # On the 1.1 database the stage's first try left a Metal2 short at two
 # spare outputs that lie under held base wiring. No output pin that this
-# change drives has another net's Metal2 over it in the 2.0 database, but
+# change drives has another net's Metal2 over it in the 2.0 databases, but
 # for its own group's tie nets, which the change reroutes. Group 110's
-# second nand2 (under a slip counter clock) and its mux (under a reset
-# buffer net) are therefore not used.
+# second nand2, second inverter, xor2 and mux lie under a slip counter
+# clock or a reset buffer net in one of them, and are not used.
 #
 # The read select decodes acc_addr == 1 from _1247_, _0561_ and acc_addr[5],
 # as in 1.1. The 2.0 netlist also holds the write decode of CONTROL itself
@@ -55,6 +57,7 @@
 #
 # New logic:
 #
+#   scratch_q_n       = inv(scratch_q)                        spare_110_inv_0
 #   scratch_write_n   = nand2(_1666_, _1247_)                 spare_110_nand_0
 #   scratch_write_low = nor2(scratch_write_n, reg_wdata[1])   spare_110_nor_0
 #   scratch_next      = a21oi(scratch_write_n, scratch_q_n, scratch_write_low)
@@ -90,7 +93,8 @@ new_nets = [
 # SCRATCH flop
 'spare_110_flop/D'          = "u_core/u_regs/scratch_next"
 'spare_110_flop/RESET_B'    = "u_core/net4107"
-'spare_110_flop/Q_N'        = "u_core/u_regs/scratch_q_n"
+'spare_110_inv_0/A'         = "spare_110_flop_Q"
+'spare_110_inv_0/Y'         = "u_core/u_regs/scratch_q_n"
 
 # Write of CONTROL
 'spare_110_nand_0/A'        = "u_core/u_regs/_1666_"

@@ -51,7 +51,7 @@ ADDED_LOADS = {
     "u_core/reg_addr[5]": 1,
     "u_core/reg_wdata[1]": 1,
     RESET_BUFFER: 1,
-    f"{SPARE_FLOP}_Q": 1,
+    f"{SPARE_FLOP}_Q": 2,
 }
 FANOUT_LIMIT = 8
 

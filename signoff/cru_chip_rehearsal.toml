@@ -26,9 +26,9 @@ gds   = "build/flow/results/ihp-sg13g2/cru_chip/rehearsal_eco/6_final_sealed.gds
 start  = "build/flow/results/ihp-sg13g2/cru_chip/eco/6_final.odb"
 keep   = ["base_layers", "clock_tree", "netlist", "placement", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_110_flop", "spare_110_nand_0", "spare_110_nor_0", "spare_110_aoi", "spare_103_aoi", "spare_103_nor_0",
-          "spare_103_mux", "u_core/u_spi/_795_", "rev_pair_0_hi", "rev_pair_0_lo", "u_core/u_regs/_3961_"]
-reason = "The rehearsal change uses the core_clk spare flop, the nand2, a nor2 and the a21oi of group 110 to hold CONTROL[1], and the a21oi, a nor2 and the mux of group 103 to read it, and moves the SPI slave's read capture mux _795_ onto the new read data. Revision bit 0 moves from the tielo to the tiehi of its pair, so the netlist shows the tiehi as added, the tielo as removed and the bit's one load, the read multiplexer gate _3961_, with a new driver; both cells stay in place."
+except = ["spare_110_flop", "spare_110_inv_0", "spare_110_nand_0", "spare_110_nor_0", "spare_110_aoi", "spare_103_aoi",
+          "spare_103_nor_0", "spare_103_mux", "u_core/u_spi/_795_", "rev_pair_0_hi", "rev_pair_0_lo", "u_core/u_regs/_3961_"]
+reason = "The rehearsal change uses the core_clk spare flop, an inverter, the nand2, a nor2 and the a21oi of group 110 to hold CONTROL[1], and the a21oi, a nor2 and the mux of group 103 to read it, and moves the SPI slave's read capture mux _795_ onto the new read data. Revision bit 0 moves from the tielo to the tiehi of its pair, so the netlist shows the tiehi as added, the tielo as removed and the bit's one load, the read multiplexer gate _3961_, with a new driver; both cells stay in place."
 
 # ============================================================================
 # Modes
