@@ -264,3 +264,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - router 0
      - 900,173 at routing (utilization 54.86 %)
      - r18_small_buffer_tree.rst
+   * - r19 ECO
+     - 1b0203d, make rehearsal on r17's database (a trial; r17 is not a candidate)
+     - 28
+     - metal-only ECO rehearsal picked again for 2.0: 22 nets on Via1 to Metal4, stage 1,167 s; sign-off of the rehearsal configuration, frozen, equiv and slack only: frozen 14 of 14, equiv 6 of 6, slack 62 of 63 (r17's own shift removal)
+     - +0.684 / +0.684 / +12.33
+     - 0
+     - +0.051; removal shift slow -0.541
+     - 
+     - DRC and LVS not run
+     - 
+     - r19_rehearsal_on_r17.rst
