@@ -26,9 +26,11 @@ shift mode; r18 (`runs/r18_small_buffer_tree.rst`) rebuilds the tree from
 buf_8 with those fixes and routed clean at 54.86 % utilization, but had not
 ended its ECO stage (setup -0.251 ns and shift hold -0.963 ns before its
 first round) when work stopped, so no 2.0 database is signed off or
-measured for power yet. The 2.0 release run has not been made, and the
-rehearsal of the metal-only ECO stage on 2.0 is not done. Release 1.1 stays
-buildable from its tag.
+measured for power yet. The 2.0 release run has not been made. The
+rehearsal change is picked again for the 2.0 netlist and was tried on r17's
+database (r19, `runs/r19_rehearsal_on_r17.rst`: 22 nets on Via1 to Metal4,
+frozen 14 of 14, equiv 6 of 6); its rehearsal of record waits for the 2.0
+release database. Release 1.1 stays buildable from its tag.
 
 Revision 1.1 is released: commit 37a0465, tag `v1.1`
 (`doc/release.rst`, section 1). It adds 178 spare cell groups, a
@@ -174,7 +176,8 @@ rest.
 Open for 2.0: the ECO stage and sign-off of r18; the core power goal
 (`signoff/cru_chip.toml`, power_mw less pad_power_mw at most 40 mW), met by
 r17 at 25.67 mW but not yet measured on r18; the rehearsal of the
-metal-only ECO stage with the 2.0 netlist; the release run. The control
+metal-only ECO stage on the 2.0 release database, with its whole sign-off
+and `make gatesim-rehearsal` (tried on r17 only, r19); the release run. The control
 mutants fell from 20 of 20 to 17 of 20 on the gated RTL, since each gate's
 enable and its registers' own load condition mask a fault in either (the
 specification's verification section lists the survivors). The bench's
@@ -248,6 +251,12 @@ removed 1, resized 0, moved 0, rerouted 23), equiv 6 of 6, slack 63 of 63
 (hold +0.049 ns), electrical 28 of 28, drc (main rules and density), lvs
 and gatesim clean, the routing `tool:` row the one open item.
 `make gatesim-rehearsal` passed (586 s and 3,618 s).
+
+For revision 2.0, `eco/rehearsal.toml` holds the change picked again for
+the gated netlist: SCRATCH on the core_clk spare flop of group 110, which
+hangs on the free-running tree, with gates of groups 110 and 103, and the
+nets that `make rehearsal-nets` proves on the 2.0 netlist (run r19). The
+1.1 change is the file at tag `v1.1`.
 
 ## Use
 
