@@ -22,7 +22,7 @@ three fixes of r17's misses:
 A first try with the fanout split alone, on the buf_16 tree, was stopped in
 detailed routing once r17's utilization was known.
 
-The run had not ended when the session closed: it was in the first round
+The run had not ended when the session closed: it was in the second round
 of the ECO stage. Its database is therefore not final, sign-off did not run
 on it, and no power figure is measured for it.
 
@@ -56,18 +56,26 @@ Flow
      - setup -0.251, hold +0.014, shift hold -0.963 ns (with ``rst_n``'s
        removal now in the view); 9 slew, 2 capacitance and no fanout
        misses; 15 clock pins over 140 ps, 6 drivers to size up
+   * - ECO stage, before round 2
+     - setup +0.685, hold +0.010, shift hold +0.010 ns; 15 fanout misses
+     - setup +0.418, hold +0.007, shift hold +0.007 ns (the removal of
+       ``rst_n`` met); no slew, capacitance or fanout miss; 9 clock pins
+       over 140 ps on 2 nets to split
 
 The cell area fell by 57,600 um2 from r17, 112,311 um2 of buf_16 against
 57,930 um2 of buf_8. Setup before the ECO stage is 0.935 ns worse than
 r17's, on the store controller's path from its entry flops into the pin
 address of bank 1, the path that the ECO stage of 1.1 repaired too. The
-ECO stage's first round resized and buffered 144 cells and inserted hold
-buffers in the shift view, and was rerouting 806 nets when the session
-closed.
+ECO stage's first round resized and buffered 144 cells, inserted hold
+buffers in the shift view and rerouted 806 nets, after which setup read
++0.418 ns and the shift view's hold, the removal of ``rst_n`` included,
++0.007 ns. The second round, which repairs hold to the flow's margin and
+splits the two clock nets, was running when the session closed.
 
 Not run
 -------
 
 The rest of the ECO stage, the sealed GDS, the views and every sign-off
-check on r18. Whether the removal in shift mode and setup at slow close
-in the ECO stage is still open.
+check on r18. Setup, hold and the removal in shift mode read met at the
+second round's input, by the ECO stage's own extraction; sign-off's
+figures are still to come.

@@ -256,7 +256,7 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
    * - r18
      - 3c89465, from r17's placement: tree of buf_8, clock nets over 8 loads split, rst_n removal in the ECO stage's shift view
      - 28
-     - clock tree to detailed routing, then the first ECO round; stopped in it at the end of the session, not signed off
+     - clock tree to detailed routing, then the first ECO round; stopped in its second round at the end of the session (round 2 input: setup +0.418, hold +0.007, shift hold +0.007 ns), not signed off
      - -0.251 (ECO stage input, func slow)
      - 
      - +0.014; shift hold with rst_n removal -0.963 (ECO stage input)

@@ -24,8 +24,9 @@ run, r17 (`runs/r17_first_gated_run.rst`), drew 30.01 mW (core 25.67 mW)
 but missed utilization (56.42 %), fanout on 15 clock nets and removal in
 shift mode; r18 (`runs/r18_small_buffer_tree.rst`) rebuilds the tree from
 buf_8 with those fixes and routed clean at 54.86 % utilization, but had not
-ended its ECO stage (setup -0.251 ns and shift hold -0.963 ns before its
-first round) when work stopped, so no 2.0 database is signed off or
+ended its ECO stage when work stopped (after its first round setup +0.418
+ns, hold +0.007 ns, shift hold with the removal +0.007 ns, by the stage's
+own extraction), so no 2.0 database is signed off or
 measured for power yet. The 2.0 release run has not been made. The
 rehearsal change is picked again for the 2.0 netlist and was tried on r17's
 database (r19, `runs/r19_rehearsal_on_r17.rst`: 22 nets on Via1 to Metal4,
