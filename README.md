@@ -183,8 +183,11 @@ mutants fell from 20 of 20 to 17 of 20 on the gated RTL, since each gate's
 enable and its registers' own load condition mask a fault in either (the
 specification's verification section lists the survivors). The bench's
 twelve runs take about 70 s with the gated clocks (31 s before), over the
-40 s at which sign-off notes that gatesim and mutants slow down, and CI
-took 29.0 min at 1a01c24 on a loaded machine (6 of 6). By the spare
+40 s at which sign-off notes that gatesim and mutants slow down. CI, from a
+clean clone with an empty HOME, passed 6 of 6 in 21.0 min at 04d31fd and in
+29.0 min at 1a01c24, each beside a flow run on 8 threads; the later
+commits change records, documents and the rehearsal change, which CI does
+not run. By the spare
 groups' one measure the 1.1 groups leave a point 129.0 um from the
 nearest group, over the 125 um bound, which the 10 um grid of 1.1's check
 missed (119.8 um); the 2.0 groups read 109.7 um.
