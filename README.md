@@ -299,6 +299,10 @@ DRC rules were turned on, and 6 h 25 min (r12) and 6 h 18 min (r15) with them.
 | `make check-floorplan-routed` | floorplan, chains, every spare group's cells, ties and places, the 16 revision pairs, in the routed database |
 | `make check-utilization` | core utilization within 50 to 56 %, with the spare group count and area |
 | `make rehearsal` | the ECO rehearsal on the released database: the rehearsal RTL's synthesis, `make rehearsal-nets`, and `make metal-eco` with `eco/rehearsal.toml` up to Metal4 (variant `rehearsal_eco`, which `signoff/cru_chip_rehearsal.toml` reads) |
+| `make power-run` | sign-off's power check alone, in its own folder (`POWER_RUN`, default `build/signoff_power`) |
+| `make power-breakdown` | sign-off's per-instance power summed by class, unit, register group and clock tree (`scripts/power/`), with each planned gate's estimated saving when `make enable-share` has run |
+| `make enable-share` | the testbench's workload run with a probe bound into every clock gate, or `SHARE_PROBE=scripts/power/candidates_1v1.sv` on the 1.1 RTL, counting the enabled or loading share of each |
+| `make clock-report` | per corner: macro clock arrivals, buffers, gates, sinks, insertion delay and skew of each tree, gating slack of each kind of gate, hold buffers, and the clock power by class and tree |
 | `make bench-rehearsal` | the ECO rehearsal's bench runs in the rehearsal and product builds (Icarus) |
 | `make rehearsal-nets` | the meaning, connections and fanout of each existing net that `eco/rehearsal.toml` reads, on the base netlist |
 | `make gatesim-rehearsal` | the rehearsal bench's `rehearsal` and `spi` runs on the rehearsal's ECO netlist (Icarus, cell delays) |
