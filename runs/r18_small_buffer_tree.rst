@@ -23,8 +23,14 @@ A first try with the fanout split alone, on the buf_16 tree, was stopped in
 detailed routing once r17's utilization was known.
 
 The run had not ended when the session closed: it was in the second round
-of the ECO stage. Its database is therefore not final, sign-off did not run
-on it, and no power figure is measured for it.
+of the ECO stage, and it was not resumed. r20, the first release run of
+2.0 (``runs/r20_release_run.rst``, a clean clone of 6649cbd, whose flow
+inputs are 3c89465's), repeated r18 byte for byte from synthesis to the
+routed database: ``cmp`` finds ``1_synth.odb``, ``3_place.odb``,
+``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb`` and ``5_route.odb`` of
+both runs identical, and r20's ECO stage read the same figures before its
+first and second rounds. r20 therefore finishes r18, and its record holds
+the ECO stage's end, sign-off and power.
 
 Flow
 ----
@@ -75,7 +81,5 @@ splits the two clock nets, was running when the session closed.
 Not run
 -------
 
-The rest of the ECO stage, the sealed GDS, the views and every sign-off
-check on r18. Setup, hold and the removal in shift mode read met at the
-second round's input, by the ECO stage's own extraction; sign-off's
-figures are still to come.
+r18's own ECO stage past its first round, its sealed GDS, views and
+sign-off: r20 ran them on the same routed database.
