@@ -70,6 +70,7 @@ module modem_if (
     // synthesis leaves an unpacked one written from 16 clocks as an
     // unmapped memory.
     logic [15:0][8:0] entry_q;
+    logic [8:0]       read_entry;
 
     for (genvar k = 0; k < 16; k++) begin : gen_entry
         logic entry_write;
@@ -140,7 +141,10 @@ module modem_if (
         end
     end
 
-    // Output register
+    // Output register. The entry is selected whole first, since Icarus
+    // takes no bit select after a variable index into a packed array.
+    assign read_entry = entry_q[read_binary_q[3:0]];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             byte_valid <= 1'b0;
@@ -149,8 +153,8 @@ module modem_if (
         end else begin
             byte_valid <= pop;
             if (pop) begin
-                byte_sof  <= entry_q[read_binary_q[3:0]][8];
-                byte_data <= entry_q[read_binary_q[3:0]][7:0];
+                byte_sof  <= read_entry[8];
+                byte_data <= read_entry[7:0];
             end
         end
     end
