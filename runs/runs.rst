@@ -256,7 +256,7 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
    * - r18
      - 3c89465, from r17's placement: tree of buf_8, clock nets over 8 loads split, rst_n removal in the ECO stage's shift view
      - 28
-     - clock tree to detailed routing, then the first ECO round; stopped in its second round at the end of the session (round 2 input: setup +0.418, hold +0.007, shift hold +0.007 ns), not signed off
+     - clock tree to detailed routing, then the first ECO round; stopped in its second round at the end of the session (round 2 input: setup +0.418, hold +0.007, shift hold +0.007 ns), not signed off; r20 repeated it byte for byte to the routed database and finished it
      - -0.251 (ECO stage input, func slow)
      - 
      - +0.014; shift hold with rst_n removal -0.963 (ECO stage input)
@@ -275,3 +275,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - DRC and LVS not run
      - 
      - r19_rehearsal_on_r17.rst
+   * - r20
+     - 6649cbd (r18's flow inputs), first release run of 2.0: make signoff from a clean clone with an empty build folder
+     - 28
+     - every stage to the sealed GDS, views and the sign-off command with --record; the ECO stage clean after 3 rounds; 2,486 clock buffers, 1,545 hold buffers; power 24.348 mW, core 20.014 mW; fails: rebuilt (views/ held 1.1's Liberty) and the four-state check's RTL part (Icarus does not compile modem_if's packed FIFO select); views committed (d0b4668), RTL fix f704245
+     - +0.404 / +0.404 / +12.37
+     - 0
+     - +0.050 (fast, every mode)
+     - 0
+     - router 0; LVS and DRC in the record
+     - 902,004 (utilization 54.91 %)
+     - r20_release_run.rst
