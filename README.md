@@ -19,19 +19,27 @@ register groups that hold (195 new gates, 223 in all, specification section
 49.66 mW of 1.1 to at most 40 mW at the workload, with the same function,
 clocks, modes, pads, outline, spare groups, metal-only ECO stage and locked
 limits; the ID reads 0x4352_0200. The power breakdown of 1.1 that planned
-the gates is run r16 (`runs/r16_power_breakdown.rst`). The first gated
-run, r17 (`runs/r17_first_gated_run.rst`), drew 30.01 mW (core 25.67 mW)
-but missed utilization (56.42 %), fanout on 15 clock nets and removal in
-shift mode; r18 (`runs/r18_small_buffer_tree.rst`) rebuilds the tree from
-buf_8 with those fixes and routed clean at 54.86 % utilization, but had not
-ended its ECO stage when work stopped (after its first round setup +0.418
-ns, hold +0.007 ns, shift hold with the removal +0.007 ns, by the stage's
-own extraction), so no 2.0 database is signed off or
-measured for power yet. The 2.0 release run has not been made. The
-rehearsal change is picked again for the 2.0 netlist and was tried on r17's
-database (r19, `runs/r19_rehearsal_on_r17.rst`: 22 nets on Via1 to Metal4,
-frozen 14 of 14, equiv 6 of 6); its rehearsal of record waits for the 2.0
-release database. Release 1.1 stays buildable from its tag.
+the gates is run r16 (`runs/r16_power_breakdown.rst`); the first gated
+runs r17 and r18 (`runs/r17_first_gated_run.rst`,
+`runs/r18_small_buffer_tree.rst`) found and fixed utilization, fanout on
+the serializer trees and removal in shift mode.
+
+The first 2.0 release run, r20 (`runs/r20_release_run.rst`, one
+uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+6649cbd with an empty build folder), repeated r18 and closed its ECO stage
+in three rounds. Sign-off read setup +0.404 ns (func, slow) and hold
++0.050 ns (fast, every mode), TNS 0, slack 63 of 63, electrical 28 of 28,
+clocks 27 of 27, and 24.348 mW at the workload (the sum of sign-off's
+per-instance power), so the core draws
+20.014 mW against the 40 mW goal (1.1: 49.66 mW); utilization 54.91 %.
+Two checks failed, each at a cause in the project: rebuilt, since
+`views/` still held 1.1's views (r20's views are committed since), and the
+RTL part of the four-state check, since Icarus does not compile a bit
+select after a variable index into the gated modem FIFO's packed array
+(fixed in `rtl/modem_if.sv`, f704245, which changes the synthesis netlist
+in ABC's buffer sizes). The 2.0 layout is therefore built again (r21, at
+f704245) ahead of the 2.0 release run, whose views and ECO rehearsal come
+from r21's database. Release 1.1 stays buildable from its tag.
 
 Revision 1.1 is released: commit 37a0465, tag `v1.1`
 (`doc/release.rst`, section 1). It adds 178 spare cell groups, a
@@ -174,23 +182,23 @@ estimate of setup (+0.271 ns in r15, as in r12) now lies below the
 extraction of the routed base (+0.361 ns), and the ECO stage meets the
 rest.
 
-Open for 2.0: the ECO stage and sign-off of r18; the core power goal
-(`signoff/cru_chip.toml`, power_mw less pad_power_mw at most 40 mW), met by
-r17 at 25.67 mW but not yet measured on r18; the rehearsal of the
-metal-only ECO stage on the 2.0 release database, with its whole sign-off
-and `make gatesim-rehearsal` (tried on r17 only, r19); the release run. The control
+Open for 2.0: the r21 layout (the flow, the sealed GDS and its views, at
+f704245); the 2.0 release run from r21's inputs and views; the rehearsal
+of the metal-only ECO stage on that database, with its whole sign-off and
+`make gatesim-rehearsal` (tried on r17 in r19, and on r20's database: 22
+nets on Via1 to Metal4, timing before and after alike); the release notes,
+tag and views. The core power goal (`signoff/cru_chip.toml`, power_mw
+less pad_power_mw at most 40 mW) read 20.01 mW in r20. The control
 mutants fell from 20 of 20 to 17 of 20 on the gated RTL, since each gate's
 enable and its registers' own load condition mask a fault in either (the
 specification's verification section lists the survivors). The bench's
-twelve runs take about 70 s with the gated clocks (31 s before), over the
-40 s at which sign-off notes that gatesim and mutants slow down. CI, from a
-clean clone with an empty HOME, passed 6 of 6 in 21.0 min at 04d31fd and in
-29.0 min at 1a01c24, each beside a flow run on 8 threads; the later
-commits change records, documents and the rehearsal change, which CI does
-not run. By the spare
-groups' one measure the 1.1 groups leave a point 129.0 um from the
-nearest group, over the 125 um bound, which the 10 um grid of 1.1's check
-missed (119.8 um); the 2.0 groups read 109.7 um.
+twelve runs took 58 s in r20's sign-off (31 s before the gated clocks),
+over the 40 s at which sign-off notes that gatesim and mutants slow down.
+CI, from a clean clone with an empty HOME, passed 6 of 6 in 21.0 min at
+04d31fd and in 29.0 min at 1a01c24, each beside a flow run on 8 threads.
+By the spare groups' one measure the 1.1 groups leave a point 129.0 um
+from the nearest group, over the 125 um bound, which the 10 um grid of
+1.1's check missed (119.8 um); the 2.0 groups read 109.7 um.
 
 ## Metal-only ECO stage
 
