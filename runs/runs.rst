@@ -286,3 +286,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - router 0; LVS and DRC in the record
      - 902,004 (utilization 54.91 %)
      - r20_release_run.rst
+   * - r20 ECO
+     - 6649cbd, make rehearsal on r20's database (a trial; r20's RTL changed after it)
+     - 28
+     - metal-only ECO rehearsal: 22 nets on Via1 to Metal4, stage 1,088 s; whole sign-off of the rehearsal configuration: 28 passed, frozen 14 of 14, equiv 6 of 6, slack 63 of 63; failed record (runs/signoff.csv still held 1.1's figures); routing open on its tool: row
+     - +0.404 / +0.404 / +12.37
+     - 0
+     - +0.050 (fast, every mode)
+     - 
+     - DRC clean (main rules and density); LVS clean
+     - 
+     - r20_rehearsal_trial.rst
