@@ -185,9 +185,10 @@ rest.
 Open for 2.0: the r21 layout (the flow, the sealed GDS and its views, at
 f704245); the 2.0 release run from r21's inputs and views; the rehearsal
 of the metal-only ECO stage on that database, with its whole sign-off and
-`make gatesim-rehearsal` (tried on r17 in r19, and on r20's database: 22
-nets on Via1 to Metal4, timing before and after alike); the release notes,
-tag and views. The core power goal (`signoff/cru_chip.toml`, power_mw
+`make gatesim-rehearsal` (tried on r17 in r19, and on r20's database in
+`runs/r20_rehearsal_trial.rst`: 22 nets on Via1 to Metal4, timing before
+and after alike, 28 checks passed with frozen 14 of 14 and equiv 6 of 6,
+record failed against 1.1's figures); the release notes, tag and views. The core power goal (`signoff/cru_chip.toml`, power_mw
 less pad_power_mw at most 40 mW) read 20.01 mW in r20. The control
 mutants fell from 20 of 20 to 17 of 20 on the gated RTL, since each gate's
 enable and its registers' own load condition mask a fault in either (the
@@ -195,7 +196,9 @@ specification's verification section lists the survivors). The bench's
 twelve runs took 58 s in r20's sign-off (31 s before the gated clocks),
 over the 40 s at which sign-off notes that gatesim and mutants slow down.
 CI, from a clean clone with an empty HOME, passed 6 of 6 in 21.0 min at
-04d31fd and in 29.0 min at 1a01c24, each beside a flow run on 8 threads.
+04d31fd and in 29.0 min at 1a01c24, each beside a flow run on 8 threads,
+and in 33.2 min at abd574b beside r20's sign-off, r21's flow and the
+rehearsal's sign-off (17.3 min at 6649cbd on a quiet machine).
 By the spare groups' one measure the 1.1 groups leave a point 129.0 um
 from the nearest group, over the 125 um bound, which the 10 um grid of
 1.1's check missed (119.8 um); the 2.0 groups read 109.7 um.
