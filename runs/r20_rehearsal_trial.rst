@@ -87,12 +87,13 @@ ir and the rest passed. Open: routing, the ``tool:`` row. Not applicable:
 lock (the second checkout did not stand beside the locked files), rebuilt,
 levels, faults.
 
-The failed check is record: the configuration compares its figures with
-``runs/signoff.csv``, which at 6649cbd still held r15's (1.1's) figures:
-power_mw 24.348 against 53.994, wire_length_um 3.7324e6 against 3.6273e6
-and excepted_endpoints 874 against 866. The rehearsal of record therefore
-runs after the 2.0 release run has renewed ``runs/signoff.csv``, and from
-a checkout beside the locked files.
+The failed check is record: run without ``--record``, the configuration
+compares its figures with ``runs/signoff.csv``, which at 6649cbd still held
+r15's (1.1's) figures: power_mw 24.348 against 53.994, wire_length_um
+3.7324e6 against 3.6273e6 and excepted_endpoints 874 against 866. The
+rehearsal of 1.1 ran with ``--record`` and wrote its own rows; the
+rehearsal of record for 2.0 runs so too, from a checkout beside the locked
+files.
 
 Not run: ``make gatesim-rehearsal`` was started and stopped after the RTL
 change made r20 a trial only.
