@@ -95,5 +95,8 @@ rehearsal of 1.1 ran with ``--record`` and wrote its own rows; the
 rehearsal of record for 2.0 runs so too, from a checkout beside the locked
 files.
 
-Not run: ``make gatesim-rehearsal`` was started and stopped after the RTL
-change made r20 a trial only.
+``make gatesim-rehearsal`` on the rehearsal's ECO netlist, Icarus with cell
+delays, 2 jobs: 2 of 2 passed in 2,335 s (``+test=rehearsal`` 262 s,
+35,520 core cycles; ``+test=spi`` 2,329 s, 251,354 core cycles). A first
+start was stopped when the RTL change made r20 a trial only, and started
+again once the machine had cores free.

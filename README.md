@@ -188,7 +188,8 @@ of the metal-only ECO stage on that database, with its whole sign-off and
 `make gatesim-rehearsal` (tried on r17 in r19, and on r20's database in
 `runs/r20_rehearsal_trial.rst`: 22 nets on Via1 to Metal4, timing before
 and after alike, 28 checks passed with frozen 14 of 14 and equiv 6 of 6,
-record failed against 1.1's figures); the release notes, tag and views. The core power goal (`signoff/cru_chip.toml`, power_mw
+record failed against 1.1's figures, `make gatesim-rehearsal` 2 of 2); the
+release notes, tag and views. The core power goal (`signoff/cru_chip.toml`, power_mw
 less pad_power_mw at most 40 mW) read 20.01 mW in r20. The control
 mutants fell from 20 of 20 to 17 of 20 on the gated RTL, since each gate's
 enable and its registers' own load condition mask a fault in either (the
