@@ -297,3 +297,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - DRC clean (main rules and density); LVS clean
      - 
      - r20_rehearsal_trial.rst
+   * - r21
+     - f704245 (the modem FIFO select for Icarus), make eco, finish-gds and views from a clean clone with an empty build folder
+     - 28
+     - every stage to the sealed GDS and the views (committed for the 2.0 release run); ECO stage clean in 3 rounds; 2,445 tree buffers, 1,251 hold buffers at the tree; sign-off's slack, electrical, clocks, power and equiv alone, 5 of 5: power 24.495 mW, core 20.162 mW
+     - +0.634 / +0.634 / +12.31
+     - 0
+     - +0.049 (fast, every mode)
+     - 0
+     - router 0; DRC and LVS not run
+     - 
+     - r21_layout_for_release.rst

@@ -37,9 +37,14 @@ Two checks failed, each at a cause in the project: rebuilt, since
 RTL part of the four-state check, since Icarus does not compile a bit
 select after a variable index into the gated modem FIFO's packed array
 (fixed in `rtl/modem_if.sv`, f704245, which changes the synthesis netlist
-in ABC's buffer sizes). The 2.0 layout is therefore built again (r21, at
-f704245) ahead of the 2.0 release run, whose views and ECO rehearsal come
-from r21's database. Release 1.1 stays buildable from its tag.
+in ABC's buffer sizes). The 2.0 layout was therefore built again: r21
+(`runs/r21_layout_for_release.rst`, a clean clone of f704245, the flow,
+sealed GDS and views) closed its ECO stage in three rounds, and sign-off's
+slack, electrical, clocks, power and equiv checks on it passed: setup
++0.634 ns (func, slow), hold +0.049 ns (fast), 24.495 mW at the workload,
+core 20.162 mW. Its views are committed for the 2.0 release run, which is
+to repeat r21 from the same inputs; the ECO rehearsal of record runs on
+that database. Release 1.1 stays buildable from its tag.
 
 Revision 1.1 is released: commit 37a0465, tag `v1.1`
 (`doc/release.rst`, section 1). It adds 178 spare cell groups, a
