@@ -12,8 +12,8 @@ folder beside the locked files, from 16:24:46 UTC. Commit 6649cbd holds
 r18's flow inputs (3c89465) and records, and ``views/`` still held the
 views of 1.1, since no 2.0 run had written views before it. The sign-off
 command's rebuilt check therefore had to fail on the Liberty models, and
-r20 serves as the run that writes the 2.0 views (commit d0b4668) and finds
-what else is open.
+r20 serves as the run that writes the 2.0 views (commit d0b4668, since
+replaced by r21's in c245486) and finds what else is open.
 
 Two misses decided the next step: rebuilt (the views, above) and the
 four-state check of ``make signoff``'s scan step, whose RTL part could

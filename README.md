@@ -33,7 +33,7 @@ clocks 27 of 27, and 24.348 mW at the workload (the sum of sign-off's
 per-instance power), so the core draws
 20.014 mW against the 40 mW goal (1.1: 49.66 mW); utilization 54.91 %.
 Two checks failed, each at a cause in the project: rebuilt, since
-`views/` still held 1.1's views (r20's views are committed since), and the
+`views/` still held 1.1's views (now r21's, below), and the
 RTL part of the four-state check, since Icarus does not compile a bit
 select after a variable index into the gated modem FIFO's packed array
 (fixed in `rtl/modem_if.sv`, f704245, which changes the synthesis netlist
