@@ -88,8 +88,17 @@ failed (4 of 7: the three Liberty models, 100 to 130 entries each over 1 %,
 for example ``core_clk``'s arc at slow 1.722 ns in the committed 1.1 model
 against 2.308 ns built). routing is OPEN on its ``tool:`` row alone, the
 same 54 bond-pad ports (signoff 1.6d, tried again as the tool's notice
-asked). lvs and drc with the kit's extra rules were still running when
-this record was written.
+asked). lvs 24 of 24; drc 3 of 3 with the kit's extra rules, no marker
+(991 markers where a bond pad meets its I/O cell, inside the kit's black
+boxes, noted and not counted, as in r15), 15,479 s beside the other runs;
+goals 4 of 4: modem_bytes_per_clock 1, bist_cycles 10,309, die_area_um2
+7,191,200 and core_power_mw 20.014 (at most 40). record wrote 17 figures
+(power_mw 24.348, clock_power_mw 9.721, clock pin slew 131.9 ps at
+typical, excepted_endpoints 874). Verdict: SIGNOFF FAIL, 28 passed; failed
+rebuilt; open routing; not applicable frozen, levels, faults, record. The
+command ended at 23:52 UTC; the post-route step of ``make signoff`` was
+still running when this record was written (the same checks, run from a
+second checkout, are below).
 
 Timing by sign-off (``timing/MODE/CORNER/sta.tsv``), TNS 0 everywhere;
 bist's figures equal func's:
@@ -127,8 +136,7 @@ Sign-off's per-instance power (``power/instances.tsv``), summed by
 ``scripts/power/power_breakdown.py`` with the classes of
 ``scripts/power/classify.tcl``: 24.348 mW at the workload, 4.334 mW of it in
 the pads, so the core draws 20.014 mW against the 40 mW goal (r15 53.993,
-4.335 and 49.659 mW). The core power goal is judged by the command's goals
-check at its end.
+4.335 and 49.659 mW), which the command's goals check confirmed.
 
 .. list-table::
    :header-rows: 1
