@@ -32,9 +32,12 @@ in three rounds. Sign-off read setup +0.404 ns (func, slow) and hold
 clocks 27 of 27, and 24.348 mW at the workload (the sum of sign-off's
 per-instance power), so the core draws
 20.014 mW against the 40 mW goal (1.1: 49.66 mW); utilization 54.91 %.
-Two checks failed, each at a cause in the project: rebuilt, since
+drc with the kit's extra rules passed 3 of 3, lvs 24 of 24 and goals 4
+of 4; the verdict was SIGNOFF FAIL, 28 passed, with rebuilt failed and the
+routing `tool:` row open. Two checks failed, each at a cause in the
+project: rebuilt (sign-off's), since
 `views/` still held 1.1's views (now r21's, below), and the
-RTL part of the four-state check, since Icarus does not compile a bit
+RTL part of the project's four-state check, since Icarus does not compile a bit
 select after a variable index into the gated modem FIFO's packed array
 (fixed in `rtl/modem_if.sv`, f704245, which changes the synthesis netlist
 in ABC's buffer sizes). The 2.0 layout was therefore built again: r21
