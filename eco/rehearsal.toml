@@ -40,9 +40,11 @@
 # (_2814_, the nand2 of _1247_ and _1666_), which would save a gate. The
 # change keeps 1.1's logic instead, so that the two rehearsals compare.
 #
-# The reset comes from u_core/net4107, the reset buffer nearest the flop
-# with room for a load. It drives two slip counter flops and three further
-# reset buffers, and the buffers beside it already drive eight loads.
+# The reset comes from u_core/net4103, the reset buffer nearest the flop
+# with room for a load in the 2.0 release database (17 um from it): it
+# drives four loads, flops and a further reset buffer. The netlist of the
+# first 2.0 runs had u_core/net4107 there; in the release netlist that name
+# is gone and u_core/u_regs/net4107 drives eight loads.
 #
 # Existing nets that the change reads, as proved on the base netlist by
 # scripts/rehearsal_nets.py:
@@ -53,7 +55,7 @@
 #   u_core/reg_addr[5]       acc_addr[5]
 #   u_core/reg_wdata[1]      acc_wdata[1]
 #   u_core/reg_rdata[1]      acc_rdata[1], 0 whenever acc_addr is CONTROL
-#   u_core/net4107           core_rst_n, a buffer that resets register flops
+#   u_core/net4103           core_rst_n, a buffer that resets register flops
 #
 # New logic:
 #
@@ -92,7 +94,7 @@ new_nets = [
 
 # SCRATCH flop
 'spare_110_flop/D'          = "u_core/u_regs/scratch_next"
-'spare_110_flop/RESET_B'    = "u_core/net4107"
+'spare_110_flop/RESET_B'    = "u_core/net4103"
 'spare_110_inv_0/A'         = "spare_110_flop_Q"
 'spare_110_inv_0/Y'         = "u_core/u_regs/scratch_q_n"
 

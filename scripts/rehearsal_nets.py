@@ -17,8 +17,10 @@ import sys
 
 LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 OUTPUTS = {"Y", "X", "Q", "Q_N", "L_HI", "L_LO"}
-STATE = re.compile(r"sg13g2_(s?df|dl)\w+$|RM_\w+$")
-BUFFER = re.compile(r"sg13g2_buf_\d+$")
+# Flops, latches (dl[lh]*) and macros hold state; the delay cells that hold
+# repair inserts (dlygate*) are buffers.
+STATE = re.compile(r"sg13g2_(s?df\w+|dl[lh]\w+)$|RM_\w+$")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 
 # Signals of the register file's access port, as the proofs name them
 SIGNALS = {f"addr[{bit}]": f"u_core/reg_addr[{bit}]" for bit in range(7)} | {
@@ -41,7 +43,7 @@ CLAIMS = [
 # Cells whose connections the change relies on
 SPARE_FLOP    = "spare_110_flop"
 CAPTURE_MUX   = "u_core/u_spi/_795_"
-RESET_BUFFER  = "u_core/net4107"
+RESET_BUFFER  = "u_core/net4103"
 
 # Loads that the change adds to existing nets, against the Liberty limit
 ADDED_LOADS = {
