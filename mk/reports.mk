@@ -17,7 +17,7 @@ CLOCK_CORNERS    := slow typ fast
 REPORTS_OPENROAD  = openroad -no_splash -threads 4
 TRIAGE_CASES     := tests/reports
 
-.PHONY: timing-triage test-timing-triage clock-report
+.PHONY: timing-triage test-timing-triage clock-report gating-slack test-gating-slack
 
 # ============================================================================
 # Reports
@@ -26,6 +26,12 @@ TRIAGE_CASES     := tests/reports
 timing-triage:
 	@mkdir -p $(REPORTS_WORK)
 	python3 scripts/timing_triage.py $(SIGNOFF_DIR) --out $(REPORTS_WORK)/timing_triage.txt
+
+# Worst setup and hold slack at the clock gates' enable pins, every mode and
+# corner, from sign-off's sta.tsv
+gating-slack:
+	@mkdir -p $(REPORTS_WORK)
+	python3 scripts/gating_slack.py $(SIGNOFF_DIR) --out $(REPORTS_WORK)/gating_slack.txt
 
 # One session for each corner. Hold buffers do not depend on the corner, so
 # only the slow session counts them.
@@ -80,5 +86,44 @@ test-timing-triage:
 	    echo "test-timing-triage: clean case passes"; passed=$$((passed + 1)); \
 	else \
 	    echo "test-timing-triage: clean case failed"; tail -3 $(REPORTS_WORK)/triage_cases/clean.log; failed=$$((failed + 1)); \
+	fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The good case is four rows of r21's func slow sta.tsv (two at GATE pins).
+# A table without a hold row at a GATE pin, a slack that is no number and an
+# absent corner must each fail, and the good case must pass.
+GATING_CASES := tests/reports/gating
+
+test-gating-slack:
+	@rm -rf $(REPORTS_WORK)/gating_cases && mkdir -p $(REPORTS_WORK)/gating_cases
+	@table=timing/func/slow_1p08V_125C/sta.tsv; \
+	cp -r $(GATING_CASES)/good $(REPORTS_WORK)/gating_cases/no_hold; \
+	grep -v 'min	hold' $(GATING_CASES)/good/$$table > $(REPORTS_WORK)/gating_cases/no_hold/$$table; \
+	cp -r $(GATING_CASES)/good $(REPORTS_WORK)/gating_cases/bad_number; \
+	sed 's/1\.141333/1.14x/' $(GATING_CASES)/good/$$table > $(REPORTS_WORK)/gating_cases/bad_number/$$table; \
+	passed=0; failed=0; \
+	expect() { \
+	    name=$$1; reason=$$2; shift 2; \
+	    if python3 scripts/gating_slack.py "$$@" --out $(REPORTS_WORK)/gating_cases/$$name.txt \
+	            > $(REPORTS_WORK)/gating_cases/$$name.log 2>&1; then \
+	        echo "test-gating-slack: $$name passed"; failed=$$((failed + 1)); \
+	    elif grep -qE "$$reason" $(REPORTS_WORK)/gating_cases/$$name.log; then \
+	        grep '^FAIL' $(REPORTS_WORK)/gating_cases/$$name.log; passed=$$((passed + 1)); \
+	    else \
+	        echo "test-gating-slack: $$name failed without '$$reason'"; \
+	        tail -3 $(REPORTS_WORK)/gating_cases/$$name.log; failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	expect no_hold "^FAIL .*no hold row at a clock gate's GATE pin" \
+	    $(REPORTS_WORK)/gating_cases/no_hold --config $(TRIAGE_CASES)/one_corner.toml; \
+	expect bad_number "^FAIL .*sta.tsv:4: unparsed slack '1.14x'" \
+	    $(REPORTS_WORK)/gating_cases/bad_number --config $(TRIAGE_CASES)/one_corner.toml; \
+	expect absent "^FAIL .*fast_1p32V_m40C.*missing mode and corner" \
+	    $(GATING_CASES)/good --config $(TRIAGE_CASES)/two_corners.toml; \
+	if python3 scripts/gating_slack.py $(GATING_CASES)/good --config $(TRIAGE_CASES)/one_corner.toml \
+	        --out $(REPORTS_WORK)/gating_cases/good.txt > $(REPORTS_WORK)/gating_cases/good.log 2>&1; then \
+	    echo "test-gating-slack: good case passes"; passed=$$((passed + 1)); \
+	else \
+	    echo "test-gating-slack: good case failed"; tail -3 $(REPORTS_WORK)/gating_cases/good.log; failed=$$((failed + 1)); \
 	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -18,7 +18,7 @@ cases_pid=$!
 step bench     make --no-print-directory bench
 step flow      make --no-print-directory ci-flow
 step early     make --no-print-directory early
-step triage    make --no-print-directory test-timing-triage
+step triage    make --no-print-directory test-timing-triage test-gating-slack
 step eco-check make --no-print-directory test-metal-eco-pieces
 
 start=$SECONDS

@@ -296,7 +296,8 @@ constraints on the placed design, the floorplan and scan check
 its neighbours with an I/O filler between and counts the spare groups and
 revision pairs, and that check's failing cases)
 runs `signoff run --early` on the placed database, and shows that the timing
-triage fails on its bad inputs (`make test-timing-triage`) and that the
+triage and the gating slack report fail on their bad inputs (`make
+test-timing-triage test-gating-slack`) and that the
 metal-only ECO stage's connection check finds split and unreached nets
 (`make test-metal-eco-pieces`, a few seconds). It took 14 to
 33 minutes, depending on the machine's load (17.3 minutes at commit dbd8a58
@@ -323,6 +324,7 @@ DRC rules were turned on, and 6 h 25 min (r12) and 6 h 18 min (r15) with them.
 | `make power-breakdown` | sign-off's per-instance power summed by class, unit, register group and clock tree (`scripts/power/`), with each planned gate's estimated saving when `make enable-share` has run |
 | `make enable-share` | the testbench's workload run with a probe bound into every clock gate, or `SHARE_PROBE=scripts/power/candidates_1v1.sv` on the 1.1 RTL, counting the enabled or loading share of each |
 | `make clock-report` | per corner: macro clock arrivals, buffers, gates, sinks, insertion delay and skew of each tree, gating slack of each kind of gate, hold buffers, and the clock power by class and tree |
+| `make gating-slack` | worst setup and hold slack at the clock gates' enable pins in every mode and corner, from sign-off's timing tables (`SIGNOFF_DIR`) |
 | `make bench-rehearsal` | the ECO rehearsal's bench runs in the rehearsal and product builds (Icarus) |
 | `make rehearsal-nets` | the meaning, connections and fanout of each existing net that `eco/rehearsal.toml` reads, on the base netlist |
 | `make gatesim-rehearsal` | the rehearsal bench's `rehearsal` and `spi` runs on the rehearsal's ECO netlist (Icarus, cell delays) |
@@ -336,7 +338,7 @@ DRC rules were turned on, and 6 h 25 min (r12) and 6 h 18 min (r15) with them.
 | `make check-signal-layers` | signal wires on Metal5 and below, ports above it only on bond pads |
 | `make check-bond-list` | the integration notes' bond list and ball map against the pad ring |
 | `make density-map` | metal coverage by region and 800 um window on the sealed GDS |
-| `make test-post-route`, `make test-scan-*`, `make test-finish`, `make test-timing-triage`, `make test-density-map`, `make test-timing-report`, `make test-ir-report`, `make test-rehearsal-nets`, `make test-gatesim-rehearsal`, `make test-metal-eco-pieces` | each check or report fails on its bad input |
+| `make test-post-route`, `make test-scan-*`, `make test-finish`, `make test-timing-triage`, `make test-gating-slack`, `make test-density-map`, `make test-timing-report`, `make test-ir-report`, `make test-rehearsal-nets`, `make test-gatesim-rehearsal`, `make test-metal-eco-pieces` | each check or report fails on its bad input |
 
 Reports: `make timing-triage` (a sign-off run's endpoints by unit, clock pair
 and path kind, per mode and corner), `make clock-report` (clock arrival at
