@@ -47,7 +47,8 @@ BORROWING = re.compile(rf"^(Time Borrowing Information|\S+ nominal pulse width +
                        rf"|library setup time +{NUMBER}|max time borrow +{NUMBER}|actual time borrow +{NUMBER})$")
 DESCRIPTION = re.compile(r"^(?:(input port|output port|rising edge-triggered flip-flop|falling edge-triggered flip-flop"
                          r"|positive level-sensitive latch|negative level-sensitive latch) clocked by (\S+)"
-                         r"|(setup|hold|recovery|removal) check against (?:rising|falling)-edge clock (\S+))$")
+                         r"|(setup|hold|recovery|removal) check against (?:rising|falling)-edge clock (\S+)"
+                         r"|(input port|output port))$")
 
 
 def parse_description(text, where):
@@ -56,6 +57,9 @@ def parse_description(text, where):
         raise ReportError(f"{where}: unknown point description '{text}'")
     if match.group(1):
         return match.group(1), match.group(2)
+    if match.group(5):
+        # A port that no clock times, such as rst_n under a max delay
+        return match.group(5), None
     return match.group(3) + " check", match.group(4)
 
 
