@@ -522,6 +522,11 @@ def read_triage(path):
 CLOCK_HEADER = ["macro", "early", "late", "pins", "min", "mean", "max", "capt", "min", "mean", "max", "pin-mac",
                 "cap-mac"]
 TREE_HEADER = ["clock", "sinks", "min", "mean", "max", "skew"]
+GATED_HEADER = ["tree", "trees", "buffers", "gates", "sinks", "min", "mean", "max", "skew"]
+GATING_HEADER = ["gate", "count", "setup", "hold", "worst", "setup", "at"]
+CLOCK_TEXT = ("Trees from each clock source and each clock gate, by kind:",
+              "clock input it drives, register sinks and their late arrival,",
+              "Gating checks at the GATE pin of each kind of clock gate,")
 
 
 def read_clock_report(path, corner):
@@ -529,7 +534,7 @@ def read_clock_report(path, corner):
         raise ReportError(f"{path}: missing clock report (make clock-report)")
     with open(path) as handle:
         lines = handle.read().split("\n")
-    report = {"macros": [], "trees": {}, "database": None, "parasitics": None}
+    report = {"macros": [], "trees": {}, "gated": {}, "gating": {}, "database": None, "parasitics": None}
     if not lines or lines[0] != f"Clock report, func mode, {corner}":
         raise ReportError(f"{path}:1: not the func clock report of {corner}")
     state = "head"
@@ -576,11 +581,45 @@ def read_clock_report(path, corner):
                                              "skew": float(words[5])}
             except ValueError:
                 raise ReportError(f"{where}: unparsed clock line '{line.strip()}'")
+        elif state == "gated":
+            # The trees of each clock source and kind of gate, and their total
+            if not line:
+                state = "rest"
+                continue
+            try:
+                if words[0] == "total" and len(words) == 4:
+                    report["gated_total"] = [int(word) for word in words[1:]]
+                    continue
+                if len(words) != 9:
+                    raise ValueError
+                report["gated"][words[0]] = {"trees": int(words[1]), "buffers": int(words[2]),
+                                             "gates": int(words[3]), "sinks": int(words[4]),
+                                             "mean": float(words[6]), "skew": float(words[8])}
+            except ValueError:
+                raise ReportError(f"{where}: unparsed tree line '{line.strip()}'")
+        elif state == "gating":
+            # Worst gating slack of each kind of gate
+            if not line:
+                state = "rest"
+                continue
+            try:
+                if len(words) != 5:
+                    raise ValueError
+                report["gating"][words[0]] = {"count": int(words[1]), "setup": float(words[2]),
+                                              "hold": float(words[3])}
+            except ValueError:
+                raise ReportError(f"{where}: unparsed gating line '{line.strip()}'")
+        elif state == "rest" and words == GATED_HEADER:
+            state = "gated"
+        elif state == "rest" and words == GATING_HEADER:
+            state = "gating"
+        elif state == "rest" and line.startswith(CLOCK_TEXT):
+            continue
         elif state == "rest":
             if line and not re.match(r"^(Hold buffers|Final hold buffers|database +total)", line) \
                     and not re.match(r"^\S+ +\d+ +\d+ +\d+$", line) and not re.match(r"^[a-z ]+ +\d+$", line):
                 raise ReportError(f"{where}: unparsed line '{line.strip()}'")
-    if state not in ("trees", "rest") or not report["macros"] or not report["trees"]:
+    if state not in ("trees", "rest", "gated", "gating") or not report["macros"] or not report["trees"]:
         raise ReportError(f"{path}: cut short, no macro or clock table")
     if report["database"] is None or report["parasitics"] is None:
         raise ReportError(f"{path}: names no database or parasitics")
@@ -1215,6 +1254,32 @@ def section_clocks(context):
                      f"{ns(min(capture))} to {ns(max(capture))}"))
     lines += simple_table(("Corner", "Early min", "Late min", "Late max", "Skew", "Lead over pin registers",
                            "Lead over capture registers"), rows)
+    slow = context["clocks"][context["corners"][0]]
+    if slow["gated"]:
+        lines += paragraph(
+            f"The trees of each clock source and of each kind of clock gate at {context['corner_label'][context['corners'][0]]} "
+            f"are listed below: the trees of that kind, their buffers, the gates that a source's tree drives, "
+            f"the register sinks, their mean late arrival and the worst skew within one tree, in ns.")
+        rows = [(name, tree["trees"], tree["buffers"], tree["gates"], tree["sinks"], ns(tree["mean"]),
+                 ns(tree["skew"])) for name, tree in sorted(slow["gated"].items(), key=lambda item: -item[1]["sinks"])]
+        lines += simple_table(("Tree", "Trees", "Buffers", "Gates", "Sinks", "Mean", "Skew"), rows)
+    if all(context["clocks"][corner]["gating"] for corner in context["corners"]):
+        lines += paragraph(
+            f"Sign-off times the gating check at each clock gate's enable pin with the other setup and hold "
+            f"checks, so its figures are in the first table. The clock reports give the worst slack over the "
+            f"gates of each kind, in {PORT_MODE} mode, below in ns (setup / hold).")
+        kinds = sorted(context["clocks"][context["corners"][0]]["gating"])
+        rows = []
+        for kind in kinds:
+            row = [kind, context["clocks"][context["corners"][0]]["gating"][kind]["count"]]
+            for corner in context["corners"]:
+                gate = context["clocks"][corner]["gating"].get(kind)
+                if gate is None:
+                    raise ReportError(f"clock report of {corner}: no gating line for {kind}")
+                row.append(f"{ns(gate['setup'])} / {ns(gate['hold'])}")
+            rows.append(tuple(row))
+        lines += simple_table(("Gate", "Count") + tuple(context["corner_label"][corner] for corner in context["corners"]),
+                              rows)
     return lines
 
 
