@@ -1738,7 +1738,8 @@ the ungated design.
 
 The gates of revision 2.0 are listed below with the share of clock edges at
 which each group loads in the workload run, measured on the 1.1 RTL (run
-r16).
+r16). The enabled shares of the 2.0 gates, counted on the 2.0 RTL by ``make
+enable-share`` in the same workload (run r17), are the same.
 
 .. list-table::
    :header-rows: 1

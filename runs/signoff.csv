@@ -17,17 +17,17 @@ cru_chip,timed_endpoints,73991
 cru_chip,wire_length_um,3.62568e+06
 cru_chip-rehearsal,bench_bist_cycles,10309
 cru_chip-rehearsal,bench_modem_bytes_per_clock,1
-cru_chip-rehearsal,cell_area_um2,914249
+cru_chip-rehearsal,cell_area_um2,898505
 cru_chip-rehearsal,core_area_um2,3.68505e+06
 cru_chip-rehearsal,die_area_um2,7.1912e+06
-cru_chip-rehearsal,excepted_endpoints,866
+cru_chip-rehearsal,excepted_endpoints,814
 cru_chip-rehearsal,exceptions,22
-cru_chip-rehearsal,hold_slack_ns,0.048898
+cru_chip-rehearsal,hold_slack_ns,0.048831
 cru_chip-rehearsal,max_delays_ns,30
 cru_chip-rehearsal,multicycles,3
 cru_chip-rehearsal,period_ns,10
-cru_chip-rehearsal,power_mw,53.9936
-cru_chip-rehearsal,setup_slack_ns,0.522019
-cru_chip-rehearsal,synth_cells,39236
-cru_chip-rehearsal,timed_endpoints,73997
-cru_chip-rehearsal,wire_length_um,3.62732e+06
+cru_chip-rehearsal,power_mw,24.4953
+cru_chip-rehearsal,setup_slack_ns,0.634044
+cru_chip-rehearsal,synth_cells,39532
+cru_chip-rehearsal,timed_endpoints,74796
+cru_chip-rehearsal,wire_length_um,3.71678e+06
