@@ -316,9 +316,11 @@ round, shown here as 2.0-R16 to 2.0-R19.
        flops, in eight gates of eight registers. The address stays ungated,
        and the read capture is gated on its sample flop.
      - The locked testbench's recovered-bit checks at RTL (12 of 12) and on
-       both gate netlists (to run on the 2.0 database), and the gate's checks
-       in every mode and corner: in r17 the write-entry enable meets setup
-       by +4.840 ns at slow (``make clock-report``)
+       both gate netlists of the 2.0 database (sign-off's bench 17 of 17
+       and gatesim 24 of 24 in r22), and the gate's checks in every mode
+       and corner: the write-entry enables meet setup by +4.836 ns at slow
+       and hold by +0.365 ns at fast (``make clock-report`` on r22's
+       sign-off folder)
    * - 2.0-R17
      - A serializer gated on its bit strobe alone never loads the word on
        ``take_read``, so every channel sends stale bits or AIS. A slip
@@ -357,4 +359,6 @@ round, shown here as 2.0-R16 to 2.0-R19.
        100 MHz, and the plan's 195 gates save an estimated 14.7 mW without
        any leaf buffer and 25.3 mW with them.
      - The breakdown record r16, and sign-off's power figure against the
-       core power goal of ``signoff/cru_chip.toml`` on the 2.0 database
+       core power goal of ``signoff/cru_chip.toml`` on the 2.0 database:
+       20.16 mW in r21 (its power check; r22's power check wrote the same
+       per-instance power), and 20.01 mW in r20, whose goals check passed

@@ -332,6 +332,19 @@ generated from the same sign-off run.
 10 Power, decoupling and loads
 ==============================
 
+Revision 2.0 draws far less, since its 223 clock gates stop the clocks of
+register groups that hold (section 3). On the 2.0 database (r21, which the
+2.0 release run r22 rebuilt byte for byte; 2.0 is not yet released) the
+chip draws 24.50 mW at the typical corner in the testbench's workload run:
+4.33 mW in the pads and 20.16 mW in the core, against the 40 mW that the
+specification plans for the core. The clock network draws 9.93 mW of it
+and the registers 7.81 mW (6.22 mW at their clock pins). During BIST, with
+every bank written each cycle, the core draws an estimated 121 mW (53.2 mW
+in the macros and 67.7 mW of logic at an assumed activity of 0.10). The
+static drop on the die is 0.12 % of VDD and 0.09 % of VSS at the workload,
+and 1.25 % of VDD and 0.54 % of VSS during BIST. The figures of release
+1.1 follow.
+
 In r15 (release 1.1) the core draws 53.99 mW at the typical corner in the
 testbench's workload run (all channels in traffic), and an estimated 130 mW
 during BIST with every bank written each cycle (52.9 mW in the macros and

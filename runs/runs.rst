@@ -308,3 +308,25 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - router 0; DRC and LVS not run
      - 
      - r21_layout_for_release.rst
+   * - r21 ECO
+     - f027fb9, make rehearsal on r21's database (the rehearsal change picked again on the release netlist), beside the locked files
+     - 28
+     - metal-only ECO rehearsal of record: 22 nets on Via1 to Metal4, stage 1,351 s; whole sign-off of the rehearsal configuration with --record: SIGNOFF OPEN, 29 passed, frozen 14 of 14 (added 1, removed 1, resized 0, moved 0, rerouted 22), equiv 6 of 6, slack 63 of 63; routing open on its tool: row; make gatesim-rehearsal 2 of 2 (2,275 s)
+     - +0.634 / +0.634 / +12.31
+     - 0
+     - +0.049 (fast, every mode)
+     - 
+     - DRC clean (main rules and density); LVS clean
+     - 898,505
+     - r21_eco_rehearsal.rst
+   * - r22
+     - edafea0 (r21's flow inputs and views), 2.0 release run: make signoff SIGNOFF_ARGS=--record from a clean clone with an empty build folder
+     - 28
+     - repeated r21 byte for byte to the final database (flow 10,713 s, GDS 2,046 s, views 312 s); rebuilt 7 of 7, scan checks passed; the command stopped with the session after 3 h 11 min with 27 checks passed, routing open and drc with the extra rules still running, so no verdict: a release run needs longer than a session
+     - +0.634 / +0.634 / +12.31 (r22's slack check)
+     - 0
+     - +0.049 (fast, every mode)
+     - 0
+     - router 0; LVS clean; DRC not ended
+     - 898,505 (utilization 54.82 %)
+     - r22_release.rst

@@ -9,45 +9,48 @@ The core runs at 100 MHz. Configuration, counters and the memory BIST are
 reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 (76 pads), so the sign-off run of `cru_chip` is its flat timing.
 
-![Routed cru_chip, r15 (release 1.1): the units in colour, the eight SRAMs (blue, with their Metal5 stripes) in two blocks with the bank logic in the channel between each pair, the NCO column on the east edge, the 178 spare cell groups in magenta, the top-metal grid, clock buffers in pale yellow and the pad ring in grey (make routed-image)](runs/cru_chip_routed.png)
+![Routed cru_chip, the 2.0 database rebuilt by r22: the units in colour, the eight SRAMs (blue, with their Metal5 stripes) in two blocks with the bank logic in the channel between each pair, the NCO column on the east edge, the 189 spare cell groups in magenta, the top-metal grid, clock buffers in pale yellow and the pad ring in grey (make routed-image)](runs/cru_chip_routed.png)
 
 ## Status
 
-Revision 2.0 is in development and not released. It gates the clocks of
-register groups that hold (195 new gates, 223 in all, specification section
-13.8) and rebuilds the clock tree for them, to bring the core from the
-49.66 mW of 1.1 to at most 40 mW at the workload, with the same function,
-clocks, modes, pads, outline, spare groups, metal-only ECO stage and locked
-limits; the ID reads 0x4352_0200. The power breakdown of 1.1 that planned
-the gates is run r16 (`runs/r16_power_breakdown.rst`); the first gated
-runs r17 and r18 (`runs/r17_first_gated_run.rst`,
-`runs/r18_small_buffer_tree.rst`) found and fixed utilization, fanout on
-the serializer trees and removal in shift mode.
+Revision 2.0 is not yet released. It gates the clocks of register groups
+that hold (195 new gates, 223 in all, specification section 13.8) and
+rebuilds the clock tree for them, to bring the core from the 49.66 mW of
+1.1 to at most 40 mW at the workload, with the same function, clocks,
+modes, pads, outline, spare groups, metal-only ECO stage and locked limits;
+the ID reads 0x4352_0200.
 
-The first 2.0 release run, r20 (`runs/r20_release_run.rst`, one
-uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-6649cbd with an empty build folder), repeated r18 and closed its ECO stage
-in three rounds. Sign-off read setup +0.404 ns (func, slow) and hold
-+0.050 ns (fast, every mode), TNS 0, slack 63 of 63, electrical 28 of 28,
-clocks 27 of 27, and 24.348 mW at the workload (the sum of sign-off's
-per-instance power), so the core draws
-20.014 mW against the 40 mW goal (1.1: 49.66 mW); utilization 54.91 %.
-drc with the kit's extra rules passed 3 of 3, lvs 24 of 24 and goals 4
-of 4; the verdict was SIGNOFF FAIL, 28 passed, with rebuilt failed and the
-routing `tool:` row open. Two checks failed, each at a cause in the
-project: rebuilt (sign-off's), since
-`views/` still held 1.1's views (now r21's, below), and the
-RTL part of the project's four-state check, since Icarus does not compile a bit
-select after a variable index into the gated modem FIFO's packed array
-(fixed in `rtl/modem_if.sv`, f704245, which changes the synthesis netlist
-in ABC's buffer sizes). The 2.0 layout was therefore built again: r21
-(`runs/r21_layout_for_release.rst`, a clean clone of f704245, the flow,
-sealed GDS and views) closed its ECO stage in three rounds, and sign-off's
-slack, electrical, clocks, power and equiv checks on it passed: setup
-+0.634 ns (func, slow), hold +0.049 ns (fast), 24.495 mW at the workload,
-core 20.162 mW. Its views are committed for the 2.0 release run, which is
-to repeat r21 from the same inputs; the ECO rehearsal of record runs on
-that database. Release 1.1 stays buildable from its tag.
+Its release run r22 (one uninterrupted `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of edafea0 with an empty build folder, 8 threads, from
+00:15 UTC on 2026-12-27) was still in the sign-off command when this was
+written (07:05 UTC), in drc with the kit's extra rules, whose longest
+part runs on one thread. What it had shown by then: the flow (10,713 s),
+the sealed GDS (2,046 s) and the views (312 s) repeated r21 exactly (every
+database from synthesis to the final one identical byte for byte, the GDS
+record for record but for its date records), rebuilt passed 7 of 7 (the
+committed views are r21's), the scan checks and their cases passed, and
+every check of the command that had ended passed (27, among them slack 63 of 63, electrical 28 of 28, clocks 27 of 27, power, ir, lvs 24 of 24, gatesim 24 of 24, mutants and equiv 6 of 6), with routing open on its `tool:` row. r21's own sign-off figures (`runs/r21_layout_for_release.rst`)
+therefore hold for the release database: core 20.16 mW at the workload
+against the 40 mW goal, setup +0.634 ns (func, slow), hold +0.049 ns
+(fast, every mode), clock gates' enables +1.141 ns setup and +0.265 ns
+hold. The ECO rehearsal of record ran on r21's database
+(`runs/r21_eco_rehearsal.rst`): SIGNOFF OPEN, 29 passed, frozen 14 of 14,
+equiv 6 of 6. Release 1.1 stays buildable from its tag.
+
+So a 2.0 release run takes longer than a session here: the flow took 2 h
+59 min, the GDS and views 39 min, and the command's drc with the kit's
+extra rules needs 4 h or more on one thread (r20: 4 h 18 min), about 8 h
+20 min in all with the post-route checks (`runs/r22_release.rst`). 2.0 is
+therefore not released or tagged. The power breakdown of 1.1 that planned
+the gates is run r16 (`runs/r16_power_breakdown.rst`), the RTL changes and
+their reasons are in `runs/rtl_changes_2v0.rst`, and the first gated runs
+r17 and r18 (`runs/r17_first_gated_run.rst`,
+`runs/r18_small_buffer_tree.rst`) found and fixed utilization, fanout on
+the serializer trees and removal in shift mode. The first 2.0 release
+run, r20 (`runs/r20_release_run.rst`), failed rebuilt (1.1's views) and
+the RTL part of the four-state check (fixed in f704245, which r22's scan
+step confirmed, 9 of 9); r21 (`runs/r21_layout_for_release.rst`) built
+the layout again and wrote the committed views.
 
 Revision 1.1 is released: commit 37a0465, tag `v1.1`
 (`doc/release.rst`, section 1). It adds 178 spare cell groups, a
@@ -190,24 +193,23 @@ estimate of setup (+0.271 ns in r15, as in r12) now lies below the
 extraction of the routed base (+0.361 ns), and the ECO stage meets the
 rest.
 
-Open for 2.0: the r21 layout (the flow, the sealed GDS and its views, at
-f704245); the 2.0 release run from r21's inputs and views; the rehearsal
-of the metal-only ECO stage on that database, with its whole sign-off and
-`make gatesim-rehearsal` (tried on r17 in r19, and on r20's database in
-`runs/r20_rehearsal_trial.rst`: 22 nets on Via1 to Metal4, timing before
-and after alike, 28 checks passed with frozen 14 of 14 and equiv 6 of 6,
-record failed against 1.1's figures, `make gatesim-rehearsal` 2 of 2); the
-release notes, tag and views. The core power goal (`signoff/cru_chip.toml`, power_mw
-less pad_power_mw at most 40 mW) read 20.01 mW in r20. The control
-mutants fell from 20 of 20 to 17 of 20 on the gated RTL, since each gate's
-enable and its registers' own load condition mask a fault in either (the
-specification's verification section lists the survivors). The bench's
-twelve runs took 58 s in r20's sign-off (31 s before the gated clocks),
-over the 40 s at which sign-off notes that gatesim and mutants slow down.
-CI, from a clean clone with an empty HOME, passed 6 of 6 in 21.0 min at
-04d31fd and in 29.0 min at 1a01c24, each beside a flow run on 8 threads,
-and in 33.2 min at abd574b beside r20's sign-off, r21's flow and the
-rehearsal's sign-off (17.3 min at 6649cbd on a quiet machine).
+Open for 2.0: the release run, which does not fit in a session on this
+machine (r22, above); its record, the before-and-after table against r15
+(drafted in `runs/r22_release.rst` from r21 and r22), the release notes,
+the integration notes' power figures of the release, the tag `v2.0`, and
+the timing and IR drop reports, which are still r15's. The core power goal
+(`signoff/cru_chip.toml`, power_mw less pad_power_mw at most 40 mW) read
+20.01 mW in r20's goals check, and the 2.0 database draws 20.16 mW in the
+core (r21; r22's power check wrote the same per-instance power). The
+control mutants fell from 20 of 20 to 17 of 20 on the gated RTL, since
+each gate's enable and its registers' own load condition mask a fault in
+either (the specification's verification section lists the survivors).
+The bench's twelve runs took 58 s in r20's sign-off and 91 s in r22's (31 s
+before the gated clocks), over the 40 s at which sign-off notes that gatesim and mutants
+slow down. CI, from a clean clone with an empty HOME, passed 6 of 6 in
+22.5 min at 81847cb beside the release run's ECO stage and the
+rehearsal's gate-level runs, and in 17.3 min at 6649cbd on a quiet
+machine.
 By the spare groups' one measure the 1.1 groups leave a point 129.0 um
 from the nearest group, over the 125 um bound, which the 10 um grid of
 1.1's check missed (119.8 um); the 2.0 groups read 109.7 um.
@@ -279,8 +281,20 @@ and gatesim clean, the routing `tool:` row the one open item.
 For revision 2.0, `eco/rehearsal.toml` holds the change picked again for
 the gated netlist: SCRATCH on the core_clk spare flop of group 110, which
 hangs on the free-running tree, with gates of groups 110 and 103, and the
-nets that `make rehearsal-nets` proves on the 2.0 netlist (run r19). The
-1.1 change is the file at tag `v1.1`.
+nets that `make rehearsal-nets` proves on the 2.0 release netlist (17 of
+17 on r21's; the reset buffer is `u_core/net4103` since f027fb9). On r21's
+database, which the release run r22 rebuilt byte for byte, the stage took
+1,351 s on 4 threads and changed 22 nets on Via1 to Metal4 only (Metal2
+198.5 > 530.9 um, Metal3 292.6 > 709.9 um, Metal4 258.4 > 304.6 um), every
+other net's wiring unchanged, timing before and after the same (setup
++0.634 ns, hold +0.052 ns); sign-off on the rehearsal configuration with
+`--record` (109 min on 4 jobs) gave SIGNOFF OPEN with 29 checks passed:
+frozen 14 of 14 (added 1, removed 1, resized 0, moved 0, rerouted 22),
+equiv 6 of 6, slack 63 of 63 (hold +0.049 ns), electrical 28 of 28, drc
+(main rules and density), lvs and gatesim clean, the routing `tool:` row
+the one open item; `make gatesim-rehearsal` passed 2 of 2 (339 s and
+2,269 s) (`runs/r21_eco_rehearsal.rst`). The 1.1 change is the file at tag
+`v1.1`.
 
 ## Use
 
@@ -304,15 +318,17 @@ metal-only ECO stage's connection check finds split and unreached nets
 on an idle machine, 22.8 minutes at c0f43b7 beside a flow run, 20.4 minutes
 at be3bbf5 beside sign-off runs, 18.3 minutes and 6 of 6 steps at 9e80d44,
 18.9 minutes at 14348fc, 17.2 minutes at b86965c, 13.8 minutes at
-9d81d47, 16.3 minutes at 86b5b5a and 14.0 minutes at b8bf718, from a clean clone with an empty HOME, beside
-flow and sign-off runs).
+9d81d47, 16.3 minutes at 86b5b5a, 14.0 minutes at b8bf718, 17.3 minutes at
+6649cbd and 22.5 minutes at 81847cb, from a clean clone with an empty HOME,
+beside flow and sign-off runs).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
 `signoff run signoff/cru_chip.toml` with every check, with the scan checks
 and their failing cases beside it, and then the post-route checks and their
 failing cases. It took 4 h 0 min on 8 threads (r10), before the kit's extra
-DRC rules were turned on, and 6 h 25 min (r12) and 6 h 18 min (r15) with them.
+DRC rules were turned on, and 6 h 25 min (r12) and 6 h 18 min (r15) with them;
+for 2.0 it needs about 8 h 20 min (r22, stopped), longer than a session.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
