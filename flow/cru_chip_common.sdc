@@ -45,6 +45,12 @@ set_input_delay -clock modem_clk -min 2.0  $modem_inputs
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay  -clock spi_sclk -max 40.0 $spi_inputs
 set_input_delay  -clock spi_sclk -min 0.0  $spi_inputs
+
+# A mode-0 host changes spi_mosi and spi_cs_n after the falling edge, so at
+# 10 MHz its data reaches the pin 90 ns after the rising edge that launched
+# the bit period, 10 ns before the edge that samples it. Both edges bound it.
+set_input_delay  -clock spi_sclk -clock_fall -max 40.0 -add_delay $spi_inputs
+set_input_delay  -clock spi_sclk -clock_fall -min 0.0  -add_delay $spi_inputs
 set_output_delay -clock spi_sclk -max 45.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
 

@@ -34,9 +34,12 @@ set_input_delay -clock core_clk -min 2.0 [get_ports rst_n]
 
 # In shift and capture the modem and SPI registers take core_clk through the
 # test clock muxes, about 2 ns later than their own clocks. The flow times
-# only the functional clocks, so their inputs get a minimum delay that holds
-# against that later edge too (3.0 ns beyond the functional capture clock).
-set late_inputs [get_ports {modem_data[*] modem_sof modem_valid spi_mosi spi_cs_n}]
+# only the functional clocks, so the modem inputs get a minimum delay that
+# holds against that later edge too (3.0 ns beyond the functional capture
+# clock). The SPI inputs have 10 ns from the falling edge in func, which
+# that delay would mostly take, so the ECO stage's shift view times their
+# hold against core_clk as sign-off's shift mode does (flow/eco_shift.tcl).
+set late_inputs [get_ports {modem_data[*] modem_sof modem_valid}]
 set_min_delay 3.0 -from $late_inputs -to [get_pins -hierarchical */D]
 
 # Each scan chain enters on a modem_data pin through its first flop's scan

@@ -25,6 +25,11 @@
 # that both the flow's and sign-off's shift constraints give it. In shift it
 # reaches the modem and SPI reset synchronizers, whose clock comes through
 # the test clock muxes: r17 missed that removal by 0.541 ns at slow.
+#
+# spi_mosi and spi_cs_n keep their hold checks too, with sign-off's shift
+# delays against core_clk in place of their functional ones. The flow gives
+# them no minimum delay, which would spend their 10 ns from the falling edge
+# in func, so this view alone sets the delay that shift needs.
 
 proc eco_shift_view {} {
     set muxes [get_cells -quiet {*/u_modem_clk_mux/u_mux */u_spi_clk_mux/u_mux}]
@@ -36,11 +41,16 @@ proc eco_shift_view {} {
     unset_disable_timing -from A1 -to X $muxes
     set_disable_timing -from A0 -to X $muxes
     set_case_analysis 1 [get_ports test_mode]
+    set timed_inputs {rst_n spi_mosi spi_cs_n}
     set held_inputs {}
     foreach port [all_inputs] {
-        if {[get_full_name $port] ne "rst_n"} { lappend held_inputs $port }
+        if {[get_full_name $port] ni $timed_inputs} { lappend held_inputs $port }
     }
     set_false_path -hold -from $held_inputs
+    set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+    unset_input_delay $spi_inputs
+    set_input_delay -clock core_clk -max 18.0 $spi_inputs
+    set_input_delay -clock core_clk -min 2.0  $spi_inputs
     set_clock_uncertainty -hold 0.10 $behind
     puts "eco_shift: shift view, [llength $behind] register clock pins behind the test clock muxes"
 }

@@ -38,7 +38,8 @@ module es_ctrl (
     output logic [7:0]   acc_write_pending,
 
     // DPLL, with fill_bits and fill_track registered one cycle after
-    // fill_chan
+    // fill_chan, and a byte's justification event two cycles after its
+    // placement
     input  logic [3:0]   fill_chan,
     output logic [13:0]  fill_bits,
     output logic         fill_track,
@@ -328,18 +329,36 @@ module es_ctrl (
     // The fill is 32 * gap + low, with low = wr_ptr[4:0] + unsent below 64.
     // Modulo 16,384 it reaches 16,320 exactly when gap is 510, 511 with
     // low < 32, or 509 with low >= 32.
+    //
+    // A byte of a held channel is not written, but wr_ptr_q shows it only
+    // two cycles after it is placed: its pointer update is registered first
+    // (advance_*_q). The refill word of a held channel therefore counts a
+    // byte being placed and a byte whose update is registered, so that
+    // next_word lies beyond every byte that was not written.
     logic [8:0]  gap         [CHANNELS];
     logic [5:0]  low         [CHANNELS];
     logic [8:0]  refill_word [CHANNELS];
+    logic [8:0]  cause_word  [CHANNELS];
+    logic [8:0]  place_word_next;
+    logic [8:0]  advance_word_next;
     logic [15:0] empty_now;
     logic [15:0] ready_now;
     logic [15:0] full_now;
+
+    assign place_word_next   = place_ptr[13:5] + (place_end[5] ? 9'd2 : 9'd1);
+    assign advance_word_next = advance_next_ptr[13:5] + 9'd1;
 
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
             gap[c]         = wr_ptr_q[c][13:5] - next_word_q[c];
             low[c]         = {1'b0, wr_ptr_q[c][4:0]} + unsent_q[c];
             refill_word[c] = wr_ptr_q[c][13:5] + 9'd1;
+            if (wr_valid && wr_chan == 4'(c))
+                cause_word[c] = place_word_next;
+            else if (advance_valid_q && advance_chan_q == 4'(c))
+                cause_word[c] = advance_word_next;
+            else
+                cause_word[c] = refill_word[c];
             empty_now[c]   = (gap[c][8:1] == 8'h00) | (gap[c][8:1] == 8'hFF);
             ready_now[c]   = (gap[c][8:1] >= start_fill[13:6]) & (gap[c][8:1] != 8'hFF);
             full_now[c]    = (gap[c] == 9'd510)
@@ -532,7 +551,9 @@ module es_ctrl (
         always_ff @(posedge next_word_clk or negedge rst_n) begin
             if (!rst_n) begin
                 next_word_q[c] <= 9'd1;
-            end else if (cause_q[c] || slip_empty[c]) begin
+            end else if (cause_q[c]) begin
+                next_word_q[c] <= cause_word[c];
+            end else if (slip_empty[c]) begin
                 next_word_q[c] <= refill_word[c];
             end else if (full_slip[c]) begin
                 next_word_q[c] <= resync_word_q;
@@ -566,6 +587,9 @@ module es_ctrl (
     logic        just_valid_q;
     logic [3:0]  just_chan_q;
     logic        just_dir_q;
+    logic        just_valid_d_q;
+    logic [3:0]  just_chan_d_q;
+    logic        just_dir_d_q;
 
     assign fill_gap     = gap[fill_chan];
     assign fill_low     = low[fill_chan];
@@ -581,6 +605,9 @@ module es_ctrl (
             just_valid_q    <= 1'b0;
             just_chan_q     <= '0;
             just_dir_q      <= 1'b0;
+            just_valid_d_q  <= 1'b0;
+            just_chan_d_q   <= '0;
+            just_dir_d_q    <= 1'b0;
         end else begin
             fill_bits_q     <= {fill_gap + {8'd0, fill_low[5]}, fill_low[4:0]};
             fill_track_q    <= track_q[fill_chan];
@@ -589,6 +616,9 @@ module es_ctrl (
             just_valid_q    <= wr_valid & (|wr_just);
             just_chan_q     <= wr_chan;
             just_dir_q      <= wr_just[1];
+            just_valid_d_q  <= just_valid_q;
+            just_chan_d_q   <= just_chan_q;
+            just_dir_d_q    <= just_dir_q;
         end
     end
 
@@ -596,9 +626,13 @@ module es_ctrl (
     assign fill_track    = fill_track_q;
     assign reg_fill_bits = reg_fill_bits_q;
     assign slip          = slip_q;
-    assign just_valid    = just_valid_q;
-    assign just_chan     = just_chan_q;
-    assign just_dir      = just_dir_q;
+    // A justification event is registered at placement and passed on a
+    // cycle later, so that it reaches the DPLL's pending flag in the cycle
+    // in which the byte's pointer update reaches fill_bits: a visit sees
+    // the byte's fill step and its event together or neither.
+    assign just_valid    = just_valid_d_q;
+    assign just_chan     = just_chan_d_q;
+    assign just_dir      = just_dir_d_q;
     assign run           = run_q;
     assign track         = track_q;
 
