@@ -154,8 +154,9 @@ take the values below while ``rst_n`` is low.
      - 0 until a BIST run ends
    * - ``trib_clk[c]``, ``trib_data[c]``
      - 0
-     - from the channel's first phase wrap, the nominal clock of its type and
-       all ones (AIS)
+     - ``trib_clk`` rises once halfway to the first phase wrap while
+       ``trib_data`` is still 0. From that wrap, the nominal clock of its type
+       and all ones (AIS).
 
 2 Modem interface
 =================
@@ -302,9 +303,11 @@ after the edge, which the host samples at the following edge.
 4.3 Timing
 ----------
 
-``spi_sclk`` runs at up to 10 MHz. ``spi_mosi`` and ``spi_cs_n`` must change
-no later than 40 ns after a rising edge of ``spi_sclk`` and no earlier than
-that edge, so at 10 MHz they are stable for 60 ns before the sampling edge.
+``spi_sclk`` runs at up to 10 MHz. A change of ``spi_mosi`` or ``spi_cs_n``
+that a later edge samples must come no later than 40 ns after a rising edge
+of ``spi_sclk`` and no earlier than that edge, so at 10 MHz the input is
+stable for 60 ns before the sampling edge. At the end of a transfer
+``spi_cs_n`` rises after ``spi_sclk`` has fallen from the last edge.
 ``spi_miso`` is valid within 55 ns of the rising edge that launches it and
 holds until after the next rising edge. A host that needs 45 ns of setup can
 therefore sample it at 10 MHz.
@@ -335,7 +338,7 @@ unmapped addresses read 0. The access types are:
 - RO: read only.
 - W1C: a write of 1 clears the bit, and a write of 0 leaves it.
 - COR: clear on read. The read returns the value, and the counter then starts
-  again from 0.
+  again from 0. Writes are ignored.
 
 The registers are listed below and detailed in section 5.2.
 
@@ -550,7 +553,11 @@ channel in reset.
      - bit c = 1 makes channel c a T1, 0 an E1
 
 ``START_FILL`` (0x05) sets the fill at which a refilling channel starts to
-send. The register reads back as written, and the value used is clamped.
+send. The register reads back as written, and the value used is clamped. A
+channel whose frames arrive each in one burst needs its start fill at least
+one frame and a word above the empty threshold of 64 bits and as far below
+the full threshold of 16,320 bits, or it slips in every frame. This is
+``START_FILL`` 6 to 250 for E1 (288 bits) and 5 to 251 for T1 (225 bits).
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +631,10 @@ section 5.4). Its reset value is 0x0005_140A.
      - bit 16 + c = 1 when channel c is in RUN
 
 ``IRQ_STATUS`` (0x08) records interrupt events. A bit is set by its event
-whether or not it is enabled.
+whether or not it is enabled. A slip is counted in ``SLIP_COUNT[c]`` and sets
+its SLIP bit within three cycles of the read request that finds the store
+empty or of the placement of the byte that fills it, and ``irq_n`` follows one
+cycle later when the bit is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -854,7 +864,9 @@ frauenfeld-cru Specification, section 10). It is used as follows.
    100 MHz.
 2. Write ``BIST_CONTROL`` with START = 1 and the INJECT bits wanted for this
    run. BUSY rises, ``bist_done`` and ``bist_fail`` fall to 0, and every
-   channel sends AIS from its next word boundary.
+   channel then sends AIS. A word already read when the hold reaches the
+   store controller, three core cycles after the START's register access, is
+   sent before AIS.
 3. After about 10,300 core cycles (about 103 us) DONE is set, ``bist_done``
    rises, ``bist_fail`` rises with it when any bank failed, and
    ``IRQ_STATUS.BIST_DONE`` is set.
@@ -973,7 +985,9 @@ given below, or the order is stated to be free.
        placement, so the visit sees both or neither.
    * - BIST started during traffic
      - Accesses already at the bank pins complete, and no new access is
-       issued. Each slice finishes the word it is sending and then sends AIS.
+       issued. Each slice finishes the word it is sending, and a word already
+       read when the hold reaches the store controller, three core cycles
+       after the START's register access, is sent before AIS.
        The DPLLs stop tracking and the NCOs keep their words. No slip is
        counted. After the run every channel refills from its start fill.
    * - START written while a run is in progress

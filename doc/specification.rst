@@ -171,8 +171,10 @@ back-pressure towards the modem.
 A radio frame lasts 125 us nominally. Its first byte carries ``modem_sof``
 and takes position 0, and each following valid byte increments the position,
 which saturates at 530. A new ``modem_sof`` restarts the count at 0 even when
-the frame was short, and the rest of the short frame is lost. The positions
-carry the fields below.
+the frame was short, and the rest of the short frame is lost. After ``rst_n``
+or ``MODEM_RESET`` the position stands at 530 until the first ``modem_sof``,
+so the bytes before it are ignored and no alignment word is judged from them.
+The positions carry the fields below.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +227,10 @@ C1 and C2 are each the majority of their three copies.
 
 C1 = 1 means that S1 carries data, so the channel gets one bit more in this
 frame. C2 = 1 means that the channel's last data bit of the frame is a stuff
-bit, which is dropped. C1 and C2 both decoding to 1 count one ``JUST_ERRORS``
-event and are taken as no justification. The decoded flags of each channel
-are cleared at position 0 of every frame.
+bit, which is dropped. C1 and C2 both decoding to 1 are taken as no
+justification, and in a processed frame (section 3.4) they count one
+``JUST_ERRORS`` event. The decoded flags of each channel are cleared at
+position 0 of every frame.
 
 Bit 7 of a data byte is the first bit in time. When S1 carries data it is sent
 first, ahead of bit 7 of the channel's round 0 byte, so S1 is the first bit of
@@ -290,8 +293,10 @@ The alignment state is OUT after reset, or IN. At position 1 of each frame the
 word at positions 0 and 1 is judged good (0xF6, 0x28) or bad. Two consecutive
 good words move the state from OUT to IN, and four consecutive bad words move
 it from IN to OUT. Each bad word counts one ``ALIGN_ERRORS`` event, in either
-state. A frame is processed, which means that its control and data bytes are
-used, when the state after its alignment word is IN.
+state. A frame that ends before position 1 is not judged and leaves the run
+of good or bad words as it was. A frame is processed, which means that its
+control and data bytes are used, when the state after its alignment word is
+IN.
 
 A timer counts core cycles since the last byte with sof was popped from the
 FIFO. On reaching 18,750 cycles (1.5 frames) it forces the state to OUT and
@@ -482,11 +487,15 @@ by its edge 6, one cycle inside the required 7.
 ----------------------------------------
 
 The read side of each channel is in state REFILL or RUN and keeps
-``next_word`` (9 bits), ``rd_ptr`` (14 bits, bits started) and a tracking
-flag. D denotes (``wr_ptr`` - 32 x ``next_word``) mod 16,384, the bits stored
-beyond the start of the next word. The start fill is ``START_FILL`` x 64 bits,
-where a register value of 0 is taken as 1 and values above 253 as 253. Its
-reset value of 128 gives 8,192 bits. The state changes below define the store.
+``next_word`` (9 bits) and a tracking flag. ``rd_ptr`` (14 bits) is 32 x
+``next_word`` less the bits of the last word read that have not started, so
+it follows every change of ``next_word``. D denotes (``wr_ptr`` - 32 x
+``next_word``) mod 16,384, the bits stored beyond the start of the next word.
+The start fill is ``START_FILL`` x 64 bits, where a register value of 0 is
+taken as 1 and values above 253 as 253. Its reset value of 128 gives 8,192
+bits. The range of ``START_FILL`` that serves a modem sending each frame in
+one burst is given in the Interface Specification, section 5.2. The state
+changes below define the store.
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +510,7 @@ reset value of 128 gives 8,192 bits. The state changes below define the store.
      - state RUN
    * - RUN, read request, D < 64 or D >= 16,320 (empty)
      - empty slip: ``SLIP_COUNT[c]`` + 1, SLIP interrupt, state REFILL,
-       ``next_word`` := ``wr_ptr[13:5]`` + 1 once, no read
+       tracking cleared, ``next_word`` := ``wr_ptr[13:5]`` + 1 once, no read
    * - RUN, read request, otherwise
      - read word ``next_word``, ``rd_ptr`` := 32 x ``next_word``,
        ``next_word`` + 1, tracking set
@@ -587,7 +596,7 @@ last cycle. Each channel keeps the state below.
      - 0
 
 The nominal words and the clamp limits are given below for N bits and for
-N = 32.
+N = 28.
 
 .. list-table::
    :header-rows: 1
@@ -736,7 +745,8 @@ word.
 A channel reset or disable is seen at a wrap. It sets the word to nominal and
 the bit counter to 0, drops a read word that has not started and sends AIS.
 While the reset lasts each wrap repeats this, so the counter reaches no word
-boundary.
+boundary. The counter is 0 after ``rst_n`` and after a channel reset, and the
+first word boundary is therefore the 32nd wrap after either ends.
 
 6.4 Read prediction
 -------------------
