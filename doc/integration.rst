@@ -173,13 +173,13 @@ leaves reset on its second edge. The first SPI transfer may start 100 ns after
 
 The host runs SPI mode 0 (clock idle low, data sampled on rising edges) at up
 to 10 MHz, with a read of 48 clocks and a write of 40 clocks
-(frauenfeld-cru Interface Specification, section 4). ``spi_mosi`` and
-``spi_cs_n`` must be stable 60 ns before the rising edge that samples them,
-which is the 10 MHz period less the 40 ns input delay. A host that changes
-``spi_mosi`` on the falling edge at a 50% duty cycle gives only half a period
-of setup, so it must run at 8.3 MHz or less (a period of at least 120 ns).
-``spi_cs_n`` falls at least 60 ns before the first rising edge and stays high
-for at least 100 ns between transfers. The chip changes ``spi_miso`` only
+(frauenfeld-cru Interface Specification, section 4). The host changes
+``spi_mosi`` and ``spi_cs_n`` after the falling edge of ``spi_sclk``, and
+they must reach the pins within 40 ns of it, which leaves 10 ns before the
+rising edge that samples them at 10 MHz and a 50 % duty cycle. ``spi_cs_n``
+falls at least 10 ns before the first rising edge, rises after the clock has
+fallen from the last edge and stays high for at least 100 ns between
+transfers. The chip changes ``spi_miso`` only
 after a rising edge and makes it valid within 55 ns, so the host samples it at
 the next rising edge with 45 ns of setup at 10 MHz.
 

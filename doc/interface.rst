@@ -14,7 +14,8 @@ frauenfeld-cru Interface Specification
 pads. A modem feeds the west edge, the 16 tributaries leave on the east edge,
 SPI, the interrupt, the core clock and the reset sit on the north edge, and the
 test pins on the south edge. The signal ports are listed below. Input delays
-count from the rising edge of the clock named, and every output drives 10 pF.
+count from the rising edge of the clock named, and those of ``spi_cs_n`` and
+``spi_mosi`` from its falling edge too. Every output drives 10 pF.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,8 @@ count from the rising edge of the clock named, and every output drives 10 pF.
      - north
      - ``sg13g2_IOPadIn``
      - SPI select, active low
-     - 0 ns minimum, 40 ns maximum input delay on ``spi_sclk``
+     - 0 ns minimum, 40 ns maximum input delay on ``spi_sclk``, from the
+       rising and from the falling edge
    * - ``spi_mosi``
      - in
      - north
@@ -303,11 +305,14 @@ after the edge, which the host samples at the following edge.
 4.3 Timing
 ----------
 
-``spi_sclk`` runs at up to 10 MHz. A change of ``spi_mosi`` or ``spi_cs_n``
-that a later edge samples must come no later than 40 ns after a rising edge
-of ``spi_sclk`` and no earlier than that edge, so at 10 MHz the input is
-stable for 60 ns before the sampling edge. At the end of a transfer
-``spi_cs_n`` rises after ``spi_sclk`` has fallen from the last edge.
+``spi_sclk`` runs at up to 10 MHz with a duty cycle of 50 %. A change of
+``spi_mosi`` or ``spi_cs_n`` that a later edge samples must come no earlier
+than a rising or falling edge of ``spi_sclk`` and no later than 40 ns after
+it. A mode-0 host, which changes them after the falling edge, therefore
+leaves them stable for 10 ns before the sampling edge at 10 MHz, and a host
+that changes them after the rising edge leaves 60 ns. At the end of a
+transfer ``spi_cs_n`` rises after ``spi_sclk`` has fallen from the last
+edge.
 ``spi_miso`` is valid within 55 ns of the rising edge that launches it and
 holds until after the next rising edge. A host that needs 45 ns of setup can
 therefore sample it at 10 MHz.
