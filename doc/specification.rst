@@ -1903,11 +1903,14 @@ run. The twelve runs are listed below.
      - 258,100
    * - ``bist``
      - BIST with no fault, INJECT 0x55, 0xAA and each bank alone, a START
-       in mid-run, then BIST during traffic; prints ``FIGURE bist_cycles``
-     - 341,438
+       in mid-run, then BIST during traffic twice, the second hold ending
+       on a byte that straddles two words, and a ``CH_ENABLE`` release
+       timed the same way; prints ``FIGURE bist_cycles``
+     - 366,438
    * - ``resets``
      - ``rst_n``, ``MODEM_RESET`` and ``CH_RESET`` alone and together, at
-       minimum length, in mid-traffic and in each cycle of the crossings
+       minimum length, in mid-traffic and in each cycle of the crossings,
+       and a ``CH_RESET`` released on a byte that straddles two words
      - 394,134
    * - ``lof``
      - ``modem_clk`` stopped past the loss-of-frame timeout, words held and
@@ -1923,7 +1926,8 @@ run. The twelve runs are listed below.
        in test mode
      - 251,354
    * - ``just``
-     - majority vote of the stuff control and ``JUST_ERRORS``
+     - majority vote of the stuff control and ``JUST_ERRORS``, and a
+       ``FREQ`` read after a visit that meets an S1 byte
      - 202,610
    * - ``modem``
      - first bytes after ``rst_n`` and ``MODEM_RESET``, entry into frame,
@@ -1945,16 +1949,33 @@ frames ends within the 20 frames of the run. The generator requires lock in
 the model: from frame 6 on, the fill seen by the last visit before each sof
 spans at most 3 bits in every channel.
 
+A window gives the range of stream bits at which a channel may resume after
+AIS, and the first zero received after AIS must lie between the stream's first
+zeros at or after its two ends. Releases of ``CH_RESET``, ``CH_ENABLE`` and
+the BIST hold are timed so that the latest access, or the end of a hold of the
+measured length, comes one edge after a T1 byte with 8 bits from bit 28 of its
+word is placed. Across the timing scenarios the byte is held or written, so
+the channel resumes with the next word or the one after, and the window spans
+both. The stream's next word opens with ones at the chosen byte, so that old
+store contents sent in place of that word move the first zero out of the
+window.
+
+In the ``just`` run a short burst before frame 7 delays channel 0's S1 byte
+until one edge before the channel's nominal fill sample, with KP 10 and LEAK
+0 set over frames 6 and 7. The visit sees the byte's fill step and its event
+or neither, and the ``FREQ`` read after it excludes the word 2^KP lower that
+a visit taking the event alone would give.
+
 The ``spi`` run ends with the scan protocol's entry into test mode, but with
 ``core_clk`` at 10 ns. ``rst_n`` is held low for 1 us, then a read of ``ID``
 is shifted on ``spi_mosi`` at one bit per ``core_clk`` cycle from the first
 edge after ``rst_n`` rises, and ``spi_miso`` must return the register after
 edges 16 to 47. The run then returns to functional mode through ``rst_n``.
 
-The twelve runs take 2.95 million core cycles. In the bench check of
-``signoff run signoff/cru_chip.toml --only lock,design,bench,mutants,coverage``
-they took 31.9 s of Verilator CPU time, on a machine with a load average of
-8 to 11. Before the ``ppm`` runs were cut from 80 frames to 20, the ``lof``
+The twelve runs take 2.97 million core cycles. In the bench check of
+``signoff run signoff/cru_chip.toml --only bench`` on four cores they took
+30.0 s of Verilator CPU time, on a machine with a load average of 1 to 2.
+Before the ``ppm`` runs were cut from 80 frames to 20, the ``lof``
 run's frames after the stop from 10 to 7 and the ``slips`` run's fast frames
 from 800 modem clocks to 560, the runs took 4.61 million cycles, and 59 s and
 65 s in the sign-off runs of r06 and r07.

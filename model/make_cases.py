@@ -286,6 +286,15 @@ class Case:
         return "\n".join(lines) + "\n"
 
 
+# End of a BIST run's hold, in core edges after the request edge of the START write. It comes no
+# earlier than the 10,288 test operations and the shortest hand-over steps of the plan allow
+# (frauenfeld-cru Specification, section 10.5), and a margin is left above the planned 10,314. The
+# bench's runs take 10,309 cycles (FIGURE bist_cycles), and their hold ends that many edges after
+# the request edge.
+BIST_HOLD_END = (10303, 10400)
+BIST_MEASURED = 10309
+
+
 # ============================================================================
 # Traffic helpers
 # ============================================================================
@@ -837,7 +846,7 @@ def bist():
 
     # BIST during traffic, released in a frame's gap so that the refill point is exact
     edge = case.write(edge, BIST_CONTROL, 0)
-    count = 14
+    count, second_frame = 16, 13
     plan = stuff_plan(types, [50, -50] * 8, count, [500_000] * CHANNELS)
     first_modem_edge = modem_edge_after(edge + 100)
     schedule = traffic(case, mask, plain_frames(plan), first_modem_edge)
@@ -870,7 +879,7 @@ def bist():
             events = setup.config[channel] + [(begin, "hold", True), (hold[1], "hold", False)]
             held_config = [events] * CHANNELS
             jobs += channel_jobs([channel], SCENARIOS, held_config, case.frames, first_modem_edge, mask,
-                                 4 * schedule.frame_start[count - 1])
+                                 4 * schedule.frame_start[second_frame])
     timelines = [[] for _ in range(CHANNELS)]
     for job, result in zip(jobs, sweep(jobs)):
         timelines[job[0]].append(timeline(result[0]))
@@ -886,6 +895,59 @@ def bist():
     for channel in range(CHANNELS):
         edge = case.read(edge, SLIP_COUNT + channel, 0)
     edge = case.read(edge, STATUS, 0xFFFF0001, mask=0xFFFF0003)
+
+    # A second run in traffic, whose hold ends one edge after a T1 byte that straddles two words is
+    # placed, then a CH_ENABLE release timed the same way on another T1 channel. The START is timed
+    # with the measured run length. Each byte is held in some timing scenarios and written in others,
+    # so its channel resumes with one of two words. Of the pairs in which the enable's earliest access
+    # follows the hold's latest end, the one is taken whose next words open with the most ones.
+    nominal = schedule.deframe()
+    by_place = {place: model.Schedule(OFFSETS, types, case.frames, first_modem_edge,
+                                      Scenario(place=place)).deframe() for place in range(8, 16)}
+    store_base = [schedule.frame_pointer[nominal.processed[0]][channel] for channel in range(CHANNELS)]
+    frame_edge = [4 * start for start in schedule.frame_start]
+    candidates = [(channel, byte) for channel in range(8, 12)
+                  for byte in straddling_bytes(nominal, store_base, channel, frame_edge[second_frame],
+                                               frame_edge[second_frame + 1])]
+    spacing = BIST_HOLD_END[1] - BIST_MEASURED + model.ACCESS_LATE - model.ACCESS_EARLY
+    pairs = [(held, enabled) for held in candidates for enabled in candidates
+             if held[0] != enabled[0] and enabled[1][0] > held[1][0] + spacing]
+
+    def score(pair):
+        (_, held), (_, enabled) = pair
+        return min(held[2], enabled[2]), held[2] + enabled[2], -held[0]
+
+    (held_channel, held_byte), (disabled, enable_byte) = max(pairs, key=score)
+    request = held_byte[0] + 1 - BIST_MEASURED
+    start = request - model.spi_request_edge(0, True)
+    disable_start = start - WRITE_SLOT
+    if disable_start < edge:
+        raise ValueError("bist: the second run starts before the reads of the first end")
+    case.write(disable_start, CH_ENABLE, 0xFFFF & ~(1 << disabled))
+    case.write(start, BIST_CONTROL, 1)
+    enable_start = enable_byte[0] + 1 - model.ACCESS_LATE - model.spi_request_edge(0, True)
+    edge = case.write(enable_start, CH_ENABLE, 0xFFFF)
+    edge = case.read(edge, BIST_STATUS, 1)
+    edge = case.read(edge, IRQ_STATUS, 1 << 17, mask=1 << 17)
+    edge = case.write(edge, IRQ_STATUS, 1 << 17)
+    edge = case.read(traffic_end - 2 * READ_SLOT, STATUS, 0xFFFF0001, mask=0xFFFF0003)
+    enable_request = model.spi_request_edge(enable_start, True)
+    resumes = []
+    for channel in range(CHANNELS):
+        if channel == disabled:
+            ends = [enable_request + delay for delay in range(model.ACCESS_EARLY, model.ACCESS_LATE + 1)]
+        else:
+            ends = range(request + BIST_HOLD_END[0], request + BIST_HOLD_END[1] + 1)
+        words = {by_place[place].written_by(channel, end) // 32 + 1 for place in by_place for end in ends}
+        resumes.append((min(words), max(words)))
+    for channel, byte in ((held_channel, held_byte), (disabled, enable_byte)):
+        if resumes[channel] != (byte[1] + 1, byte[1] + 2):
+            raise ValueError(f"bist: channel {channel} resumes at words {resumes[channel]}, not on either side of its"
+                             f" byte at edge {byte[0]}")
+    second_hold = (access(start, True), request + BIST_MEASURED)
+    enabling = [(access(disable_start, True), "active", False), (access(enable_start, True), "active", True)]
+    config = [own + [(second_hold[0], "hold", True), (second_hold[1], "hold", False)] for own in config]
+    config[disabled] = config[disabled] + enabling
     case.end_edge = max(edge, case.traffic_end) + 100
     deframed = schedule.deframe(end=case.end_edge)
     held = Setup.__new__(Setup)
@@ -907,8 +969,18 @@ def bist():
         resume = 32 * (written // 32 + 1)
         index = schedule.frame_pointer[first][channel] + resume
         case.window(channel, hold[0] - 20, output_edge(sent, resume) + 8000 + 2000, index, index, WIN_AIS | WIN_MUST)
+        low, high = resumes[channel]
+        close = output_edge(sent, 32 * high) + 8000
+        if close > traffic_end:
+            raise ValueError(f"bist: channel {channel} resumes too late after the second run in traffic")
+        opened = enabling[0][0] if channel == disabled else second_hold[0]
+        index = store_base[channel]
+        case.window(channel, opened - 20, close, index + 32 * low, index + 32 * high, WIN_AIS | WIN_MUST)
         case.min_bits[channel] = 200
     case.note(f"BIST with INJECT 00 55 aa 01..80, then during traffic (CH_TYPE 0x{mask:04x}, START_FILL 4)")
+    case.note(f"second run in traffic ends one edge after channel {held_channel}'s byte from bit 28 of word"
+              f" {held_byte[1]} (edge {held_byte[0]}); CH_ENABLE of channel {disabled} released one edge after its"
+              f" byte from bit 28 of word {enable_byte[1]} (edge {enable_byte[0]})")
     return case
 
 
@@ -1004,6 +1076,13 @@ def just():
                 if code and channel % 5 == number % 5:
                     desc.flips[channel] = 0b000110 if code == model.JUST_NEGATIVE else 0b110000
                     broken.append((number, channel, code))
+
+    # A short burst ending two periods before frame 7 leaves bytes waiting in the FIFO, so frame 7's
+    # first bytes leave it late, and channel 0's S1 byte is placed one edge before its channel's
+    # nominal fill sample.
+    met_frame, met_channel = 7, 0
+    frames[met_frame - 1].burst = model.SHORT_BURST
+    frames[met_frame - 1].burst_first = model.FRAME_CLOCKS - model.SHORT_BURST - 2
     first_modem_edge = modem_edge_after(setup.done + 200)
     schedule = traffic(case, mask, frames, first_modem_edge)
     traffic_end = 4 * schedule.last_modem_edge
@@ -1012,6 +1091,29 @@ def just():
     edge = quiet_reads(events, 4 * schedule.frame_start[4] + 4000)
     case.read(edge, JUST_ERRORS, sum(1 for event in events if event <= access(edge, False)))
     cleared = access(edge, False)
+
+    # FREQ read after that visit, with KP 10 and LEAK 0 from frame 6 so that the word stays clear of
+    # the clamps. The visit sees the byte's fill step and its event or neither, and one that took
+    # the event alone would give a word 2^KP lower. The LOOP write moves until a read tells them apart.
+    met_edge = next(edge for edge, _, just, _ in deframed.placements[met_channel]
+                    if just == 1 and edge > 4 * schedule.frame_start[met_frame])
+    if (model.CORE_RELEASE + 4 * met_channel - met_edge) % 64 != 1:
+        raise ValueError(f"just: the S1 byte of channel {met_channel} is placed at edge {met_edge}, not one edge "
+                         "before its channel's fill sample")
+    met_loop = Loop(kp=10, ki=loop.ki, leak=0)
+    lowered = Loop(met_loop.kp, met_loop.ki, met_loop.leak, setup.loop.start_fill)
+    for lower in range(4 * schedule.frame_start[met_frame - 1], met_edge - FRAME_EDGES // 2, 100):
+        config = [own + [(access(lower, True), "loop", lowered)] for own in setup.config]
+        best = visit_read(met_channel, met_edge, config, frames, first_modem_edge, mask, met_loop.kp)
+        if best is not None:
+            break
+    else:
+        raise ValueError("just: no read tells the visit's word from one that took the event alone")
+    case.write(lower, LOOP, loop_word(met_loop))
+    start, low, high = best
+    edge = case.read(start, FREQ + met_channel, low, high)
+    edge = case.write(edge, LOOP, loop_word(loop))
+    config = [own + [(access(edge - WRITE_SLOT, True), "loop", setup.loop)] for own in config]
     edge = quiet_reads(events, traffic_end - 20 * READ_SLOT)
     edge = case.read(edge, JUST_ERRORS, sum(1 for event in events if cleared < event <= access(edge, False)))
     for channel in range(CHANNELS):
@@ -1019,7 +1121,10 @@ def just():
     edge = case.read(edge, ALIGN_ERRORS, 0)
     case.end_edge = max(edge, case.traffic_end) + 100
     deframed = schedule.deframe(end=case.end_edge)
-    models = nominal_models(setup, deframed, case.end_edge)
+    held = Setup.__new__(Setup)
+    held.config = config
+    held.release = setup.release
+    models = nominal_models(held, deframed, case.end_edge)
     first = deframed.processed[0]
     for channel in range(CHANNELS):
         sent = models[channel]
@@ -1039,7 +1144,70 @@ def just():
         case.window(channel, when - 3000, when + 6000, lost - 1, lost + 1, WIN_MUST)
     case.note(f"{count} frames, CH_TYPE 0x{mask:04x}, single copies inverted on stuffed frames, "
               f"both flags forced on unstuffed ones; {len(broken)} stuffed frames made ambiguous")
+    case.note(f"channel {met_channel}'s S1 byte of frame {met_frame} placed at edge {met_edge}, one edge before its"
+              f" visit, under LOOP 0x{loop_word(met_loop):08x}; FREQ read at edge {start} expects {low}..{high}")
     return case
+
+
+def visit_job(job):
+    channel, scenario, loop, config, placements, end, frame_changes = job
+    run = model.ChannelRun(channel, False, loop, scenario, model.CORE_RELEASE, placements, config, end, frame_changes)
+    result = run.run()
+    return result.words, result.visits
+
+
+def visit_read(channel, placed, config, frames, first_modem_edge, mask, kp):
+    """A FREQ read of the word from the visit that meets a justification byte placed near edge placed.
+
+    The visit sees the byte's fill step and its event, or neither. The read is made where every scenario
+    in which the visit comes first still holds that visit's word, and where no scenario reads as low as
+    2^KP below it, the word of a visit that took the event alone. Returns (start, low, high) or None."""
+    jobs = channel_jobs([channel], SCENARIOS, config, frames, first_modem_edge, mask, placed + 1000)
+    with multiprocessing.Pool() as pool:
+        results = pool.map(visit_job, jobs, chunksize=4)
+    neither = []
+    both = 0
+    for job, (words, visits) in zip(jobs, results):
+        edge = next(edge for edge, _, just in job[4] if just and edge > placed - 8)
+        visit = next(visit for visit in visits if visit[0] > placed - 8)
+        if not visit[2] or visit[3] is None:
+            raise ValueError(f"channel {channel} does not track at its visit at edge {visit[0]}")
+        if visit[0] >= edge:
+            both += 1
+        else:
+            neither.append((timeline(words), visit[3]))
+    if not neither or not both:
+        raise ValueError(f"the justification byte of channel {channel} at edge {placed} meets no visit")
+    timelines = [timeline(words) for words, _ in results]
+    glitch = max(word for _, word in neither) - (1 << kp)
+    best = None
+    for start in range(placed - 100, placed + 100):
+        first, last = read_window(start)
+        if first < placed or any(word_range([line], first, last) != (word, word) for line, word in neither):
+            continue
+        low, high = word_range(timelines, first, last)
+        if low > glitch and (best is None or high - low < best[2] - best[1]):
+            best = (start, low, high)
+    return best
+
+
+def straddling_bytes(deframed, base, channel, first, last):
+    """Bytes of a channel placed between two edges with 8 bits from bit 28 of their word.
+
+    Each is given as (edge, word, ones), where ones counts the ones that open the next word in the
+    stream. Old store contents sent in place of that word, with a zero among their first bits, then
+    move the first zero after AIS. base holds the stream index of each channel's store bit 0."""
+    found = []
+    written = 0
+    for edge, count, _, _ in deframed.placements[channel]:
+        if first <= edge <= last and count == 8 and written % 32 == 28:
+            word = written // 32
+            ones = 0
+            while model.stream_bit(OFFSETS[channel], base[channel] + 32 * (word + 1) + ones):
+                ones += 1
+            found.append((edge, word, ones))
+        written += count
+    return found
 
 
 def reset_pulse(case, edge, length=100):
@@ -1118,6 +1286,33 @@ def resets():
     edge = case.write(start + WRITE_SLOT, CH_RESET, 0)
     events.append(("channel", access(start, True), access(start + WRITE_SLOT, True)))
     edge = case.read(edge, CH_RESET, 0)
+
+    # CH_RESET of a T1 channel, released so that its latest access comes one edge after the channel
+    # places a byte that straddles two words. The byte is held in some timing scenarios and written
+    # in others, so the channel resumes with one of two words. Bytes up to round 11 of frame 5 leave
+    # frame 6 enough bits to refill before MODEM_RESET.
+    nominal = schedule.deframe()
+    by_place = {place: model.Schedule(OFFSETS, types, frames, first_modem_edge, Scenario(place=place)).deframe()
+                for place in range(8, 16)}
+    store_base = [schedule.frame_pointer[nominal.processed[0]][channel] for channel in range(CHANNELS)]
+    last = frame_edge[5] + 4 * (18 + 16 * 12)
+    straddled, straddling = max(((channel, byte) for channel in (4, 6, 7)
+                                 for byte in straddling_bytes(nominal, store_base, channel, frame_edge[5], last)),
+                                key=lambda pair: (pair[1][2], -pair[1][0]))
+    release = straddling[0] + 1 - model.ACCESS_LATE - model.spi_request_edge(0, True)
+    start = release - WRITE_SLOT
+    if start < edge:
+        raise ValueError("resets: the straddled release runs into the channel 5 reset")
+    case.write(start, CH_RESET, 1 << straddled)
+    edge = case.write(release, CH_RESET, 0)
+    edge = case.read(edge, CH_RESET, 0)
+    held_from, held_to = access(start, True), access(release, True)
+    request = model.spi_request_edge(release, True)
+    resumes = {by_place[place].written_by(straddled, request + delay) // 32 + 1 for place in by_place
+               for delay in range(model.ACCESS_EARLY, model.ACCESS_LATE + 1)}
+    if resumes != {straddling[1] + 1, straddling[1] + 2}:
+        raise ValueError(f"resets: channel {straddled} resumes at words {sorted(resumes)}, not on either side of"
+                         f" its byte at edge {straddling[0]}")
 
     # MODEM_RESET alone, at minimum length, ten bytes after a sof while the FIFO still holds it:
     # no data of that frame is placed, and every channel empties and refills
@@ -1236,6 +1431,8 @@ def resets():
     config = []
     for number, setup_events in enumerate(setups[0].config):
         extra = [(channel_first, "active", False), (channel_last, "active", True)] if number == 5 else []
+        if number == straddled:
+            extra = [(held_from, "active", False), (held_to, "active", True)]
         config.append(setup_events + extra)
     held = Setup.__new__(Setup)
     held.config = config
@@ -1254,6 +1451,13 @@ def resets():
             resume = 32 * (written // 32 + 1)
             index = schedule.frame_pointer[first][channel] + resume
             case.window(channel, channel_first - 10, output_edge(sent, resume) + 8000, index, index,
+                        WIN_AIS | WIN_MUST)
+        if channel == straddled:
+            close = output_edge(sent, 32 * max(resumes)) + 8000
+            if close >= modem_reset[0]:
+                raise ValueError(f"resets: channel {channel} resumes too late after its straddled release")
+            index = store_base[channel]
+            case.window(channel, held_from - 10, close, index + 32 * min(resumes), index + 32 * max(resumes),
                         WIN_AIS | WIN_MUST)
         empties = [edge_ for edge_, kind in sent.slips if kind == "empty"]
         if len(sent.slips) != 1 or not empties:
@@ -1275,6 +1479,8 @@ def resets():
     for channel in range(CHANNELS):
         case.min_bits[channel] = 100
     case.note(f"random points from seed 2024; CH_TYPE 0x{mask:04x}, START_FILL 4; rst_n pulses of 100 ns")
+    case.note(f"CH_RESET of channel {straddled} released one edge after its byte from bit 28 of word"
+              f" {straddling[1]} (edge {straddling[0]}), to resume at word {min(resumes)} or {max(resumes)}")
     return case
 
 
