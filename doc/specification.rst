@@ -1958,7 +1958,9 @@ word is placed. Across the timing scenarios the byte is held or written, so
 the channel resumes with the next word or the one after, and the window spans
 both. The stream's next word opens with ones at the chosen byte, so that old
 store contents sent in place of that word move the first zero out of the
-window.
+window. The BIST case is timed from the measured run length of 10,309
+cycles, so a change of that length moves the end of the hold off its byte,
+and the case then passes without reaching it.
 
 In the ``just`` run a short burst before frame 7 delays channel 0's S1 byte
 until one edge before the channel's nominal fill sample, with KP 10 and LEAK
@@ -2053,12 +2055,13 @@ No behaviour at the ports shows the two mutants below, which stay survivors.
        writes, reading resumes after the word in which the reset ended. The
        extra 0 is therefore never read.
 
-On the gated RTL of revision 2.0 the check caught 28 of 30 mutants of all
-modules and 17 of 20 of the control logic (CI's run at commit 1a01c24),
-against 28 of 30 and 20 of 20 for 1.1. The survivors are listed below. Two
-of them come from the gates' redundancy: a gate's enable and its registers'
-own load condition each hide a fault in the other, and the locked testbench
-cannot be changed to reach them.
+On the gated RTL of revision 2.0 the check caught 29 of 30 mutants of all
+modules and 17 of 20 of the control logic (the sign-off run of r23), against
+28 of 30 and 20 of 20 for 1.1. The survivors are listed below, with the
+``modem_if`` mutant that survived an earlier draw (CI at commit 1a01c24) and
+that this draw does not hold. Two of them come from the gates' redundancy: a
+gate's enable and its registers' own load condition each hide a fault in the
+other, and the locked testbench cannot be changed to reach them.
 
 .. list-table::
    :header-rows: 1
@@ -2069,7 +2072,7 @@ cannot be changed to reach them.
    * - ``clock_gate`` clock inverted at one bank write-data gate
      - In a simulation without delays the byte loads half a cycle early,
        with the same value, so only timing would show it.
-   * - ``modem_if``: an entry's write decode stuck at 1
+   * - ``modem_if``: an entry's write decode stuck at 1 (earlier draw)
      - Every byte is also written into entry 3. The FIFO drains within a
        ``modem_clk`` cycle in every run, so entry 3 is never read while it
        holds a wrong byte.
