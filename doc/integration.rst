@@ -281,6 +281,9 @@ Chain  Scan in            Ball  Scan out            Ball
 5. Pull ``rst_n`` low, set ``test_mode`` low and release ``rst_n`` after at
    least 100 ns to return to functional use.
 
+In r23's final netlist (revision 2.0, 189 spare groups) the four chains
+hold 1,815, 1,815, 1,815 and 1,816 flip-flops (0.06 % apart) with 5 lockup
+latches, and both patterns came out unchanged (``make signoff`` of r23).
 In r15's final netlist, release 1.1 with its 178 spare flops, each of the
 four chains holds 1,805 flip-flops (0.00 % apart) with 5 lockup latches (1,
 1, 2 and 1), and an alternating and a random pattern shifted through each
@@ -296,10 +299,11 @@ GDS into ``build/views``, and ``make signoff`` runs it ahead of the sign-off
 command. The small views are also committed in ``views/``, and sign-off's
 ``rebuilt`` check holds them equal to the ones just built. The files are
 listed below; each is built in ``build/views/``, and the LEF, Liberty and
-SDC files are committed in ``views/`` as well. The files of release 1.1 come
-from run r15 at commit 37a0465, and the committed ones (written by r14,
-960b49a) equal r15's build byte for byte (sign-off's ``rebuilt`` check, 7
-of 7). Release 1.0's came from run r10 at commit 5af9150. Every Liberty file is timed with the
+SDC files are committed in ``views/`` as well. The committed files are the
+2.0 layout's, written by run r23 (commit a8cb64d), whose sign-off found
+them equal to its build (``rebuilt``, 7 of 7). The files of release 1.1 come
+from run r15 at commit 37a0465 (written by r14, 960b49a), and release 1.0's
+from run r10 at commit 5af9150. Every Liberty file is timed with the
 ``func`` constraints without the board's driving cell, so each arc holds the
 chip's own delay.
 
@@ -333,17 +337,15 @@ generated from the same sign-off run.
 ==============================
 
 Revision 2.0 draws far less, since its 223 clock gates stop the clocks of
-register groups that hold (section 3). On the 2.0 database (r21, which the
-2.0 release run r22 rebuilt byte for byte; 2.0 is not yet released) the
-chip draws 24.50 mW at the typical corner in the testbench's workload run:
-4.33 mW in the pads and 20.16 mW in the core, against the 40 mW that the
-specification plans for the core. The clock network draws 9.93 mW of it
-and the registers 7.81 mW (6.22 mW at their clock pins). During BIST, with
-every bank written each cycle, the core draws an estimated 121 mW (53.2 mW
-in the macros and 67.7 mW of logic at an assumed activity of 0.10). The
-static drop on the die is 0.12 % of VDD and 0.09 % of VSS at the workload,
-and 1.25 % of VDD and 0.54 % of VSS during BIST. The figures of release
-1.1 follow.
+register groups that hold (section 3). On the 2.0 database (run r23; 2.0
+is not yet released) the chip draws 24.33 mW at the typical corner in the
+testbench's workload run: 4.33 mW in the pads and 19.99 mW in the core,
+against the 40 mW that the specification plans for the core. The clock
+network draws 9.72 mW of it. During BIST, with every bank written each
+cycle, the core draws an estimated 119 mW (53.0 mW in the macros and 66.5
+mW of logic at an assumed activity of 0.10). The static drop on the die is
+0.14 % of VDD and 0.09 % of VSS at the workload, and 1.21 % of VDD and
+0.59 % of VSS during BIST. The figures of release 1.1 follow.
 
 In r15 (release 1.1) the core draws 53.99 mW at the typical corner in the
 testbench's workload run (all channels in traffic), and an estimated 130 mW

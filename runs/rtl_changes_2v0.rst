@@ -7,13 +7,15 @@ RTL changes of revision 2.0
 ===========================
 
 The RTL freeze of 1.0 (commit 08a70f2) was lifted for revision 2.0 only,
-for the clock gates and the revision field. Each change below is one
-commit on ``rtl/``; ``git log v1.1.. -- rtl/`` lists them. The reason of
+for the clock gates, the revision field and two corrections in the store
+controller. Each change below is one commit on ``rtl/``; ``git log v1.1..
+-- rtl/`` lists them. The reason of
 every gate is the specification's power plan (frauenfeld-cru
 Specification, sections 13.7 and 13.8) and the breakdown of release 1.1 in
 run r16 (``runs/r16_power_breakdown.rst``): the group's power, the share
 of clock edges at which it loads in the workload, and its estimated net
-saving with its leaf buffers. The function is unchanged cycle for cycle:
+saving with its leaf buffers. The gates leave the function unchanged cycle
+for cycle:
 sign-off's equiv check proves the routed netlist against each build's
 synthesis of this RTL, and the locked testbench's twelve runs pass on it
 at RTL and on both gate netlists (sign-off's bench and gatesim checks in
@@ -88,10 +90,24 @@ r22).
      - Icarus does not compile a bit select after a variable index into a
        packed array, so the four-state check's RTL part failed in r20;
        synthesis differs only in ABC's buffer sizes
+   * - a05c684
+     - ``es_ctrl``
+     - the refill word of a held channel counts a byte being placed and a
+       byte whose pointer update is registered; a byte's justification
+       event passes one more register on its way to the DPLL
+     - ``wr_ptr_q`` shows a byte two cycles after its placement, so a byte
+       straddling a word at the end of a ``CH_RESET``, ``CH_ENABLE`` or
+       BIST hold was skipped in the write and not in ``next_word``, and old
+       store bits were sent (specification 4.5); the event reached the
+       DPLL a cycle before the byte's fill step, which a visit in between
+       took alone (4.6). Bench cases in ``resets``, ``bist`` and ``just``
+       fail on the RTL before it (``runs/r23_es_ctrl_fixes.rst``)
 
 Every enable is the OR of every condition under which the RTL loads its
 group (review finding 2.0-R17) and holds an in-reset flop of its unit, so a
 gated group sees clock edges in reset; ``test_mode`` opens every gate.
-Measured on the 2.0 database (r21, which the release run r22 rebuilt byte
-for byte): 223 gates, core power 20.16 mW at the workload against 49.66 mW
-in 1.1 (``runs/r21_layout_for_release.rst``, ``runs/r22_release.rst``).
+Measured on the 2.0 database before a05c684 (r21, which the release run
+r22 rebuilt byte for byte): 223 gates, core power 20.16 mW at the workload
+against 49.66 mW in 1.1 (``runs/r21_layout_for_release.rst``,
+``runs/r22_release.rst``). r23 is the layout with a05c684
+(``runs/r23_es_ctrl_fixes.rst``).

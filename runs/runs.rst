@@ -11,7 +11,9 @@ slow corner (1.08 V, 125 C) with 5 % derates and 0.3 ns setup uncertainty,
 from the flow's estimated parasitics (ideal clocks before the tree), and hold
 is the worst of slow and fast. After routing it is the sign-off command's,
 on parasitics extracted from the layout. Area is the standard-cell area.
-All runs used 8 threads.
+All runs used 8 threads. r23 ran on a faster machine than the runs before
+it: its flow took 4,181 s where r22's, on the same thread count, took
+10,713 s.
 
 The RTL is frozen at commit 08a70f2: r04 to r10 asked for no RTL change.
 Revision 1.1 makes one RTL change ahead of r11, the revision field
@@ -330,3 +332,14 @@ Revision 1.1 makes one RTL change ahead of r11, the revision field
      - router 0; LVS clean; DRC not ended
      - 898,505 (utilization 54.82 %)
      - r22_release.rst
+   * - r23
+     - a05c684 (flow, a clean clone with an empty build folder), signed off at a8cb64d (its views, the bench cases of ff298d5)
+     - 28
+     - the es_ctrl refill and justification fixes and the SPI falling-edge constraints: flow 4,181 s, ECO stage clean in three rounds; make signoff SIGNOFF_ARGS=--record on the same build: SIGNOFF OPEN, 29 passed, routing open on its tool: row; every project check and failing case passed
+     - +0.193 / +0.193 / +14.69
+     - 0
+     - +0.052 (fast, every mode)
+     - 0
+     - router 0; DRC clean with the extra rules and density; LVS clean
+     - 902,116 (utilization 54.91 %)
+     - r23_es_ctrl_fixes.rst

@@ -9,82 +9,38 @@ The core runs at 100 MHz. Configuration, counters and the memory BIST are
 reached over SPI. The chip is one flat level, `cru_chip`, with its pad ring
 (76 pads), so the sign-off run of `cru_chip` is its flat timing.
 
-![Routed cru_chip, the 2.0 database rebuilt by r22: the units in colour, the eight SRAMs (blue, with their Metal5 stripes) in two blocks with the bank logic in the channel between each pair, the NCO column on the east edge, the 189 spare cell groups in magenta, the top-metal grid, clock buffers in pale yellow and the pad ring in grey (make routed-image)](runs/cru_chip_routed.png)
+![Routed cru_chip, r23's final database: the units in colour, the eight SRAMs (blue, with their Metal5 stripes) in two blocks with the bank logic in the channel between each pair, the NCO column on the east edge, the 189 spare cell groups in magenta, the top-metal grid, clock buffers in pale yellow and the pad ring in grey (make routed-image)](runs/cru_chip_routed.png)
 
 ## Status
 
-Revision 2.0 is not yet released. It gates the clocks of register groups
-that hold (195 new gates, 223 in all, specification section 13.8) and
-rebuilds the clock tree for them, to bring the core from the 49.66 mW of
-1.1 to at most 40 mW at the workload, with the same function, clocks,
-modes, pads, outline, spare groups, metal-only ECO stage and locked limits;
-the ID reads 0x4352_0200.
+The design is revision 2.0 (ID 0x4352_0200). It adds to release 1.1 the
+clock gates of specification section 13.8 (195 new, 223 in all), which
+bring the core to 20 mW at the workload against the 40 mW goal, and three
+corrections: a channel held by a reset, a disable or BIST takes its refill
+word from a pointer that counts every byte not written (specification
+4.5), a byte's justification event reaches the DPLL in the same visit as
+its fill step (4.6), and `spi_mosi` and `spi_cs_n` are timed from the
+falling edge of `spi_sclk` as well, for a mode-0 host at 10 MHz (Interface
+Specification 4.3). The RTL changes of 2.0 and their reasons are in
+`runs/rtl_changes_2v0.rst`.
 
-Its release run r22 (one uninterrupted `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of edafea0 with an empty build folder, 8 threads, from
-00:15 UTC on 2026-12-27) was still in the sign-off command when this was
-written (07:05 UTC), in drc with the kit's extra rules, whose longest
-part runs on one thread. What it had shown by then: the flow (10,713 s),
-the sealed GDS (2,046 s) and the views (312 s) repeated r21 exactly (every
-database from synthesis to the final one identical byte for byte, the GDS
-record for record but for its date records), rebuilt passed 7 of 7 (the
-committed views are r21's), the scan checks and their cases passed, and
-every check of the command that had ended passed (27, among them slack 63 of 63, electrical 28 of 28, clocks 27 of 27, power, ir, lvs 24 of 24, gatesim 24 of 24, mutants and equiv 6 of 6), with routing open on its `tool:` row. r21's own sign-off figures (`runs/r21_layout_for_release.rst`)
-therefore hold for the release database: core 20.16 mW at the workload
-against the 40 mW goal, setup +0.634 ns (func, slow), hold +0.049 ns
-(fast, every mode), clock gates' enables +1.141 ns setup and +0.265 ns
-hold. The ECO rehearsal of record ran on r21's database
-(`runs/r21_eco_rehearsal.rst`): SIGNOFF OPEN, 29 passed, frozen 14 of 14,
-equiv 6 of 6. Release 1.1 stays buildable from its tag.
+Its layout is r23 (`runs/r23_es_ctrl_fixes.rst`): the flow of commit
+a05c684 from an empty build folder on 8 threads (`make eco` 4,181 s,
+`make finish-gds` 872 s, `make views` 117 s), the views committed at
+a8cb64d, and `make signoff SIGNOFF_ARGS=--record` on that build at
+a8cb64d. It is not signed off: the command gave SIGNOFF OPEN with 29
+checks passed, drc with the kit's extra rules among them (6,087 s), and
+every project check and failing case of `make signoff` passed. The one
+open item is the routing check's count of the 54 bond-pad ports on
+TopMetal2, a fault of the command (a `tool:` row in `signoff/pending`, see
+Tools), as in every release. Its figures are in the table below and in
+`runs/signoff.csv`.
 
-So a 2.0 release run takes longer than a session here: the flow took 2 h
-59 min, the GDS and views 39 min, and the command's drc with the kit's
-extra rules needs 4 h or more on one thread (r20: 4 h 18 min), about 8 h
-20 min in all with the post-route checks (`runs/r22_release.rst`). 2.0 is
-therefore not released or tagged. The power breakdown of 1.1 that planned
-the gates is run r16 (`runs/r16_power_breakdown.rst`), the RTL changes and
-their reasons are in `runs/rtl_changes_2v0.rst`, and the first gated runs
-r17 and r18 (`runs/r17_first_gated_run.rst`,
-`runs/r18_small_buffer_tree.rst`) found and fixed utilization, fanout on
-the serializer trees and removal in shift mode. The first 2.0 release
-run, r20 (`runs/r20_release_run.rst`), failed rebuilt (1.1's views) and
-the RTL part of the four-state check (fixed in f704245, which r22's scan
-step confirmed, 9 of 9); r21 (`runs/r21_layout_for_release.rst`) built
-the layout again and wrote the committed views.
-
-Revision 1.1 is released: commit 37a0465, tag `v1.1`
-(`doc/release.rst`, section 1). It adds 178 spare cell groups, a
-metal-programmable revision field in the ID register (0x4352_0100) and a
-metal-only ECO stage (below) to the 1.0 design, with the same function,
-clocks, modes, pads, outline and locked limits. It is not signed off: its
-release run r15 (`runs/r15_release.rst`), one uninterrupted `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of 37a0465 with an empty
-build folder on 8 threads (6 h 18 min), gave SIGNOFF OPEN. 29 checks
-passed, among them lock, rebuilt (the committed views), slack (63 of 63),
-electrical (28 of 28), clocks, drc with the kit's extra rules (3 of 3, no marker, 12,376 s),
-lvs, gatesim, ir and power in every mode and corner, and every project
-check and failing case of `make signoff` passed. The one open item, as in
-1.0, is the routing check's count of the 54 bond-pad ports on TopMetal2, a
-fault of the command (a `tool:` row in `signoff/pending`, see Tools).
-
-r15 repeated development run r14 (`runs/r14_eco_fix.rst`) exactly: every
-database from synthesis to the final one is identical byte for byte, so the
-figures of r14 and of the rehearsal on r14's database hold for 1.1. Setup
-is met everywhere (+0.522 ns at slow in func and bist), hold keeps +0.049
-ns at fast in every mode, TNS is 0 in every mode and corner, utilization is
-55.24 % and the die 7,191,200 um2 (the goal).
-
-The ECO rehearsal on the 1.1 database (`make rehearsal`, below) changed 23
-nets on Via1 to Metal4 only, and sign-off on its configuration gave SIGNOFF
-OPEN with 29 checks passed: frozen 14 of 14 (cells added 1, removed 1,
-resized 0, moved 0, nets rerouted 23) and equiv 6 of 6 against the
-resynthesized rehearsal RTL, the routing `tool:` row the one open item.
-
-The first release run of 1.1, r12 (`runs/r12_release.rst`, commit
-8dd4f4d), gave SIGNOFF FAIL on rebuilt (1.0's views), electrical (two
-`es_ctrl` nets into bank 3 at 4.12 ns of slew) and slack (shift hold at
-fast, -0.035 ns); the ECO stage's fixes for them (c8b00eb, 298f878,
-b86965c) and r14's views (960b49a) are in 1.1.
+Revision 2.0 is not released or tagged: no release run (one uninterrupted
+`make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty
+build folder) has been made of it. On this machine r23's steps took
+3 h 17 min in all (11,840 s), so one fits in a session. Release 1.1 stays
+buildable from its tag.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -92,71 +48,55 @@ b86965c) and r14's views (960b49a) are in 1.1.
 | 1.1 | 37a0465 (tag `v1.1`) | r15 | SIGNOFF OPEN, 29 passed, the routing `tool:` row open |
 
 The tags are annotated; the commits above name each release where a
-checkout carries no tags.
-
-Release 1.0 is commit 5af9150 (tag `v1.0`, `doc/release.rst`). It is
-not signed off: run r10, one uninterrupted `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of the release commit with an empty build folder (8
-threads, 4 h 0 min), gave SIGNOFF OPEN. 29 checks passed, among them lock,
-rebuilt, slack, clocks, electrical, drc, lvs, ir and gatesim in every mode and
-corner. The one open item, and the only thing that keeps the verdict from
-SIGNOFF PASS, is the routing check's count of the 54 bond-pad ports on
-TopMetal2, a fault of the command (a `tool:` row in `signoff/pending`, see
-Tools). The run's record is `runs/signoff.csv` and `runs/r10_release.rst`.
-r10 repeated the layout of r09 (commit 17cbe99, the same flow inputs): every
-figure of the layout is the same. The commits from 5af9150 to 4c2d5d8 hold
-only the records and the reports of r10.
-
-RTL freeze: the RTL of 1.0 is frozen at commit 08a70f2 (ACC_WIDTH = 28).
-Revision 1.1 makes one RTL change, the revision field (7d98d8b), whose
-reason is given in `runs/r11_revision_base.rst`. The
-routed runs r04 to r10 asked for no RTL change, since their misses were met
-by the flow (buffering, repair margins, fill), and every later change is in
-the flow, the constraints, the bench and the checks.
-
-From the cell area of r15 (914,249 um2 of standard cells, the spare groups'
-36,172 um2 among them, and 1,121,462 um2 of macros) the core of 1,299.84 x
-2,835 um gives 55.24 %, inside the 50 to 56 % window, in the die outline
-of 2,020 x 3,560 um (die_area_um2 = 7,191,200); r10 gave 874,354 um2 and
-54.16 %.
+checkout carries no tags. Release 1.1 (`doc/release.rst`, section 1) added
+178 spare cell groups, a metal-programmable revision field (ID
+0x4352_0100) and the metal-only ECO stage to 1.0; its release run r15
+(`runs/r15_release.rst`, 6 h 18 min on 8 threads on an earlier machine)
+repeated development run r14 byte for byte. Release 1.0's run is r10
+(`runs/r10_release.rst`). The RTL of 1.0 is frozen at commit 08a70f2
+(ACC_WIDTH = 28), and 1.1 changes only the revision field (7d98d8b).
 
 ## Targets and results
 
-Figures come from r15 (`runs/runs.rst`, `runs/r15_release.rst`), the release
-run of 1.1, at commit 37a0465; r15's figures stand against r10's, the release
-run of 1.0, in `runs/r15_release.rst` and in the release notes.
+Figures come from r23 (`runs/r23_es_ctrl_fixes.rst`, `runs/runs.rst`),
+the layout of commit a05c684 signed off at a8cb64d, unless another run is
+named. The figures of release 1.1 are in `runs/r15_release.rst` and the
+release notes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | r15 bench, +test=workload |
-| BIST cycles, all eight banks | at most 12,000 | 10,309 | r15 bench, +test=bist |
-| Bench runs passing | all | 12 of 12; 24 of 24 at gate level (synthesis and final routed netlists, zero delay) | r15 bench, gatesim |
-| Bench time | at most 40 s, past which sign-off notes that gatesim and mutants slow down | 24.6 s, no note | r15 bench |
-| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 99.0 % | r15 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | r15 mutants |
-| Setup, every mode and corner | met | met: +0.522 ns (func and bist, slow), +12.368 ns (shift, slow), TNS 0 | r15 sign-off slack |
-| Hold, recovery and removal, every mode and corner | met | met: hold +0.049 ns (fast, every mode), removal +0.526 ns (fast), recovery +0.824 ns (slow) | r15 sign-off slack |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner | r15 sign-off electrical |
-| Clock pin slew at typical | at most 150 ps | 130.02 ps, 0 of 7,225 pins over (spare_157_flop the worst) | r15 sign-off clocks |
-| Core utilization | 50 to 56 % | 55.24 % (core 1,299.84 x 2,835 um) | r15, `make check-utilization` |
-| Spare cell groups | within 125 um of the logic area | 178 groups, 2,848 cells, 36,172 um2; worst 119.8 um, 99.5 % within 100 um | r15, `make check-floorplan-routed` |
-| Revision field | ID 0x4352_0100 | 16 tie pairs read 0x0100 | r15, `make check-floorplan-routed` |
-| Scan chains | 4, within 5 % | 1,805 flops each, 0.00 % spread, 5 lockup latches | r15, `make scan-chains` |
-| Control outputs known after reset (four-state) | all | all, netlist and RTL | r15, `make four-state` |
-| Read capture within 50 um of the pin edge | all banks | 20.7 to 38.7 um | r15, `make check-read-capture` |
-| Tributary data to clock skew into 10 pF | at most 2 ns | 1.362 ns slow, 0.734 ns fast (tributary 4) | r15, `make check-pair-skew` |
-| Scan shift through every chain | unchanged pattern out | every chain, 0 mismatches | r15, `make scan-shift` |
-| Router markers | none | none | r15 sign-off routing |
-| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (47,516 nets); the 54 ports on the kit's TopMetal2 bond pads | r15, `make check-signal-layers` |
-| LVS | clean | clean (482,560 instances, 50,250 nets, 58 ports compared) | r15 sign-off lvs |
-| DRC, density included | clean | clean, with the kit's extra rules (991 markers where a bond pad meets its I/O cell, inside the kit's black boxes, noted and not counted, as in r10 and r12); Metal2 42.44 %, worst 800 um window 30.01 % (Metal3 25.95 %) | r15 sign-off drc, `make density-map` on r15's GDS |
-| Static IR drop, workload | at most 3 % | VDD 0.26 % (3.18 mV), VSS 0.20 % (2.36 mV) at 53.99 mW | r15 sign-off ir and power |
-| DC electromigration of the grid | at most the LEF's limits | worst 0.276 of the limit (workload), 0.653 (BIST) | r15, `make check-em-dc` |
-| Static IR drop during BIST, every bank written each cycle | at most 3 % | VDD 1.26 % (15.1 mV), VSS 0.78 % (9.4 mV) at 130.46 mW; logic activity 0.10 assumed, typical corner, an estimate | r15, `make check-ir-bist` |
-| Bond list and ball map against the pad ring | all pads | 76 pads, 76 bonded balls, 24 NC | r15, `make check-bond-list` |
-| Hand-off views equal to a fresh build | all | 7 of 7 | r15 sign-off rebuilt |
-| Die area | at most 7,191,200 um2 | 7,191,200 um2 | r15 sign-off goals |
-| Cells at first synthesis | about 31,000 | 39,322 (39,265 in 1.0; the spare cells are placed, not synthesized) | r15 |
+| Modem bytes per modem clock, valid held high | at least 1.0 | 1.0 | r23 bench, +test=workload |
+| BIST cycles, all eight banks | at most 12,000 | 10,309 | r23 bench, +test=bist |
+| Bench runs passing | all | 12 of 12; 24 of 24 at gate level (synthesis and final routed netlists, zero delay) | r23 bench, gatesim |
+| Bench time | at most 40 s, past which sign-off notes that gatesim and mutants slow down | 30.7 s, no note | r23 bench |
+| Coverage, lines / branches | 90 % / 90 % | 99.4 % / 99.1 % | r23 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | r23 mutants |
+| Core power at the workload (power less pads) | at most 40 mW | 19.99 mW (24.33 mW less 4.33 mW in the pads), typical corner | r23 sign-off power and goals |
+| Setup, every mode and corner | met | met: +0.193 ns (func and bist, slow), +14.687 ns (shift, slow), TNS 0 | r23 sign-off slack |
+| SPI inputs from the falling edge of `spi_sclk` (mode-0 host at 10 MHz, 40 ns input delay) | met at every corner | `spi_mosi` setup +7.189 / +8.198 / +8.742 ns, `spi_cs_n` recovery +7.213 / +8.208 / +8.781 ns (slow / typ / fast, func and bist) | r23 sign-off slack |
+| Hold, recovery and removal, every mode and corner | met | met: hold +0.052 ns (fast, every mode), removal +0.070 ns (fast, `spi_cs_n`), recovery +2.773 ns (slow) | r23 sign-off slack |
+| Clock gates' enables, setup / hold | met | +0.849 ns (slow) / +0.275 ns (fast), 223 gates, every mode | r23, `make gating-slack` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner | r23 sign-off electrical |
+| Clock pin slew at typical | at most 150 ps | 137.06 ps, 0 of 7,266 pins over (spare_4_flop the worst) | r23 sign-off clocks |
+| Core utilization | 50 to 56 % | 54.91 % (core 1,299.84 x 2,835 um) | r23, `make check-utilization` |
+| Spare cell groups | within 125 um of the logic area | 189 groups, 3,024 cells, 38,407 um2; worst 109.7 um, 99.6 % within 100 um | r23, `make check-floorplan-routed` |
+| Revision field | ID 0x4352_0200 | 16 tie pairs read 0x0200 | r23, `make check-floorplan-routed` |
+| Scan chains | 4, within 5 % | 1,815, 1,815, 1,815 and 1,816 flops, 0.06 % spread, 5 lockup latches | r23, `make scan-chains` |
+| Control outputs known after reset (four-state) | all | all, netlist and RTL | r23, `make four-state` |
+| Read capture within 50 um of the pin edge | all banks | 22.7 to 42.5 um | r23, `make check-read-capture` |
+| Tributary data to clock skew into 10 pF | at most 2 ns | 1.188 ns slow (tributary 4), 0.665 ns fast (tributary 12) | r23, `make check-pair-skew` |
+| Scan shift through every chain | unchanged pattern out | every chain, 0 mismatches | r23, `make scan-shift` |
+| Router markers | none | none | r23 sign-off routing |
+| Signal layers | Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5 (48,900 nets); the 54 ports on the kit's TopMetal2 bond pads | r23, `make check-signal-layers` |
+| LVS | clean | clean (487,790 instances, 51,880 nets, 58 ports compared) | r23 sign-off lvs |
+| DRC, density included | clean | clean, with the kit's extra rules (991 markers where a bond pad meets its I/O cell, inside the kit's black boxes, noted and not counted, as in every release); Metal2 42.32 %, worst 800 um window 30.00 % (Metal3 25.94 %) | r23 sign-off drc, `make density-map` on r23's GDS |
+| Static IR drop, workload | at most 3 % | VDD 0.14 % (1.72 mV), VSS 0.09 % (1.08 mV) at 20.0 mW in the core | r23 sign-off ir and power |
+| DC electromigration of the grid | at most the LEF's limits | worst 0.141 of the limit (workload), 0.616 (BIST) | r23, `make check-em-dc` |
+| Static IR drop during BIST, every bank written each cycle | at most 3 % | VDD 1.21 % (14.5 mV), VSS 0.59 % (7.0 mV) at 119.43 mW; logic activity 0.10 assumed, typical corner, an estimate | r23, `make check-ir-bist` |
+| Bond list and ball map against the pad ring | all pads | 76 pads, 76 bonded balls, 24 NC | r23, `make check-bond-list` |
+| Hand-off views equal to a fresh build | all | 7 of 7 | r23 sign-off rebuilt |
+| Die area | at most 7,191,200 um2 | 7,191,200 um2 | r23 sign-off goals |
+| Cells at first synthesis | about 31,000 | 39,958 (the spare cells are placed, not synthesized) | r23 |
 
 ## What is closed and what is open
 
@@ -165,54 +105,35 @@ cases, the complete RTL at full size, the self-checking testbench with its
 twelve runs, the constraints of the three modes, and the flow from synthesis
 through detailed routing, an ECO stage, the seal ring and metal fill to the
 GDS, with the designed floorplan, pad ring, power grid, pin-edge regions,
-spare cell groups, revision field and stitched scan chains, and the
-metal-only ECO stage with its rehearsal. The hand-off views in `views/`
-were written by r14 and equal r15's build byte for byte; the timing report
+spare cell groups, revision field, clock gates and stitched scan chains, and
+the metal-only ECO stage with its rehearsal. The hand-off views in `views/`
+are r23's and equal its build (rebuilt 7 of 7); the timing report
 (`doc/timing_report.rst`) and the IR drop report (`doc/ir_report.rst`) are
-generated from r15. The project's own checks are
-written, each with a failing case, and pass on r15. BIST at gate level:
-sign-off's gatesim ran the testbench's `bist` run on r15's final routed
-netlist and its synthesis netlist (zero delay, cells from Liberty, three
-random starts and all ones), and all eight runs passed (10,309 cycles).
+generated from r23. The project's own checks are written, each
+with a failing case, and pass on r23. BIST at gate level: sign-off's
+gatesim ran the testbench's `bist` run on r23's final routed netlist and
+its synthesis netlist (zero delay, cells from Liberty, three random starts
+and all ones), and all eight runs passed (10,309 cycles).
 
-Closed in 1.1 from r12's misses: the views (rebuilt 7 of 7), the two
-`es_ctrl` nets into bank 3 (a buffer at each driver in the ECO stage;
-electrical 28 of 28), and shift hold at fast (the ECO stage's shift-mode
-view; +0.049 ns). Hold in func at fast is +0.049 ns (r10 +0.030 ns, r12
-+0.007 ns).
+The `resets`, `bist` and `just` runs hold a release of `CH_RESET`,
+`CH_ENABLE` and the BIST hold on a byte that straddles two words, and a
+DPLL visit in the cycle after a justification byte reaches the store
+controller (specification 14.1). The SPI inputs are met from the falling
+edge at every corner (table above), so a mode-0 host runs at 10 MHz.
 
-Open: the routing check's `tool:` row (above). The spare flops far from
-other flops took 15 clock buffers in the ECO stage to meet 150 ps of clock
-slew, and the clock pin slew at typical is 130.02 ps (r10 98.66 ps), under
-the 150 ps limit. A release run with the kit's extra rules takes 6 h 18 min
-on 8 threads (r15), of which the extra rules' longest part ran 3.2
-hours on one thread. The bench took 24.6 s in r15 (40 s is where sign-off
-notes that gatesim and mutants slow down). Two mutants stay survivors, with
-the reasons in the specification's verification section. The global-route
-estimate of setup (+0.271 ns in r15, as in r12) now lies below the
-extraction of the routed base (+0.361 ns), and the ECO stage meets the
-rest.
-
-Open for 2.0: the release run, which does not fit in a session on this
-machine (r22, above); its record, the before-and-after table against r15
-(drafted in `runs/r22_release.rst` from r21 and r22), the release notes,
-the integration notes' power figures of the release, the tag `v2.0`, and
-the timing and IR drop reports, which are still r15's. The core power goal
-(`signoff/cru_chip.toml`, power_mw less pad_power_mw at most 40 mW) read
-20.01 mW in r20's goals check, and the 2.0 database draws 20.16 mW in the
-core (r21; r22's power check wrote the same per-instance power). The
-control mutants fell from 20 of 20 to 17 of 20 on the gated RTL, since
-each gate's enable and its registers' own load condition mask a fault in
-either (the specification's verification section lists the survivors).
-The bench's twelve runs took 58 s in r20's sign-off and 91 s in r22's (31 s
-before the gated clocks), over the 40 s at which sign-off notes that gatesim and mutants
-slow down. CI, from a clean clone with an empty HOME, passed 6 of 6 in
-22.5 min at 81847cb beside the release run's ECO stage and the
-rehearsal's gate-level runs, and in 17.3 min at 6649cbd on a quiet
-machine.
-By the spare groups' one measure the 1.1 groups leave a point 129.0 um
-from the nearest group, over the 125 um bound, which the 10 um grid of
-1.1's check missed (119.8 um); the 2.0 groups read 109.7 um.
+Open: the routing check's `tool:` row (above). 2.0 is not released
+(Status). The control mutants fell from 20 of 20 in 1.1 to 17 of 20 on the
+gated RTL, since each gate's enable and its registers' own load condition
+mask a fault in either; the specification's verification section lists
+the survivors and their reasons. The locked testbench checks a release's
+first word only within a window of two words, and the BIST case of the
+straddling byte is timed from the measured BIST length, so a change of that
+length leaves it passing without reaching its byte (specification 14.1).
+The spare flops far from other flops take clock buffers in the ECO stage
+(19 in r23) to meet 150 ps of clock slew. By the spare groups' one measure
+the 1.1 groups leave a point 129.0 um from the nearest group, over the 125
+um bound, which the 10 um grid of 1.1's check missed (119.8 um); the 2.0
+groups read 109.7 um.
 
 ## Metal-only ECO stage
 
@@ -293,8 +214,12 @@ frozen 14 of 14 (added 1, removed 1, resized 0, moved 0, rerouted 22),
 equiv 6 of 6, slack 63 of 63 (hold +0.049 ns), electrical 28 of 28, drc
 (main rules and density), lvs and gatesim clean, the routing `tool:` row
 the one open item; `make gatesim-rehearsal` passed 2 of 2 (339 s and
-2,269 s) (`runs/r21_eco_rehearsal.rst`). The 1.1 change is the file at tag
-`v1.1`.
+2,269 s) (`runs/r21_eco_rehearsal.rst`). That change runs at commit
+c776619, on the 2.0 database before the store controller's fixes: on r23's
+netlist `scripts/rehearsal_nets.py` passes 13 of its 17 claims (three
+register-file decode nets and the reset buffer are other nets there), and
+it was not picked again for r23. The 1.1 change is the file at tag `v1.1`.
+Neither runs in the build or in CI.
 
 ## Use
 
@@ -320,15 +245,18 @@ at be3bbf5 beside sign-off runs, 18.3 minutes and 6 of 6 steps at 9e80d44,
 18.9 minutes at 14348fc, 17.2 minutes at b86965c, 13.8 minutes at
 9d81d47, 16.3 minutes at 86b5b5a, 14.0 minutes at b8bf718, 17.3 minutes at
 6649cbd and 22.5 minutes at 81847cb, from a clean clone with an empty HOME,
-beside flow and sign-off runs).
+beside flow and sign-off runs, on an earlier machine; 8.8 minutes at
+ff298d5 on the present one, beside r23's sealed GDS).
 
 `make signoff` rebuilds the chip to GDS (`make eco`, then `make finish-gds`
 for the seal ring and fill), writes the hand-off views (`make views`), runs
 `signoff run signoff/cru_chip.toml` with every check, with the scan checks
 and their failing cases beside it, and then the post-route checks and their
-failing cases. It took 4 h 0 min on 8 threads (r10), before the kit's extra
-DRC rules were turned on, and 6 h 25 min (r12) and 6 h 18 min (r15) with them;
-for 2.0 it needs about 8 h 20 min (r22, stopped), longer than a session.
+failing cases. On an earlier machine it took 4 h 0 min on 8 threads (r10),
+before the kit's extra DRC rules were turned on, 6 h 25 min (r12) and 6 h
+18 min (r15) with them, and about 8 h 20 min for 2.0 (r22, stopped). On the
+present machine r23's steps took 3 h 17 min on 8 threads
+(`runs/r23_es_ctrl_fixes.rst`).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 | Target | Check |
@@ -384,6 +312,7 @@ simulations. Only `SIGNOFF PASS` from `signoff` counts as signed off. Its
 routing check counts the 54 signal ports, which lie on the kit's bond pads
 on TopMetal2, as signal nets above Metal5. That item stays open as a fault
 of the command (a `tool:` row in `signoff/pending`; signoff 1.6d, tried
-again on r09's database, in r10, r12 and r15, counts the same 54), and
+again on r09's database, in r10, r12, r15, r22 and r23, counts the same
+54), and
 `make check-signal-layers` stands in for it. The
 chip is one flat level, so the sign-off run of `cru_chip` is its flat timing.
